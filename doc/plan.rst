@@ -1,0 +1,404 @@
+Mesa-BPD plan
+=============
+
+Mesa-BPD is the burst preamble detector of the telemetry ground receiver. It
+correlates two receive channels (the two polarizations of the tracking antenna)
+against the two 128-sample pilots that open every space-time coded burst, one
+from the aircraft's top antenna and one from its bottom antenna. It applies the
+two-step threshold of the reference paper (Precise Timing Synchronization
+Algorithm for Burst MIMO-OFDM Transmission, section 2.2) with the receive
+antenna combination of its section 2.3, pairs top and bottom peaks, and reports
+the arrival lag, the differential delay, the metric and the station time of
+each burst on a 64-bit valid/ready stream.
+
+The block is one hardened level, ``mesa_bpd``, on IHP SG13G2 with ten kit
+SRAMs. It runs on ``clk_core`` at 136 MHz, which is 34 times the sample rate of
+4.0 Msps per channel, and takes the station time from ``clk_tref`` (10 MHz,
+asynchronous). What is seen at the ports and registers is specified in the
+interface document (Mesa-BPD interface). This document gives the function of
+each unit exactly enough for the reference model in ``model/`` and the RTL to
+agree bit for bit, followed by the floorplan, the clocks and the budgets.
+
+Units
+-----
+
+=================  ==================================================================
+Module             Function
+=================  ==================================================================
+``bpd_input``      port registers, tag decode, configuration and status registers,
+                   ring write FIFO, quarter power and quarter time capture
+``bpd_ring``       two 256x48 SRAMs holding the 512-sample input ring
+``bpd_seq``        block start, phase and stage order, bank addresses, block
+                   floating point shifts and exponents
+``bpd_lane``       one radix-2 butterfly with a complex multiplier (``LANES``
+                   copies)
+``bpd_twiddle``    quarter-wave twiddle table, one per lane
+``bpd_xbar``       bank read registers, bank select into the lanes and the
+                   detection unit, write select back, port assertions
+``bpd_pilot``      four 64x64 SRAMs holding both pilots' conjugate spectra
+``bpd_detect``     window power, reciprocals, squared magnitude, metric writes,
+                   two-pass peak search with the open-window carry
+``bpd_pair``       ranked peaks, picks, held peaks and the pair search
+``bpd_report``     report and response formatting, output FIFO, output slice
+``bpd_time``       station time counter, Gray code and synchronizers
+``sram_bank``      wrapper of one RM_IHPSG13_2P_256x32_c2_bm_bist
+``sram_pilot``     wrapper of one RM_IHPSG13_1P_64x64_c2_bm_bist
+``sram_ring``      wrapper of one RM_IHPSG13_1P_256x48_c2_bm_bist
+``clock_gate``     wrapper of sg13g2_slgcp_1
+``sync_2ff``       two-flop synchronizer
+``reset_sync``     reset synchronizer, bypassed by ``scan_mode``
+=================  ==================================================================
+
+Data formats
+------------
+
+============================  ===============================================================
+Quantity                      Format
+============================  ===============================================================
+Input sample                  12-bit two's complement I and Q per channel
+Transform data                14-bit two's complement I and Q with a block exponent
+Bank word (transform data)    I in bits 27:14, Q in bits 13:0, bits 31:28 zero
+Pilot bin                     16-bit two's complement I and Q, Q15 (32767 is about 1.0)
+Twiddle                       16-bit two's complement cosine and sine, Q15
+Window power                  31-bit unsigned sum of I² + Q² over 128 samples
+Reciprocal                    16 bits: exponent ``k`` in bits 15:11, mantissa bits 10:0
+Channel metric                15-bit unsigned, saturating (bits 14:0 of a 16-bit field)
+Pilot metric                  16-bit unsigned, sum of the two channel metrics
+Pair metric                   17-bit unsigned, sum of the top and bottom pilot metrics
+============================  ===============================================================
+
+Arithmetic shifts are floor shifts (``>>>`` on two's complement). Every
+multiplication of transform data by a Q15 value is rounded as
+``(p + 2^14) >>> 15``, where ``p`` is the exact sum of the two partial products
+of the real or imaginary part.
+
+Input unit and ring
+-------------------
+
+A sample word (``in_valid`` high, ``in_tag`` low) holds one sample of both
+channels. It is given the next ring index ``n`` (a 9-bit count that starts at
+zero after a core reset) and enters a write FIFO of eight entries, which writes
+the ring whenever the load is not reading it. A sample that finds the FIFO full
+is dropped, takes no ring index and sets the ``overrun`` status bit.
+
+The ring holds four quarters of 128 samples. Quarter ``q = n[8:7]`` lies in ring
+SRAM ``q[0]`` at word ``{q[1], n[6:0]}``, so the two quarters of a block always
+lie in different SRAMs and the load reads both in one cycle. A ring word is
+``{i0, q0, i1, q1}`` with ``i0`` in bits 47:36.
+
+As samples arrive, the input unit adds each channel's ``I² + Q²`` into the
+power of the current quarter (31 bits per channel), and it captures the station
+time and its valid bit with the first sample of every quarter. Both are kept for
+each of the four quarters and are read by the sequencer when a block starts.
+
+Block start
+-----------
+
+Block ``b`` covers the 256 samples of quarters ``b-1`` (old) and ``b`` (new).
+It becomes ready when quarter ``b`` is complete and quarter ``b-1`` has been
+written since the last core reset, so the first block after a reset starts
+after 256 samples. The sequencer starts a ready block as soon as it is idle.
+If a second block becomes ready while one waits, the waiting block is dropped
+and the ``block_skipped`` status bit is set. The ring is read only by the load
+(the first 128 cycles of a block), so a block may start up to one block period
+late without losing samples.
+
+Transform engine
+----------------
+
+Lag ``d`` of block ``b`` means that the pilot's first sample is sample ``d`` of
+the old quarter. The correlation of channel ``c`` with pilot ``p`` at lag ``d``
+is computed by overlap-save over the 256 samples ``x[0..255]`` of the block:
+
+    corr[d] = sum over n = 0..127 of x[d + n] conj(pilot[n]),   d = 0..127
+
+from ``X = FFT256(x)``, the products ``Y[k] = X[k] Pc[k]`` with the conjugate
+pilot spectrum ``Pc`` written by the host, and the inverse transform of ``Y``
+without the 1/256 factor. Lags 0 to 127 are free of wrap-around.
+
+Forward transform
+    Radix-2 decimation in frequency, in place, natural order in and bit-reversed
+    order out. Stage ``s`` (0 to 7) has span ``h = 128 >> s``. For every ``i``
+    whose bit ``7-s`` is zero, with ``j = i mod h``::
+
+        a = x[i] >>> shift,   b = x[i+h] >>> shift
+        x[i]   = a + b
+        x[i+h] = (a - b) * W(j << s)
+
+    where ``W(k) = cos_tab(k) - j sin_tab(k)`` and ``*`` is the rounded complex
+    multiply. Position ``r`` then holds ``X[bitrev8(r)]``.
+
+Products
+    For every position ``r`` (0 to 255) with bin ``k = bitrev8(r)``::
+
+        a = x[r] >>> shift
+        top[r]    = a * Pc_top[k]
+        bottom[r] = a * Pc_bottom[k]
+
+Inverse transform
+    Radix-2 decimation in time, in place, bit-reversed order in and natural
+    order out. Stage ``s`` has span ``h = 1 << s``. For every ``i`` whose bit
+    ``s`` is zero, with ``j = i mod h``::
+
+        a = y[i] >>> shift,   b = y[i+h] >>> shift
+        t = b * V(j * (128 >> s))
+        y[i]   = a + t
+        y[i+h] = a - t
+
+    where ``V(k) = cos_tab(k) + j sin_tab(k)``. Position ``d`` then holds the
+    correlation at lag ``d``. Only ``y[0..127]`` of the last stage is used.
+
+Twiddle table
+    ``c[k] = floor(32767 cos(2 pi k / 256) + 0.5)`` for ``k`` = 0 to 64 is the
+    only stored table. For ``k`` = 0 to 127, ``cos_tab(k)`` is ``c[k]`` for
+    ``k <= 64`` and ``-c[128-k]`` above, and ``sin_tab(k)`` is ``c[64-k]`` for
+    ``k <= 64`` and ``c[k-64]`` above. ``rtl/bpd_twiddle_table.svh`` is
+    generated from this rule by ``model/gen_twiddle.py``.
+
+Block floating point
+    Every step above (each forward stage, the products, each inverse stage)
+    shifts its inputs right by ``shift``, which depends on the range of the
+    whole block that the step reads:
+
+    ==========================================  ======
+    Every I and Q value of the block lies in    shift
+    ==========================================  ======
+    -2048 to 2047                               0
+    -4096 to 4095                               1
+    otherwise                                   2
+    ==========================================  ======
+
+    The range is taken over every value written by the previous step into that
+    transform's region, as it is written. The loaded samples are 12 bits, so the
+    first forward stage always has a shift of 0. With inputs within -2048 to
+    2047, no output of a butterfly or product leaves -8192 to 8191 (the worst
+    case is ``2048 + 2048 sqrt(2)``, or ``2 * 2048 * 32767 / 32768``), so 14 bits
+    never overflow. The exponent ``E`` of an inverse result is the sum of the
+    shifts of the eight forward stages of its channel, of that channel's
+    products, and of its own eight inverse stages.
+
+Detection
+---------
+
+Window power
+    ``P(0)`` of a block is the old quarter's power. During the load, the
+    sequencer reads samples ``n`` and ``n + 128`` together (``n`` = 0 to 127),
+    and the detection unit steps each channel's power as
+    ``P(n+1) = P(n) - |x[n]|² + |x[n+128]|²``, so ``P(d)`` is the power of the
+    128 samples under the pilot at lag ``d`` (the paper's P(d)).
+
+Reciprocal
+    For ``P > 0``, let ``k`` be the position of its leading one (0 to 30),
+    ``pn = P >> (k-11)`` when ``k >= 11`` and ``P << (11-k)`` otherwise (so
+    ``2048 <= pn <= 4095``) and ``rm = floor((2^23 - 1) / pn)`` (2048 to 4095).
+    The reciprocal word is ``{k, rm[10:0]}``. For ``P = 0`` the word is
+    ``0xFFFF`` and the channel's metrics at that lag are 0. The load writes one
+    word per lag holding both channels (channel 0 in bits 15:0).
+
+Channel metric
+    For the lag-``d`` output ``(cr, ci)`` of pilot ``p`` in channel ``c`` with
+    exponent ``E``, ``mag = cr² + ci²`` (28 bits) and
+    ``sh = 12 + k - 2 E``; the channel metric is
+    ``min(32767, floor(mag * rm * 2^-sh))`` with ``rm`` the full 12-bit
+    mantissa (``2048 + rm[10:0]``). A pilot that matches the received signal
+    exactly, with its spectrum scaled to a largest part of 32767, gives about
+    10,500 in each channel whatever the signal level or lag.
+
+Pilot metric
+    ``S_p(d) = m_p,0(d) + m_p,1(d)`` (16 bits), the sum over the two channels.
+
+Search windows
+    Each pilot has its own windows (a lag in the top pilot's window says
+    nothing about the bottom pilot). Lag ``d`` is *above* for pilot ``p`` when
+    ``m_p,0(d) >= threshold`` or ``m_p,1(d) >= threshold``. Lags are visited in
+    order across block boundaries. A closed window opens at an above lag. An
+    open window takes every following lag. It closes after ``echo_gap + 1``
+    consecutive lags that are not above, or once it has taken 64 lags counted
+    from its first, whichever comes first, and the lag at which it closes by
+    length is still part of it. Only above lags count for the window's peak
+    and pick, so a stronger echo up to ``echo_gap`` lags behind a weaker first
+    path stays in one window with it.
+
+Peak and pick
+    The window's peak is the largest pilot metric ``S_p`` over its above lags
+    (the first one on a tie). Its second threshold is
+    ``t2 = floor(peak * fraction / 256)``, and its pick is the earliest above
+    lag with ``S_p >= t2``. The pick can never lie after the peak.
+
+Two passes
+    The peak pass reads both channels' metrics of all 128 lags twice. The first
+    pass finds the windows and their peaks and offers every window that closes
+    to the ranked list of its pilot. The second pass finds the picks of the
+    ranked windows.
+
+Open window at the block end
+    A window still open after lag 127 is carried into the next block with its
+    peak, its gap and length counts, and its rising prefix maxima: the above
+    lags whose ``S_p`` exceeds every earlier above lag of the window, with their
+    values. The earliest lag that reaches ``t2`` is always one of them. At most
+    eight are kept for each pilot. The ninth and later ones replace the
+    eighth, so with more than eight the pick is exact when ``t2`` is at most
+    the seventh's value and is otherwise the newest kept maximum that reaches
+    ``t2``. When a carried window closes, its pick is taken from the carried
+    maxima if one reaches ``t2``, and otherwise from the second pass of the
+    new block.
+
+Pairing
+-------
+
+Ranked lists
+    Each pilot keeps a list of its four strongest windows of the block, ordered
+    by peak. A new window is placed after every entry with an equal or larger
+    peak, and one that would be fifth is dropped. One insertion is made per
+    cycle (a compare stage and a shift stage).
+
+Positions
+    A peak's position counts from the first sample of the previous block's old
+    quarter: a pick at lag ``d`` of the current block has position ``128 + d``,
+    and one in the previous block (a held peak, or a carried window whose pick
+    lies there) has position ``d``.
+
+Held peaks
+    After a block, its unreported peaks whose picks lie at lag ``128 - window``
+    or later are held for the next block, since their partners may be in it,
+    and so are both peaks of a deferred pair (see Decision). Peaks held from
+    the block before are then dropped.
+
+Pair search
+    After the second pass the unit examines every top and bottom peak among
+    the held and the current ones (at most eight of each). A pair qualifies when
+    the positions differ by at most ``window``. The strongest qualifying pair
+    has the largest pair metric. On a tie the earlier top position wins, then
+    the earlier bottom position.
+
+Decision
+    The strongest pair is reported unless both of its peaks lie in the current
+    block and one of them is at lag ``128 - window`` or later. Such a pair is
+    held with the other held peaks and decided after the next block, so a
+    stronger partner that arrives in the next block can still win. A reported
+    peak is removed and never reported again. At most one pair is reported per
+    block. With detection disabled, no window, peak or pair is kept.
+
+Report
+    The arrival lag is the top pick's lag, and its station time is the time of
+    the quarter that the lag counts from. The differential delay is the bottom
+    position minus the top position. The report's metric is the pair metric
+    shifted right by 2.
+
+Memories
+--------
+
+Banks
+    The four two-port banks hold four regions of 256 words each: ``C0`` and
+    ``C1`` (the two channels' samples, then their spectra, then the inverse
+    data of the bottom pilot), ``W`` (the top pilot's products and inverse
+    data) and ``M`` (reciprocals and channel 0 metrics). Region word ``i`` lies
+    in bank ``B(i) xor key`` at bank address ``{region, i[7:2]}``, where
+
+        B(i) = 2 i[0] + (i[7] xor i[6] xor ... xor i[0])
+
+    and the key is 0 for ``C0`` and ``M``, 2 for ``C1``, and 2 for ``W`` while
+    channel 0 is processed and 0 while channel 1 is. Region codes are ``C0`` 0,
+    ``C1`` 1, ``W`` 2, ``M`` 3. Within a bank, ``i[7:2]`` is enough to find the
+    word, because ``i[1]`` follows from the bank number and ``i[7:2]``.
+
+    ==============  =====================================================
+    Words           Contents
+    ==============  =====================================================
+    ``M[d]``        reciprocal word of lag ``d`` (both channels), d < 128
+    ``M[128+d]``    channel 0 metrics of lag ``d``: top in bits 15:0,
+                    bottom in bits 31:16
+    ``C0[d]``       channel 1 metrics of lag ``d`` during the peak pass
+    ==============  =====================================================
+
+Pilot memory
+    Bin ``k`` of both pilots lies in word ``k mod 64`` of pilot SRAM
+    ``k div 64``: top pilot I in bits 31:16 and Q in bits 15:0, bottom pilot I
+    in bits 63:48 and Q in bits 47:32.
+
+Bank ports
+    Every SRAM output is registered at the SRAM's pins. The crossbar then has
+    one cycle from that register through the bank select to the lane or
+    detection input register, and one cycle from the lane output register to
+    the write register at the SRAM's pins. Bit masks are tied high, since every
+    write is a whole word. ``A_DLY`` and ``B_DLY`` are tied high as the
+    datasheet asks.
+
+No bank port is asked twice in a cycle
+    ``B(i)`` and ``B(i xor 2^t)`` always differ, since flipping one bit flips
+    the parity. Two butterflies are issued each cycle, at ``i`` and at
+    ``i xor 2^u``, where ``t`` is the bit that the stage's pairs differ in and
+    ``u`` is 0, or 1 when ``t`` is 0. Exactly one of ``t`` and ``u`` is bit 0,
+    so ``i`` and ``i xor 2^t xor 2^u`` differ in bit 0 and agree in parity, and
+    so do ``i xor 2^t`` and ``i xor 2^u``. The four operands therefore lie in
+    four different banks, and the four results, written in place, do too. Each
+    step touches one region only, so its key does not matter. The other steps:
+
+    - Load: ``C0[n]``, ``C0[n+128]``, ``C1[n]``, ``C1[n+128]`` on port B. The
+      pairs differ in bit 7, so each gives ``{B, B xor 1}``, and the key 2 of
+      ``C1`` moves its pair to ``{B xor 2, B xor 3}``. The reciprocal writes use
+      port A of ``M``, which the load leaves idle.
+    - Products: ``C0[r]`` (or ``C1[r]``) is read on port A, and ``W[r]`` and
+      the in-place result are written on port B. The keys of ``W`` and the
+      channel differ by 2 in both channels.
+    - Last inverse stage: lane 0 runs ``W`` and lane 1 runs the channel's
+      region at the same butterfly index, reading ``{B, B xor 1}`` and
+      ``{B xor 2, B xor 3}`` on port A. Nothing is written back, so port B is
+      free for the detection unit. It reads the reciprocal ``M[d]`` (bank
+      ``B(d)``) when lag ``d`` arrives from the lanes and writes the metric of
+      lag ``e`` (``M[128+e]`` in bank ``B(e) xor 1``, or ``C0[e]`` in bank
+      ``B(e)``) in the same cycle. The detection pipeline makes ``d - e`` odd,
+      so ``d[0]`` and ``e[0]`` differ and the two banks differ as well.
+    - Peak pass: ``M[128+d]`` (bank ``B(d) xor 1``) and ``C0[d]`` (bank
+      ``B(d)``) on port A.
+
+    The same data and address are never read and written in one cycle, because
+    each step writes only addresses that it has already read and the sequencer
+    waits for the pipelines to drain before a step reads what the previous
+    step wrote. The crossbar asserts both rules in simulation.
+
+Ring
+    Samples ``n`` and ``n+128`` lie in different ring SRAMs, so the load reads
+    both in one cycle. The write FIFO writes one sample a cycle whenever the
+    load is not reading the ring.
+
+Block schedule
+--------------
+
+A block period is 128 samples at 34 cycles, 4,352 cycles. With two lanes the
+phases take:
+
+==========================  ======================================================  ======
+Phase                       Work                                                    Cycles
+==========================  ======================================================  ======
+Load                        ring to ``C0`` and ``C1``, window power and
+                            reciprocals into ``M``                                  128
+Forward                     eight stages of ``C0`` and ``C1`` in turn, 64 cycles
+                            each                                                    1,024
+Products, channel 0         one position a cycle, top to ``W``, bottom in place     256
+Inverse, channel 0          seven stages of ``W`` and ``C0`` in turn, then the
+                            last stage of both side by side with the metrics        1,024
+Products, channel 1         as for channel 0, with ``C1``                           256
+Inverse, channel 1          as for channel 0; metrics into ``C0``                   1,024
+Peak pass                   two passes of 128 lags                                  256
+Drains                      about 16 cycles at each of the 8 phase changes          128
+Total                                                                               4,096
+==========================  ======================================================  ======
+
+The pair search (64 cycles) runs after the peak pass and overlaps the next
+block's load. The lane pipeline is shorter than 64 cycles, so a stage's last
+result is written before the same transform's next stage starts. A pilot write
+that meets a product read takes the pilot SRAM, and the product step waits one
+cycle. The ``block_cycles`` status register holds the longest block since
+reset, from the start of its load to the end of its peak pass.
+
+With ``LANES`` = 1 the same order issues one butterfly or product a cycle and
+takes about 7,700 cycles, within the 8,704 cycles of a 2.0 Msps block.
+
+Report latency
+    A block's last sample arrives as the block becomes ready. A pair inside the
+    block is reported after its own peak pass, about 4,100 cycles later. A
+    pair that crosses into the next block, or one that is deferred, is decided
+    after the next block's pair search, about 4,352 + 4,100 = 8,450 cycles
+    after the first block's last sample, within the two block periods (8,704
+    cycles) of the specification.
