@@ -1,0 +1,223 @@
+Mesa-BPD design review
+======================
+
+The plan was reviewed from the requirements and the plan alone, by working
+concrete cases through it. Each fault below has its failing case, its
+severity, the fix taken into the plan (Mesa-BPD plan) or the interface
+(Mesa-BPD interface), and the test or run that covers it. Tests named
+``test=NAME`` are runs of the top-level testbench on the vectors in
+``tests/cases/``.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - In the last inverse stage the two butterflies read all four ports A, so
+       adding channel 1's metric to channel 0's needs two more reads and about
+       230 of 256 lags collide in every block.
+     - high
+     - Each channel's metrics are written through port B, which the last stage
+       leaves idle: channel 0 into ``M``, channel 1 into ``C0``. The peak pass
+       sums them.
+     - Bank port assertion in ``bpd_xbar`` during every run, over whole blocks
+       (``test=workload``).
+   * - 2
+     - With one bank function for all regions, the two load writes of one
+       channel pair, or the product writes to ``W`` and ``C0``, fall in one
+       bank.
+     - medium
+     - Every region has its own bank key.
+     - Same assertion, during the load and the products.
+   * - 3
+     - Overlapping the peak pass with the next load makes a pair across a
+       block boundary leave about 8,735 cycles after the first block's last
+       sample, over 8,704.
+     - high
+     - The peak pass runs right after the second inverse, inside the block.
+     - ``test=boundary`` and ``test=workload``, figure
+       ``report_latency_cycles``.
+   * - 4
+     - Fraction 0.5, top 0.6 at lag 40 and an echo of 1.0 at lag 46: pairing
+       the strongest peaks reports the echo, six lags late.
+     - high
+     - One peak per window and pilot. Its lag is the window's pick, its metric
+       the window's peak.
+     - ``test=echo``: arrival lag 40.
+   * - 5
+     - One pass in lag order cannot know the window's peak: over lags 40 to
+       60 with 0.45 at 42 and 1.0 at 50, lag 42 is taken first.
+     - high
+     - Two passes over the summed metrics: windows and peaks, then picks.
+     - ``test=echo``: pick at the first lag reaching half of the peak.
+   * - 6
+     - A window across a block boundary (rising from lag 125 to lag 2 of the
+       next block) is cut into two peaks, a late arrival and two reports.
+     - high
+     - An open window carries its peak, counts and up to eight rising prefix
+       maxima into the next block, which closes it.
+     - ``test=boundary``: one report at the first block's lag 125.
+   * - 7
+     - Dividing by the block's power makes a pilot at lag 127 read about 3 dB
+       above the same pilot at lag 0.
+     - high
+     - Each lag is divided by the power of the 128 samples under the pilot,
+       stepped during the load.
+     - Model sweep of the burst start over lags 0 to 127, ``test=lags``.
+   * - 8
+     - The first block after a core reset loads 256 samples after only 128
+       have arrived and reads unwritten ring and pilot words.
+     - medium
+     - No block starts until 256 samples are in the ring after a reset.
+       Detection stays off until a packet enables it.
+     - ``test=core_reset`` with a burst in the first 256 samples.
+   * - 9
+     - A clk_tref reset clears several Gray bits at once, so the core can
+       decode a wrong count.
+     - medium
+     - The tref reset reaches the core through its own synchronizer. The core
+       keeps the last good time and marks stamps until the count is valid.
+     - ``test=tref_reset`` at several phases.
+   * - 10
+     - A 0.5 ns early SRAM clock misses the 1.0 ns data-input hold at the slow
+       corner by 0.16 ns on 480 pins.
+     - medium
+     - The SRAM clock branch is about 0.8 ns early at the slow corner, with a
+       delay cell per failing pin as the fallback.
+     - Hold report at every SRAM pin after the first clock tree (not run
+       yet).
+   * - 11
+     - A clock leaf at 0.30 ns at the typical corner passes a 0.6 ns rule but
+       fails the 150 ps clock-pin slew, and the ECO cannot mend a frozen tree.
+     - medium
+     - The tree is built to 150 ps at the typical corner at every clock pin.
+     - Sign-off clock slew check on the first tree (not run yet).
+   * - 12
+     - Nets at 0.6 to 0.9 ns and hold endpoints within 20 ps pass the base
+       revision but each cost an ECO cell.
+     - medium
+     - The first routed base is timed with the ECO's figures.
+     - Timing run with 60 ps hold uncertainty and 0.6 ns transition on the
+       first routed base (not run yet).
+   * - 13
+     - The throughput goals bound only the workload run, so a directed run
+       could reach 8,750 cycles and pass.
+     - medium
+     - The goals bind every run that prints the figures. Only runs with
+       ``rpt_ready`` held high print the latency.
+     - The goals of every sign-off run.
+   * - 14
+     - The cell ceiling of 64,000 looks twice the estimate.
+     - none
+     - No change. ``LANES`` sets the size at the first synthesis and the
+       outline goal holds the utilization.
+     - Cell count of the first synthesis in ``runs/``.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - A separated echo opens its own window. First path at lag 40 (0.15 per
+       channel), echo at 46 (0.25), lags 41 to 45 below threshold: ranking
+       picks the echo pair.
+     - high
+     - A window bridges up to ``echo_gap`` lags below threshold (default 8,
+       length at most 64 lags). Peak and pick are taken over the whole window.
+     - ``test=echo``, separated echo case.
+   * - 16
+     - With windows defined by channel, a shadowed bottom antenna still gives
+       a bottom peak at the top's lag, and a false pair with delay 0.
+     - high
+     - Windows are kept per pilot: a lag is in a pilot's window only when that
+       pilot's metric reaches the threshold in either channel.
+     - ``test=pairing``, shadowed antenna: no report.
+   * - 17
+     - The station time of a report is tied to no sample, so identical bursts
+       get times 32 us apart depending on block alignment.
+     - medium
+     - The time is captured with the first sample of each ring quarter, and
+       the reported lag counts from that sample.
+     - Time check of every report in every run.
+   * - 18
+     - A weak pair inside a block (top 100, bottom 90) uses up a top peak whose
+       true partner is at lag 10 of the next block.
+     - high
+     - Peaks within the pairing window of the block's end are held, and a
+       strongest pair with such a peak is deferred to the next block.
+     - ``test=boundary``: report 100/138, delay 38.
+   * - 19
+     - A pilot write and a product read meet on a single-port pilot SRAM with
+       no rule, and a lost bin stays wrong.
+     - medium
+     - The write wins and the product step waits one cycle. A block in
+       progress may use old and new bins.
+     - ``test=pilot_write`` with rewrites during the product phases.
+   * - 20
+     - A clk_tref reset just before a clk_core edge lets some count
+       synchronizers capture cleared bits while the separate reset indication
+       still reads inactive, and the core stores a corrupted time as valid.
+     - medium
+     - The core-side indication is a reset synchronizer cleared directly by
+       ``rst_tref_n``. A count is used only when the indication stayed
+       inactive over its whole synchronizer pipeline.
+     - ``test=tref_reset`` at several phases (RTL simulation moves both
+       synchronizers together, so the race itself is argued, not simulated).
+
+Faults found while specifying
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - With one fixed key per region, the load (``C0`` with ``C1``) and the
+       last inverse stages (``W`` with ``C0``, then ``W`` with ``C1``) need
+       three pairwise disjoint bank pairs at the same index, which four banks
+       cannot give.
+     - high
+     - The key of ``W`` follows the channel being processed (2 for channel 0,
+       0 for channel 1).
+     - Bank port assertion over whole blocks.
+   * - 22
+     - In the last inverse stage the reciprocal read and the metric write
+       share port B and can meet in one bank.
+     - medium
+     - The detection pipeline from reciprocal read to metric write has an odd
+       length, so the two lags differ in bit 0 and the banks differ.
+     - Bank port assertion, and an assertion on the pipeline length.
+   * - 23
+     - A radix-2 butterfly grows a value by up to 1 + sqrt(2), so a plain
+       one-bit block floating point shift overflows 14 bits.
+     - medium
+     - The shift (0, 1 or 2) brings every input of a step within -2048 to
+       2047.
+     - Overflow assertions in the model, ``test=fullscale``.
+   * - 24
+     - A register write in mid-block would change the thresholds between the
+       two peak passes.
+     - low
+     - The detection registers are sampled when a peak pass starts.
+     - ``test=config``.

@@ -1,0 +1,824 @@
+#!/usr/bin/env python3
+"""Mesa-BPD test vector generator.
+
+Builds each scenario as a stream of input words, runs the reference model
+(bpd_model.py) on it and writes tests/cases/NAME.in.hex and NAME.exp.hex.
+
+    python3 model/gen_vectors.py              write every scenario
+    python3 model/gen_vectors.py echo config  write the named scenarios only
+    python3 model/gen_vectors.py --list       list the scenarios
+    python3 model/gen_vectors.py --sweep      pilot metric of one burst over lags 0 to 127
+"""
+
+import argparse
+import pathlib
+import sys
+import time
+
+import numpy as np
+
+import bpd_model as model
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+QUARTER = model.QUARTER
+SAMPLE_GAP = model.SAMPLE_SPACING - 1
+PAUSE = 9200
+
+TOP_SEED = 1101
+BOTTOM_SEED = 1102
+NEW_TOP_SEED = 2201
+NEW_BOTTOM_SEED = 2202
+
+TOP = 0
+BOTTOM = 1
+
+
+def at(block, lag):
+    """Sample index, counted from the last core reset, of lag `lag` of block `block`."""
+    return QUARTER * (block - 1) + lag
+
+
+# Pilots
+
+def qpsk_pilot(seed):
+    generator = np.random.default_rng(seed)
+    real = generator.integers(0, 2, QUARTER) * 2 - 1
+    imag = generator.integers(0, 2, QUARTER) * 2 - 1
+    return (real + 1j * imag) / np.sqrt(2)
+
+
+def conjugate_spectrum(pilot):
+    spectrum = np.conj(np.fft.fft(np.concatenate([pilot, np.zeros(QUARTER)])))
+    largest = max(np.abs(spectrum.real).max(), np.abs(spectrum.imag).max())
+    scaled = spectrum * (32767 / largest)
+    return [(int(round(value.real)), int(round(value.imag))) for value in scaled]
+
+
+def pack16(real, imag):
+    return ((real & 0xFFFF) << 16) | (imag & 0xFFFF)
+
+
+def pilot_packets(spectra):
+    packets = []
+    for k in range(256):
+        packets.append((model.OPCODE_STAGE_TOP, 0, pack16(*spectra[TOP][k])))
+        packets.append((model.OPCODE_WRITE_BIN, k, pack16(*spectra[BOTTOM][k])))
+    return packets
+
+
+# Received signal
+
+class Signal:
+    def __init__(self, length, noise, seed):
+        self.generator = np.random.default_rng(seed)
+        self.channels = noise * (self.generator.standard_normal((2, length))
+                                 + 1j * self.generator.standard_normal((2, length)))
+
+    def add(self, pilot, start, gains):
+        for c in (0, 1):
+            first = max(start, 0)
+            last = min(start + QUARTER, self.channels.shape[1])
+            if last > first:
+                self.channels[c, first:last] += gains[c] * pilot[first - start:last - start]
+
+    def gains(self, amplitude):
+        phases = self.generator.uniform(0, 2 * np.pi, 2)
+        return amplitude * np.exp(1j * phases)
+
+    def burst(self, pilots, top_start, delay, amplitude, top_paths=((0, 1.0),),
+              bottom_paths=((0, 1.0),)):
+        """Both antennas' pilots; paths are (offset, power relative to the amplitude squared)."""
+        for offset, power in top_paths:
+            self.add(pilots[TOP], top_start + offset, self.gains(amplitude * np.sqrt(power)))
+        for offset, power in bottom_paths:
+            self.add(pilots[BOTTOM], top_start + delay + offset, self.gains(amplitude * np.sqrt(power)))
+
+    def words(self, first=0, last=None):
+        part = self.channels[:, first:last]
+        real = np.clip(np.round(part.real), -2048, 2047).astype(int)
+        imag = np.clip(np.round(part.imag), -2048, 2047).astype(int)
+        words = []
+        for n in range(part.shape[1]):
+            fields = (real[0, n], imag[0, n], real[1, n], imag[1, n])
+            word = 0
+            for field in fields:
+                word = (word << 12) | (int(field) & 0xFFF)
+            words.append(word)
+        return words
+
+
+def unpack(words):
+    return [(model.signed(word >> 36, 12), model.signed(word >> 24, 12), model.signed(word >> 12, 12),
+             model.signed(word, 12)) for word in words]
+
+
+def amplitude_for(snr_db, noise):
+    return np.sqrt(2 * noise * noise * 10 ** (snr_db / 10))
+
+
+# Input word stream
+
+class Scenario:
+    def __init__(self, name, description):
+        self.name = name
+        self.description = description
+        self.lines = []
+        self.cycles_since_sample = None
+        self.next_gap = None
+        self.model_options = {}
+        self.intent = []
+
+    def word(self, tag, data, gap=0):
+        if self.next_gap is not None:
+            gap = self.next_gap
+            self.next_gap = None
+        assert 0 <= gap < 1 << 14
+        self.lines.append((gap, 0, tag, data))
+        if self.cycles_since_sample is not None:
+            self.cycles_since_sample += gap + 1
+
+    def command(self, code, argument=0, argument2=0):
+        self.lines.append((0, 1, 0, code | (argument << 8) | (argument2 << 16)))
+
+    def pause(self, cycles=PAUSE):
+        self.next_gap = cycles
+
+    def packet(self, opcode, address=0, value=0, ignored=0):
+        self.word(1, (opcode << 44) | (ignored << 40) | (address << 32) | value)
+
+    def write(self, address, value):
+        self.packet(model.OPCODE_WRITE, address, value)
+
+    def read(self, address):
+        self.packet(model.OPCODE_READ, address)
+
+    def pilots(self, spectra):
+        for opcode, address, value in pilot_packets(spectra):
+            self.packet(opcode, address, value)
+
+    def configure(self, threshold=None, fraction=None, window=None, echo_gap=None, enable=True):
+        for address, value in ((model.ADDRESS_THRESHOLD, threshold), (model.ADDRESS_FRACTION, fraction),
+                               (model.ADDRESS_WINDOW, window), (model.ADDRESS_ECHO_GAP, echo_gap)):
+            if value is not None:
+                self.write(address, value)
+        self.write(model.ADDRESS_CONTROL, 1 if enable else 0)
+
+    def samples(self, words, gap=SAMPLE_GAP, packets_between=None):
+        """Samples at the nominal spacing; packets_between maps a word offset to packets sent before it."""
+        for offset, data in enumerate(words):
+            if packets_between and offset in packets_between:
+                for opcode, address, value in packets_between[offset]:
+                    self.packet(opcode, address, value)
+            spacing = gap
+            if self.cycles_since_sample is not None:
+                spacing = max(0, gap - self.cycles_since_sample)
+            self.word(0, data, spacing)
+            self.cycles_since_sample = 0
+
+    def finish(self):
+        # Drain, settle and read the counters
+        self.command(model.COMMAND_DRAIN)
+        self.pause()
+        self.read(model.ADDRESS_BLOCK_COUNT)
+        self.read(model.ADDRESS_REPORT_COUNT)
+        self.read(model.ADDRESS_STATUS)
+        self.read(model.ADDRESS_BLOCK_CYCLES)
+        self.command(model.COMMAND_DRAIN)
+
+    def expect(self, text):
+        self.intent.append(text)
+
+    def cycles(self):
+        total = 0
+        for gap, command, tag, data in self.lines:
+            if command:
+                code = data & 0xF
+                if code == model.COMMAND_CORE_RESET:
+                    total += ((data >> 8) & 0xFF) + 3
+                elif code == model.COMMAND_DRAIN:
+                    total += 200
+            else:
+                total += gap + 1
+        return total
+
+
+def standard_pilots(top_seed=TOP_SEED, bottom_seed=BOTTOM_SEED):
+    pilots = (qpsk_pilot(top_seed), qpsk_pilot(bottom_seed))
+    spectra = (conjugate_spectrum(pilots[TOP]), conjugate_spectrum(pilots[BOTTOM]))
+    return pilots, spectra
+
+
+def opening(name, description, threshold=2000, **config):
+    scenario = Scenario(name, description)
+    pilots, spectra = standard_pilots()
+    scenario.pilots(spectra)
+    scenario.configure(threshold=threshold, **config)
+    return scenario, pilots, spectra
+
+
+# Scenarios
+
+def workload():
+    scenario, pilots, spectra = opening("workload", "sustained 4.0 Msps over 16 blocks with five bursts")
+    noise = 100
+    signal = Signal(17 * QUARTER, noise, 10)
+    signal.burst(pilots, at(3, 30), 12, amplitude_for(10, noise))
+    signal.burst(pilots, at(5, 120), 20, amplitude_for(8, noise))
+    signal.burst(pilots, at(8, 75), -25, amplitude_for(3, noise))
+    signal.burst(pilots, at(10, 100), 5, amplitude_for(6, noise))
+    signal.burst(pilots, at(13, 5), 40, amplitude_for(0, noise))
+    scenario.expect("b3 lag 30 +12; b5 lag 120 / b6 lag 12 crossing; b8 lag 75 -25; b10 lag 100 +5 deferred; "
+                    "b13 lag 5 +40 at 0 dB")
+
+    # Read some registers between samples
+    reads = {}
+    for offset in (700, 1300, 1900):
+        reads[offset] = [(model.OPCODE_READ, model.ADDRESS_STATUS, 0), (model.OPCODE_READ, model.ADDRESS_ID, 0)]
+    scenario.samples(signal.words(), packets_between=reads)
+    scenario.finish()
+    return scenario
+
+
+def lags():
+    scenario, pilots, spectra = opening("lags", "bursts at lags 0, 64 and 127 and across block edges")
+    noise = 60
+    amplitude = amplitude_for(12, noise)
+    signal = Signal(14 * QUARTER, noise, 20)
+    signal.burst(pilots, at(2, 0), 0, amplitude)
+    signal.burst(pilots, at(4, 64), 0, amplitude)
+    signal.burst(pilots, at(6, 127), 0, amplitude)
+    signal.burst(pilots, at(8, 127), 1, amplitude)
+    signal.burst(pilots, at(11, 0), -1, amplitude)
+    scenario.expect("lag 0 +0; lag 64 +0; lag 127 +0 carried; lag 127 +1; lag 0 -1")
+    scenario.samples(signal.words())
+    scenario.finish()
+    return scenario
+
+
+def many_maxima(pilots, spectra, threshold, fraction, echo_gap):
+    """Noise-free stretch of five quarters whose top window, carried from its block 2 into block 3,
+    has more than eight rising maxima and a pick that moves to the newest kept one. The stretch must
+    give that one report and no other."""
+    paths = tuple((4 * index, float(power)) for index, power in enumerate(np.geomspace(0.15, 1.0, 14)))
+    for seed in range(200):
+        stretch = Signal(5 * QUARTER, 0, seed)
+        stretch.burst(pilots, QUARTER + 75, 93, 300, top_paths=paths)
+        samples = unpack(stretch.words())
+
+        # Follow the top windows over blocks 2 and 3
+        search = model.PilotSearch(TOP)
+        passes = []
+        for block in (2, 3):
+            first = QUARTER * (block - 1)
+            metrics, exponents, steps = model.block_metrics(samples[first:first + 2 * QUARTER],
+                                                            spectra[TOP], spectra[BOTTOM])
+            above = [m0 >= threshold or m1 >= threshold for m0, m1 in zip(*metrics[TOP])]
+            sums = [m0 + m1 for m0, m1 in zip(*metrics[TOP])]
+            closed = search.first_pass(block, above, sums, echo_gap)
+            passes.append((above, sums, closed))
+        window = next((entry for entry in passes[1][2] if entry.carried), None)
+        if window is None:
+            continue
+
+        # Every rising maximum of the first block, without the limit of eight
+        above, sums, closed = passes[0]
+        rising = []
+        for lag in range(window.first_lag, QUARTER):
+            if above[lag] and (not rising or sums[lag] > rising[-1][1]):
+                rising.append((lag, sums[lag]))
+        second = (window.peak * fraction) >> 8
+        exact = next(lag for lag, value in rising if value >= second)
+        kept = search.pick(window, 3, passes[1][0], passes[1][1], fraction)
+        if len(rising) <= model.KEPT_MAXIMA or kept.block != 2 or kept.lag == exact:
+            continue
+
+        # Run the stretch alone and keep it when it gives the one report
+        trial = Scenario("stretch", "")
+        trial.pilots(spectra)
+        trial.configure(threshold=threshold, fraction=fraction, echo_gap=echo_gap)
+        trial.samples(stretch.words())
+        reports, responses = model.Model().run(trial.lines)
+        if len(reports) == 1 and (reports[0].word >> 55) & 0x7F == kept.lag:
+            return stretch, kept.lag, exact, len(rising)
+    raise SystemExit("no stretch with more than eight rising maxima found")
+
+
+def boundary():
+    scenario, pilots, spectra = opening("boundary", "pairs and windows across block boundaries", threshold=900)
+    noise = 40
+    amplitude = amplitude_for(15, noise)
+    signal = Signal(21 * QUARTER, noise, 30)
+
+    # Pair across a boundary
+    signal.burst(pilots, at(3, 120), 18, amplitude)
+
+    # Window across a boundary with its pick in the first block
+    rising = ((0, 0.75), (1, 0.8), (2, 0.85), (3, 0.9), (4, 0.95), (5, 1.0))
+    signal.burst(pilots, at(6, 125), 23, amplitude, top_paths=rising, bottom_paths=((0, 0.5),))
+
+    # Weak pair inside a block beaten by a crossing pair
+    signal.burst(pilots, at(10, 100), 38, amplitude, top_paths=((0, 1.0),),
+                 bottom_paths=((-48, 0.35), (0, 1.0)))
+
+    # Carried window whose pick lies in the new block
+    signal.burst(pilots, at(13, 126), 32, amplitude, top_paths=((0, 0.3), (5, 1.0)))
+
+    scenario.expect("b3 120 / b4 10 -> lag 120 +18; carried 125..2 -> lag 125 +23; "
+                    "top 100, weak bottom 90, bottom next 10 -> lag 100 +38; carried, pick b14 lag 3 -> +27")
+    scenario.samples(signal.words(0, at(18, 0)))
+
+    # Noise-free stretch: a carried window with more than eight rising maxima
+    threshold = 500
+    fraction = 0xA0
+    stretch, kept, exact, count = many_maxima(pilots, spectra, threshold, fraction, 8)
+    signal.channels[:, at(17, 0):] = stretch.channels
+    scenario.pause()
+    scenario.write(model.ADDRESS_THRESHOLD, threshold)
+    scenario.write(model.ADDRESS_FRACTION, fraction)
+    scenario.samples(signal.words(at(18, 0)))
+    scenario.expect(f"{count} rising maxima in b18: pick at the kept lag {kept}, not {exact}; "
+                    f"bottom at b19 lag 40")
+    scenario.finish()
+    return scenario
+
+
+def echo():
+    scenario, pilots, spectra = opening("echo", "first paths, echoes and the window gap", threshold=1000)
+    noise = 40
+    amplitude = amplitude_for(15, noise)
+    signal = Signal(20 * QUARTER, noise, 40)
+
+    # First path 0.6 of a later echo in one window
+    profile = ((0, 0.6), (6, 1.0))
+    signal.burst(pilots, at(3, 40), 3, amplitude, top_paths=profile, bottom_paths=profile)
+
+    # Echo after exactly echo_gap lags below threshold
+    signal.burst(pilots, at(5, 20), 30, amplitude, top_paths=((0, 0.7), (9, 1.0)), bottom_paths=((0, 0.6),))
+
+    # Echo one lag further: two windows
+    signal.burst(pilots, at(7, 20), 30, amplitude, top_paths=((0, 0.7), (10, 1.0)), bottom_paths=((0, 0.6),))
+
+    # Window from lag 40: about 0.45 of the peak at 42, the peak at 50
+    signal.burst(pilots, at(9, 40), 30, amplitude, top_paths=((0, 0.35), (2, 0.38), (10, 1.0)),
+                 bottom_paths=((0, 0.5),))
+    first = signal.words(0, at(11, 0))
+
+    # Shorter gap and a lower fraction
+    signal.burst(pilots, at(12, 20), 25, amplitude, top_paths=((0, 0.7), (5, 1.0)), bottom_paths=((0, 0.6),))
+    signal.burst(pilots, at(14, 20), 24, amplitude, top_paths=((0, 0.3), (4, 1.0)), bottom_paths=((0, 0.6),))
+    second = signal.words(at(11, 0), at(16, 0))
+
+    # Longest gap: the window closes by length at lag 73, which still belongs to it
+    spread = ((0, 0.6), (16, 0.6), (32, 0.6), (48, 0.6), (63, 1.0))
+    signal.burst(pilots, at(17, 10), 40, amplitude, top_paths=spread)
+    third = signal.words(at(16, 0))
+
+    scenario.expect("lag 40 +3; lag 20 +30 (one window); lag 30 +20 (two windows); lag 50 +20; "
+                    "echo_gap 3, fraction 0.25: lag 25 +20; lag 20 +24; echo_gap 15: 64-lag window, lag 10 +40")
+    scenario.samples(first)
+    scenario.pause()
+    scenario.write(model.ADDRESS_ECHO_GAP, 3)
+    scenario.write(model.ADDRESS_FRACTION, 0x40)
+    scenario.samples(second)
+    scenario.pause()
+    scenario.write(model.ADDRESS_ECHO_GAP, 15)
+    scenario.samples(third)
+    scenario.finish()
+    return scenario
+
+
+def find_tie(signal, pilots, spectra, block, pilot, first_lag, second_lag, place):
+    """Scale the second path until both windows of `pilot` have exactly the same peak."""
+    start = at(block, 0)
+    base = signal.channels.copy()
+    phases = signal.generator.uniform(0, 2 * np.pi, 2)
+
+    def peaks(scale):
+        signal.channels = base.copy()
+        place(signal, scale, phases)
+        samples = unpack(signal.words(start, start + 2 * QUARTER))
+        metrics, exponents, steps = model.block_metrics(samples, spectra[TOP], spectra[BOTTOM])
+        sums = [a + b for a, b in zip(*metrics[pilot])]
+        return sums[first_lag], sums[second_lag]
+
+    # Bisect to the crossing, then scan finely around it
+    low, high = 0.5, 1.5
+    low_sign = np.sign(np.subtract(*peaks(low)))
+    if low_sign == np.sign(np.subtract(*peaks(high))):
+        raise SystemExit("no crossing for the tie")
+    while high - low > 0.002:
+        middle = (low + high) / 2
+        if np.sign(np.subtract(*peaks(middle))) == low_sign:
+            low = middle
+        else:
+            high = middle
+    for scale in np.linspace(low - 0.002, high + 0.002, 200):
+        first, second = peaks(scale)
+        if first == second:
+            signal.channels = base.copy()
+            place(signal, scale, phases)
+            return scale, first
+    raise SystemExit("no exact tie found")
+
+
+def pairing():
+    scenario, pilots, spectra = opening("pairing", "pairing window, shadowed antenna, ties, more than four windows",
+                                        threshold=1000)
+    noise = 40
+    amplitude = amplitude_for(15, noise)
+    signal = Signal(22 * QUARTER, noise, 50)
+
+    # At the pairing window and one past it
+    signal.burst(pilots, at(2, 20), 48, amplitude)
+    signal.burst(pilots, at(4, 20), 49, amplitude)
+    signal.burst(pilots, at(6, 70), -48, amplitude)
+    signal.burst(pilots, at(8, 70), -49, amplitude, bottom_paths=((0, 1.0), (54, 0.5)))
+
+    # Shadowed bottom antenna
+    signal.burst(pilots, at(10, 50), 10, amplitude, bottom_paths=())
+
+    # Equal pair metrics: two tops, then two bottoms
+    signal.burst(pilots, at(12, 20), 25, amplitude, top_paths=((0, 1.0),))
+
+    def second_top(target, scale, phases):
+        target.add(pilots[TOP], at(12, 60), amplitude * 0.9 * scale * np.exp(1j * phases))
+
+    top_scale, top_peak = find_tie(signal, pilots, spectra, 12, TOP, 20, 60, second_top)
+
+    signal.burst(pilots, at(14, 40), -30, amplitude, bottom_paths=((0, 1.0),))
+
+    def second_bottom(target, scale, phases):
+        target.add(pilots[BOTTOM], at(14, 70), amplitude * 0.9 * scale * np.exp(1j * phases))
+
+    bottom_scale, bottom_peak = find_tie(signal, pilots, spectra, 14, BOTTOM, 10, 70, second_bottom)
+
+    # Six top windows in one block, bottom in the next
+    six = ((0, 0.6), (20, 0.9), (40, 0.7), (60, 1.0), (80, 0.65), (100, 0.8))
+    signal.burst(pilots, at(16, 10), 120, amplitude, top_paths=six)
+
+    # Again with the two late windows the weakest, so that neither is ranked or held
+    six = ((0, 1.0), (20, 0.9), (40, 0.95), (60, 0.85), (80, 0.45), (100, 0.5))
+    signal.burst(pilots, at(18, 10), 120, amplitude, top_paths=six)
+
+    scenario.expect(f"+48 reported; +49 none; -48 reported; -49 none, other bottom +5; shadowed none; "
+                    f"top tie at {top_peak} -> lag 20 +25; bottom tie at {bottom_peak} -> lag 40 -30; "
+                    f"six tops -> lag 110 +20; six tops, late ones dropped -> none")
+    scenario.samples(signal.words())
+    scenario.finish()
+    return scenario
+
+
+def chirp_pilot():
+    n = np.arange(QUARTER)
+    return np.exp(-1j * np.pi * n * n / QUARTER)
+
+
+def fullscale():
+    # A chirp top pilot has a flat spectrum, so a clean match saturates the channel metric
+    scenario = Scenario("fullscale", "saturated input, full-scale noise and saturated metrics")
+    pilots = (chirp_pilot(), qpsk_pilot(BOTTOM_SEED))
+    spectra = (conjugate_spectrum(pilots[TOP]), conjugate_spectrum(pilots[BOTTOM]))
+    scenario.pilots(spectra)
+    scenario.configure(threshold=2000)
+    signal = Signal(16 * QUARTER, 300, 60)
+    signal.burst(pilots, at(3, 50), 10, 2500)
+
+    # Full-scale noise, then a hard-clipped burst
+    loud = Signal(16 * QUARTER, 1300, 61)
+    signal.channels[:, at(6, 0):at(10, 0)] = loud.channels[:, at(6, 0):at(10, 0)]
+    signal.channels[:, at(11, 0):] *= 30 / 300
+    signal.burst(pilots, at(11, 90), -20, 4000)
+
+    # Clean top pilot with a weak bottom one
+    signal.burst(pilots, at(13, 40), 48, 600, bottom_paths=((0, 0.15),))
+    scenario.expect("b3 lag 50 +10 saturated; full-scale noise b6..b9 none; b11 lag 90 -20 hard-clipped; "
+                    "b13 lag 40 +48 with the top metric at 32767 in both channels")
+    scenario.samples(signal.words())
+    scenario.finish()
+    return scenario
+
+
+def config():
+    scenario, pilots, spectra = opening("config", "register writes and reads", threshold=None, enable=False)
+    every = (model.ADDRESS_ID, model.ADDRESS_CONTROL, model.ADDRESS_THRESHOLD, model.ADDRESS_FRACTION,
+             model.ADDRESS_WINDOW, model.ADDRESS_ECHO_GAP, model.ADDRESS_STATUS, model.ADDRESS_BLOCK_CYCLES,
+             model.ADDRESS_BLOCK_COUNT, model.ADDRESS_REPORT_COUNT, model.ADDRESS_STATION_TIME)
+
+    # Reset values
+    for address in every:
+        scenario.read(address)
+
+    # Unnamed addresses and read-only registers
+    for address in (0x06, 0x0F, 0x15, 0x20, 0x80, 0xFF):
+        scenario.write(address, 0xFFFFFFFF)
+        scenario.read(address)
+    for address in (model.ADDRESS_ID, model.ADDRESS_BLOCK_COUNT, model.ADDRESS_REPORT_COUNT,
+                    model.ADDRESS_STATION_TIME):
+        scenario.write(address, 0x12345678)
+        scenario.read(address)
+
+    # Unused bits
+    scenario.write(model.ADDRESS_CONTROL, 0xFFFFFFFE)
+    scenario.write(model.ADDRESS_THRESHOLD, 0xABCD05DC)
+    scenario.write(model.ADDRESS_FRACTION, 0x1C0)
+    scenario.write(model.ADDRESS_WINDOW, 0x1AA)
+    scenario.write(model.ADDRESS_ECHO_GAP, 0xF5)
+    for address in every[:6]:
+        scenario.read(address)
+
+    # Ignored opcodes and ignored bits 43:40
+    for opcode in (0x0, 0x5, 0x9, 0xF):
+        scenario.packet(opcode, model.ADDRESS_THRESHOLD, 0x00000010)
+    scenario.packet(model.OPCODE_WRITE, model.ADDRESS_CONTROL, 0x1, ignored=0xA)
+    scenario.packet(model.OPCODE_READ, model.ADDRESS_THRESHOLD, ignored=0x5)
+    scenario.read(model.ADDRESS_CONTROL)
+    scenario.write(model.ADDRESS_STATUS, 0xF)
+    scenario.write(model.ADDRESS_BLOCK_CYCLES, 0)
+    scenario.read(model.ADDRESS_STATUS)
+    scenario.read(model.ADDRESS_BLOCK_CYCLES)
+
+    noise = 40
+    amplitude = amplitude_for(15, noise)
+    signal = Signal(17 * QUARTER, noise, 70)
+
+    # Window 42: +40 pairs, +45 does not
+    signal.burst(pilots, at(2, 30), 40, amplitude)
+    signal.burst(pilots, at(4, 30), 45, amplitude)
+    scenario.samples(signal.words(0, at(6, 0)))
+    scenario.pause()
+    for address in every[6:]:
+        scenario.read(address)
+    scenario.write(model.ADDRESS_BLOCK_CYCLES, 0x5A5A)
+    scenario.read(model.ADDRESS_BLOCK_CYCLES)
+
+    # Highest threshold finds nothing
+    scenario.write(model.ADDRESS_THRESHOLD, 0x7FFF)
+    signal.burst(pilots, at(7, 30), 10, amplitude)
+    scenario.samples(signal.words(at(6, 0), at(9, 0)))
+    scenario.pause()
+    scenario.read(model.ADDRESS_BLOCK_COUNT)
+    scenario.read(model.ADDRESS_REPORT_COUNT)
+
+    # Detection off finds nothing
+    scenario.write(model.ADDRESS_THRESHOLD, 1500)
+    scenario.write(model.ADDRESS_CONTROL, 0)
+    signal.burst(pilots, at(10, 30), 10, amplitude)
+    scenario.samples(signal.words(at(9, 0), at(12, 0)))
+    scenario.pause()
+
+    # Low fraction picks the weak first path
+    scenario.write(model.ADDRESS_CONTROL, 1)
+    scenario.write(model.ADDRESS_FRACTION, 0x20)
+    signal.burst(pilots, at(13, 30), 10, amplitude, top_paths=((0, 0.5), (4, 1.0)))
+    scenario.samples(signal.words(at(12, 0)))
+    scenario.read(model.ADDRESS_THRESHOLD)
+    scenario.read(model.ADDRESS_FRACTION)
+    scenario.expect("every register; window 42: +40 reported, +45 none; threshold 0x7FFF none; "
+                    "disabled none; fraction 1/8: lag 30 +10")
+    scenario.finish()
+    return scenario
+
+
+def core_reset():
+    scenario, pilots, spectra = opening("core_reset", "core reset in mid-traffic and the first accesses after it")
+    noise = 60
+    amplitude = amplitude_for(12, noise)
+    before = Signal(at(5, 64), noise, 80)
+    before.burst(pilots, at(2, 40), 10, amplitude)
+
+    # Burst cut by the reset: its pilots begin 40 samples before it
+    cut = at(5, 64) - 40
+    before.burst(pilots, cut, 0, amplitude)
+    scenario.samples(before.words())
+
+    # Reset between blocks, ignored word, first word
+    scenario.command(model.COMMAND_CORE_RESET, 6)
+    scenario.command(model.COMMAND_IGNORED_EDGE)
+    scenario.read(model.ADDRESS_ID)
+    scenario.command(model.COMMAND_FIRST_EDGE)
+    scenario.read(model.ADDRESS_STATUS)
+    scenario.read(model.ADDRESS_ID)
+    scenario.read(model.ADDRESS_CONTROL)
+    scenario.read(model.ADDRESS_THRESHOLD)
+    scenario.configure(threshold=2000)
+
+    after = Signal(8 * QUARTER, noise, 81)
+    after.add(pilots[TOP], -40, after.gains(amplitude))
+    after.add(pilots[BOTTOM], -40, after.gains(amplitude))
+    after.burst(pilots, at(1, 100), -12, amplitude)
+    after.burst(pilots, at(4, 30), -15, amplitude)
+    scenario.expect("b2 lag 40 +10; reset; cut burst none; b1 lag 100 -12 (first block after the reset); "
+                    "b4 lag 30 -15")
+    scenario.cycles_since_sample = None
+    scenario.samples(after.words())
+    scenario.finish()
+    return scenario
+
+
+def tref_reset():
+    scenario, pilots, spectra = opening("tref_reset", "station time resets at several phases during bursts")
+    scenario.model_options["mask_time_valid"] = True
+    noise = 100
+    signal = Signal(13 * QUARTER, noise, 90)
+    bursts = ((2, 10, 20), (4, 60, -10), (6, 0, 30), (8, 110, 8), (10, 40, 0))
+    for block, lag, delay in bursts:
+        signal.burst(pilots, at(block, lag), delay, amplitude_for(10, noise))
+    words = signal.words()
+
+    # Resets near the first sample of a reported quarter, and in between
+    resets = {at(2, 0) - 1: (3, 0), at(4, 0): (5, 4), at(5, 64): (2, 9), at(6, 0) + 1: (8, 12),
+              at(8, 0) - 2: (3, 6), at(9, 100): (4, 2), at(10, 0): (2, 13)}
+    position = 0
+    for index in sorted(resets):
+        scenario.samples(words[position:index])
+        scenario.command(model.COMMAND_TREF_RESET, *resets[index])
+        position = index
+    scenario.samples(words[position:])
+    scenario.expect("five bursts; seven tref resets")
+    scenario.finish()
+    return scenario
+
+
+def stall():
+    scenario, pilots, spectra = opening("stall", "bursts and reads while the report stream stalls")
+    noise = 100
+    signal = Signal(11 * QUARTER, noise, 100)
+    signal.burst(pilots, at(2, 50), 15, amplitude_for(10, noise))
+    signal.burst(pilots, at(3, 110), 30, amplitude_for(10, noise))
+    signal.burst(pilots, at(5, 20), -20, amplitude_for(8, noise))
+    signal.burst(pilots, at(7, 90), 4, amplitude_for(8, noise))
+    signal.burst(pilots, at(9, 64), -40, amplitude_for(10, noise))
+    reads = {}
+    for offset in range(100, 11 * QUARTER, 97):
+        reads[offset] = [(model.OPCODE_READ, (model.ADDRESS_ID, model.ADDRESS_STATUS,
+                                              model.ADDRESS_THRESHOLD)[offset % 3], 0)]
+    scenario.samples(signal.words(), packets_between=reads)
+    scenario.expect("five bursts, a crossing and a deferred pair, reads every 97 samples")
+    scenario.finish()
+    return scenario
+
+
+def pilot_write():
+    scenario, pilots, spectra = opening("pilot_write", "identical pilot rewrites in traffic, then new pilots")
+    noise = 80
+    amplitude = amplitude_for(10, noise)
+    signal = Signal(14 * QUARTER, noise, 110)
+    signal.burst(pilots, at(2, 30), 20, amplitude)
+    signal.burst(pilots, at(4, 70), -10, amplitude)
+
+    # Rewrite both pilots, four packets a sample, while block 4 is processed
+    packets = pilot_packets(spectra)
+    between = {}
+    for offset in range(0, len(packets), 4):
+        between[at(6, 0) + offset // 4] = packets[offset:offset + 4]
+    scenario.samples(signal.words(0, at(7, 0)), packets_between=between)
+
+    # New pilots after a pause: a burst with them is found, one with the old ones is not
+    new_pilots, new_spectra = standard_pilots(NEW_TOP_SEED, NEW_BOTTOM_SEED)
+    scenario.pause()
+    scenario.pilots(new_spectra)
+    signal.burst(new_pilots, at(8, 40), 12, amplitude)
+    signal.burst(pilots, at(10, 40), 12, amplitude)
+    signal.burst(new_pilots, at(12, 100), -30, amplitude)
+    scenario.samples(signal.words(at(7, 0)))
+    scenario.expect("lag 30 +20; lag 70 -10 during the rewrite; new pilots: lag 40 +12; old pilots none; "
+                    "lag 100 -30")
+    scenario.finish()
+    return scenario
+
+
+def overrun():
+    scenario, pilots, spectra = opening("overrun", "write FIFO and output FIFO overflow", enable=False)
+    scenario.model_options["stall_on_read"] = True
+    noise = 200
+    signal = Signal(700, noise, 120)
+    scenario.samples(signal.words(), gap=0)
+
+    # Status reads while the stream is held: nine fit, the rest are dropped
+    scenario.pause()
+    for count in range(12):
+        scenario.read(model.ADDRESS_STATUS)
+        scenario.pause(20)
+    scenario.command(model.COMMAND_DRAIN)
+    scenario.read(model.ADDRESS_STATUS)
+    scenario.write(model.ADDRESS_STATUS, 0x7)
+    scenario.read(model.ADDRESS_STATUS)
+
+    # Detection works again after a core reset
+    scenario.command(model.COMMAND_CORE_RESET, 4)
+    scenario.pause(10)
+    scenario.configure(threshold=2000)
+    after = Signal(5 * QUARTER, noise, 121)
+    after.burst(pilots, at(2, 60), 25, amplitude_for(10, noise))
+    scenario.cycles_since_sample = None
+    scenario.samples(after.words())
+    scenario.expect("overrun and report_dropped set, cleared; after a reset lag 60 +25")
+    scenario.finish()
+    return scenario
+
+
+SCENARIOS = {
+    "workload": workload,
+    "lags": lags,
+    "boundary": boundary,
+    "echo": echo,
+    "pairing": pairing,
+    "fullscale": fullscale,
+    "config": config,
+    "core_reset": core_reset,
+    "tref_reset": tref_reset,
+    "stall": stall,
+    "pilot_write": pilot_write,
+    "overrun": overrun,
+}
+
+
+# Files
+
+def input_line(gap, command, tag, data):
+    return f"{(gap << 50) | (command << 49) | (tag << 48) | data:016X}"
+
+
+def write_files(scenario, reports, responses):
+    CASES.mkdir(parents=True, exist_ok=True)
+    header = ["// generated by model/gen_vectors.py; do not edit", f"// {scenario.name}: {scenario.description}"]
+    with open(CASES / f"{scenario.name}.in.hex", "w") as handle:
+        lines = header + [input_line(*line) for line in scenario.lines] + ["F" * 16]
+        handle.write("\n".join(lines) + "\n")
+    with open(CASES / f"{scenario.name}.exp.hex", "w") as handle:
+        lines = header + model.expected_lines(reports, responses)
+        handle.write("\n".join(lines) + "\n")
+
+
+def describe(word):
+    lag = (word >> 55) & 0x7F
+    delay = model.signed(word >> 47, 8)
+    metric = (word >> 32) & 0x7FFF
+    return f"lag {lag} delay {delay:+d} metric {metric}"
+
+
+def generate(name):
+    scenario = SCENARIOS[name]()
+    started = time.time()
+    runner = model.Model(**scenario.model_options)
+    reports, responses = runner.run(scenario.lines)
+    elapsed = time.time() - started
+    write_files(scenario, reports, responses)
+    shift_two = sum(1 for record in runner.blocks for shift in record.steps if shift == 2)
+    print(f"{name}: {len(runner.blocks)} blocks, {len(reports)} reports, {len(responses)} responses, "
+          f"{scenario.cycles()} cycles, {shift_two} steps at shift 2, model {elapsed:.1f} s")
+    for text in scenario.intent:
+        print(f"  intended: {text}")
+    for report in reports:
+        print(f"  report: {describe(report.word)} quarter from sample {report.quarter_index}, "
+              f"block ends at sample {report.block_index}")
+    return elapsed
+
+
+# Flat metric sweep
+
+def sweep():
+    pilots, spectra = standard_pilots()
+    for label, noise, snr in (("noiseless", 0, None), ("10 dB", 100, 10)):
+        amplitude = 400 if snr is None else amplitude_for(snr, noise)
+        values = ([], [])
+        base = Signal(2 * QUARTER, noise, 7)
+        for lag in range(QUARTER):
+            signal = Signal(2 * QUARTER, 0, 8)
+            signal.channels = base.channels.copy()
+            signal.burst(pilots, lag, 0, amplitude)
+            samples = unpack(signal.words())
+            metrics, exponents, steps = model.block_metrics(samples, spectra[TOP], spectra[BOTTOM])
+            for pilot in (TOP, BOTTOM):
+                values[pilot].append(metrics[pilot][0][lag] + metrics[pilot][1][lag])
+        for pilot, name in ((TOP, "top"), (BOTTOM, "bottom")):
+            print(f"sweep {label}: {name} pilot metric over lags 0..127: min {min(values[pilot])} "
+                  f"max {max(values[pilot])} mean {np.mean(values[pilot]):.0f}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the Mesa-BPD test vectors.")
+    parser.add_argument("names", nargs="*", help="scenarios to write (default: all)")
+    parser.add_argument("--list", action="store_true", help="list the scenarios")
+    parser.add_argument("--sweep", action="store_true", help="print the metric of one burst over every lag")
+    args = parser.parse_args()
+    if args.list:
+        print("\n".join(SCENARIOS))
+        return 0
+    if args.sweep:
+        sweep()
+        return 0
+    names = args.names or list(SCENARIOS)
+    for name in names:
+        if name not in SCENARIOS:
+            print(f"unknown scenario {name}")
+            return 2
+    total = sum(generate(name) for name in names)
+    print(f"model time {total:.1f} s for {len(names)} scenarios")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

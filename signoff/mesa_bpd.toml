@@ -1,0 +1,52 @@
+include = "signoff/mesa_bpd.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mesa_bpd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mesa_bpd_shift.sdc"]
+
+# Kit SRAMs
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and the chains are stitched by location after global placement"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_time.gray_count*"]
+reason = "station time Gray count from the clk_tref domain, one bit changes per clk_tref edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_tref_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_tref_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers in the shift mode, so the resets are held static by the tester"
