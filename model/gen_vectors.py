@@ -246,13 +246,21 @@ def lags():
     noise = 60
     amplitude = amplitude_for(12, noise)
     signal = Signal(14 * QUARTER, noise, 20)
+    signal.burst(pilots, at(1, 20), 6, amplitude)
     signal.burst(pilots, at(2, 0), 0, amplitude)
     signal.burst(pilots, at(4, 64), 0, amplitude)
     signal.burst(pilots, at(6, 127), 0, amplitude)
     signal.burst(pilots, at(8, 127), 1, amplitude)
     signal.burst(pilots, at(11, 0), -1, amplitude)
-    scenario.expect("lag 0 +0; lag 64 +0; lag 127 +0 carried; lag 127 +1; lag 0 -1")
+    scenario.expect("lag 20 +6 in the first block; lag 0 +0; lag 64 +0; lag 127 +0 carried; lag 127 +1; "
+                    "lag 0 -1")
     scenario.samples(signal.words())
+
+    # Window carried with three lags below threshold at the block end, joined by an echo at lag 5
+    tail = Signal(18 * QUARTER, noise, 21)
+    tail.burst(pilots, at(16, 124), 20, amplitude, top_paths=((0, 0.7), (9, 1.0)))
+    scenario.expect("b16 lag 124 with an echo at b17 lag 5, one window -> lag 124 +20")
+    scenario.samples(tail.words(at(15, 0)))
     scenario.finish()
     return scenario
 
@@ -305,6 +313,48 @@ def many_maxima(pilots, spectra, threshold, fraction, echo_gap):
     raise SystemExit("no stretch with more than eight rising maxima found")
 
 
+def sixth_maximum(pilots, spectra, threshold, echo_gap):
+    """Noise-free stretch of four quarters whose top window, carried from its block 2 into block 3,
+    has a sixth rising maximum with bit 7 set, and the fraction that makes that maximum the pick by
+    less than 128 above the second threshold. The stretch must give that one report and no other."""
+    paths = tuple((2 * index, float(power)) for index, power in enumerate(np.geomspace(0.2, 1.0, 10)))
+    for seed in range(200):
+        stretch = Signal(4 * QUARTER, 0, seed)
+        stretch.burst(pilots, QUARTER + 108, 20, 300, top_paths=paths)
+        samples = unpack(stretch.words())
+
+        # Follow the top windows over blocks 2 and 3
+        search = model.PilotSearch(TOP)
+        for block in (2, 3):
+            first = QUARTER * (block - 1)
+            metrics, exponents, steps = model.block_metrics(samples[first:first + 2 * QUARTER],
+                                                            spectra[TOP], spectra[BOTTOM])
+            above = [m0 >= threshold or m1 >= threshold for m0, m1 in zip(*metrics[TOP])]
+            sums = [m0 + m1 for m0, m1 in zip(*metrics[TOP])]
+            closed = search.first_pass(block, above, sums, echo_gap)
+        window = next((entry for entry in closed if entry.carried), None)
+        if window is None or len(window.maxima) < 7 or not window.maxima[5][1] & 0x80:
+            continue
+
+        # Take the largest fraction whose second threshold the sixth maximum still reaches
+        values = [value for lag, value in window.maxima]
+        fraction = max(f for f in range(256) if (window.peak * f) >> 8 <= values[5])
+        second = (window.peak * fraction) >> 8
+        if fraction > 0xE0 or values[4] >= second or values[5] - second >= 128:
+            continue
+
+        # Run the stretch alone and keep it when it gives the one report
+        trial = Scenario("stretch", "")
+        trial.pilots(spectra)
+        trial.configure(threshold=threshold, fraction=fraction, echo_gap=echo_gap)
+        trial.samples(stretch.words())
+        reports, responses = model.Model().run(trial.lines)
+        lag = window.maxima[5][0]
+        if len(reports) == 1 and (reports[0].word >> 55) & 0x7F == lag:
+            return stretch, fraction, lag, values[5] - second
+    raise SystemExit("no stretch with a sixth maximum found")
+
+
 def boundary():
     scenario, pilots, spectra = opening("boundary", "pairs and windows across block boundaries", threshold=900)
     noise = 40
@@ -340,6 +390,14 @@ def boundary():
     scenario.samples(signal.words(at(18, 0)))
     scenario.expect(f"{count} rising maxima in b18: pick at the kept lag {kept}, not {exact}; "
                     f"bottom at b19 lag 40")
+
+    # Noise-free stretch: a carried window picked at its sixth maximum, just above the second threshold
+    stretch, fraction, lag, margin = sixth_maximum(pilots, spectra, threshold, 8)
+    scenario.pause()
+    scenario.write(model.ADDRESS_FRACTION, fraction)
+    scenario.samples(stretch.words())
+    scenario.expect(f"fraction {fraction}: sixth rising maximum in b23 at lag {lag}, {margin} above the "
+                    f"second threshold; bottom at b24")
     scenario.finish()
     return scenario
 
@@ -466,6 +524,32 @@ def pairing():
                     f"top tie at {top_peak} -> lag 20 +25; bottom tie at {bottom_peak} -> lag 40 -30; "
                     f"six tops -> lag 110 +20; six tops, late ones dropped -> none")
     scenario.samples(signal.words())
+
+    # Held top with a carried bottom that three stronger bottoms of the next block push to fourth place
+    tail = Signal(32 * QUARTER, noise, 51)
+    tail.add(pilots[TOP], at(24, 100), tail.gains(amplitude))
+    tail.add(pilots[BOTTOM], at(24, 125), tail.gains(amplitude * np.sqrt(0.5)))
+    for lag in (30, 50, 70):
+        tail.add(pilots[BOTTOM], at(25, lag), tail.gains(amplitude))
+
+    # The same with the pilots swapped
+    tail.add(pilots[BOTTOM], at(27, 100), tail.gains(amplitude))
+    tail.add(pilots[TOP], at(27, 125), tail.gains(amplitude * np.sqrt(0.5)))
+    for lag in (30, 50, 70):
+        tail.add(pilots[TOP], at(28, lag), tail.gains(amplitude))
+
+    # Third strongest top, whose first path is above threshold but below the second threshold. The
+    # two stronger tops come in channel 1 alone, so that they do not dilute the third in channel 0.
+    channel0 = np.array((1, 0))
+    channel1 = np.array((0, 1))
+    tail.add(pilots[TOP], at(31, 0), tail.gains(amplitude) * channel1)
+    tail.add(pilots[TOP], at(31, 25), tail.gains(amplitude * np.sqrt(0.85)) * channel1)
+    tail.add(pilots[TOP], at(31, 67), tail.gains(amplitude * np.sqrt(0.25)) * channel0)
+    tail.add(pilots[TOP], at(31, 70), tail.gains(amplitude * np.sqrt(0.6)) * channel0)
+    tail.add(pilots[BOTTOM], at(31, 78), tail.gains(amplitude * np.sqrt(0.6)) * channel0)
+    scenario.expect("held top b24 lag 100, carried bottom fourth of four -> lag 100 +25; the same swapped -> "
+                    "lag 125 -25; tops at 0, 25 and 67..70 -> lag 70 +8")
+    scenario.samples(tail.words(at(23, 0)))
     scenario.finish()
     return scenario
 
@@ -496,6 +580,15 @@ def fullscale():
     scenario.expect("b3 lag 50 +10 saturated; full-scale noise b6..b9 none; b11 lag 90 -20 hard-clipped; "
                     "b13 lag 40 +48 with the top metric at 32767 in both channels")
     scenario.samples(signal.words())
+
+    # Noise-free bottom pilot alone in channel 0 with every sample at magnitude 256, so that the window
+    # power at its lag is exactly 2^23 and its reciprocal word is 0xBFFF
+    tail = Signal(20 * QUARTER, 0, 62)
+    tail.add(pilots[TOP], at(18, 30), np.array((0, 600)))
+    tail.add(pilots[BOTTOM], at(18, 40), np.array((128 * np.sqrt(2) * (1 + 1j), 0)))
+    scenario.expect("b18 top lag 30 in channel 1, bottom lag 40 in channel 0 at a window power of 2^23 -> "
+                    "lag 30 +10")
+    scenario.samples(tail.words(at(17, 0)))
     scenario.finish()
     return scenario
 
@@ -609,10 +702,21 @@ def core_reset():
     after.add(pilots[BOTTOM], -40, after.gains(amplitude))
     after.burst(pilots, at(1, 100), -12, amplitude)
     after.burst(pilots, at(4, 30), -15, amplitude)
-    scenario.expect("b2 lag 40 +10; reset; cut burst none; b1 lag 100 -12 (first block after the reset); "
-                    "b4 lag 30 -15")
     scenario.cycles_since_sample = None
     scenario.samples(after.words())
+
+    # Reset during the load of block 7, read the counters, then a burst in the first block
+    scenario.command(model.COMMAND_CORE_RESET, 6)
+    for address in (model.ADDRESS_STATUS, model.ADDRESS_BLOCK_CYCLES, model.ADDRESS_BLOCK_COUNT,
+                    model.ADDRESS_REPORT_COUNT, model.ADDRESS_CONTROL):
+        scenario.read(address)
+    scenario.configure(threshold=2000)
+    last = Signal(4 * QUARTER, noise, 82)
+    last.burst(pilots, at(1, 60), 20, amplitude)
+    scenario.expect("b2 lag 40 +10; reset; cut burst none; b1 lag 100 -12 (first block after the reset); "
+                    "b4 lag 30 -15; reset in a load; b1 lag 60 +20")
+    scenario.cycles_since_sample = None
+    scenario.samples(last.words())
     scenario.finish()
     return scenario
 
