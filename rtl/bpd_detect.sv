@@ -143,9 +143,11 @@ module bpd_detect
     end
   end
 
+  // The gate also opens while rst_n is low, so gated registers with a reset see
+  // clock edges during reset even when a simulation starts with rst_n already low.
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (gate_enable),
+    .enable      (gate_enable || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

@@ -129,9 +129,11 @@ module bpd_input (
   logic        storage_clk;
   logic [47:0] fifo_word [8];
 
+  // The gate also opens while rst_n is low, so gated registers with a reset see
+  // clock edges during reset even when a simulation starts with rst_n already low.
   clock_gate u_fifo_gate (
     .clk         (clk),
-    .enable      (push),
+    .enable      (push || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (storage_clk)
   );

@@ -52,9 +52,11 @@ module bpd_lane #(
 
   assign datapath_enable = issue_valid | (|stage_valid);
 
+  // The gate also opens while rst_n is low, so gated registers with a reset see
+  // clock edges during reset even when a simulation starts with rst_n already low.
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (datapath_enable),
+    .enable      (datapath_enable || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

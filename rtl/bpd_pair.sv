@@ -55,9 +55,11 @@ module bpd_pair (
 
   assign pair_busy = busy;
 
+  // The gate also opens while rst_n is low, so gated registers with a reset see
+  // clock edges during reset even when a simulation starts with rst_n already low.
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (peak_start || busy),
+    .enable      (peak_start || busy || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

@@ -57,9 +57,11 @@ module bpd_peak (
     end
   end
 
+  // The gate also opens while rst_n is low, so gated registers with a reset see
+  // clock edges during reset even when a simulation starts with rst_n already low.
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (peak_start || active),
+    .enable      (peak_start || active || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

@@ -53,9 +53,11 @@ module bpd_report (
   logic        storage_clk;
   logic [63:0] fifo_word [8];
 
+  // The gate also opens while rst_n is low, so gated registers with a reset see
+  // clock edges during reset even when a simulation starts with rst_n already low.
   clock_gate u_fifo_gate (
     .clk         (clk),
-    .enable      (report_push | response_push),
+    .enable      (report_push || response_push || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (storage_clk)
   );
