@@ -402,3 +402,84 @@ Report latency
     after the next block's pair search, about 4,352 + 4,100 = 8,450 cycles
     after the first block's last sample, within the two block periods (8,704
     cycles) of the specification.
+
+Floorplan
+---------
+
+The outline is derived from the first synthesis of the full RTL (run 01 in
+``runs/``), not from the early estimate:
+
+==============================  ======================================================
+Quantity                        Derivation
+==============================  ======================================================
+Cell area after synthesis       912,935 µm² without synthesis buffers, 9,007 flip-flops
+Scan                            14.5 µm² more for each flip-flop (scan flop over plain)
+Clock tree and repair           18% more
+Cell area at sign-off           (912,935 + 9,007 x 14.5) x 1.18 = 1,231,400 µm²
+Macros                          4 banks, 4 pilots and 2 rings: 728,718 µm²
+Core at 52%                     (1,231,400 + 728,718) / 0.52 = 3,769,500 µm²
+Core at 1.6:1                   2,455.68 x 1,534.68 µm (site and row multiples)
+Die                             2,475.84 x 1,557.36 µm
+==============================  ======================================================
+
+The macros stand in two columns on the west side, about a 40 µm corridor for
+wires between channels. From south to north:
+
+=====================  ===========  ======================================================
+Row                    Orientation  Faces
+=====================  ===========  ======================================================
+P0, P1 (pilots)        MX           pins up, into the pilot channel
+P2, P3 (pilots)        R0           pins down, into the pilot channel
+B0, B1 (banks)         MX           pins up, into the lane channel
+B2, B3 (banks)         R0           pins down, into the lane channel
+R0, R1 (rings)         MX           pins up, into the input strip under the sample pins
+=====================  ===========  ======================================================
+
+Every SRAM has its pins on one long edge. A pin edge keeps 40 µm clear of
+cells, because half of a bank's 150 signal pins pass any point of its edge
+and Metal3 and Metal5 give about 2.1 tracks per µm after the straps with a
+50% routing margin (75 / 2.1 = 36 µm). The ends of a macro keep 20 µm, so the
+corridor between the two macros of a row is 40 µm, and the backs keep 10 µm.
+The pilot channel is 117 µm high: twice the 40 µm keep-out plus rows for the
+262 read registers and the select (about 1,200 cells). The input strip under
+the north edge is 203 µm: the rings' keep-out plus the input unit (about
+7,000 cells at 65%). The lane channel between the bank rows takes the rest of
+the height, 649 µm, and opens east into the detection, pairing and report
+area, which fills the east third of the core.
+
+Pins
+    The sample stream stands on the north edge over the west half, west to
+    east ``in_i0[0]`` to ``in_i0[11]``, then ``in_q0``, ``in_i1``, ``in_q1``,
+    ``in_tag`` and ``in_valid``. The report bus follows east of it,
+    ``rpt_data[0]`` to ``rpt_data[63]``, then ``rpt_valid`` and ``rpt_ready``.
+    ``clk_core`` enters on the west edge at the lane channel. ``clk_tref``,
+    the resets and the scan ports are on the south edge, east part.
+
+Layers
+    Signals use Metal1 to Metal5. The grid uses Metal1 rails and vertical
+    TopMetal1 straps (4 µm wide at a 49.2 µm pitch), which are the block's
+    supply pins, and Metal5 straps over the SRAMs (2 µm at a 12 µm pitch,
+    set by the pilots' shortest supply pin) that meet their Metal4 supply
+    pins. TopMetal2 belongs to the chip.
+
+Clocks and test
+---------------
+
+``clk_core`` is constrained at 7.35 ns and ``clk_tref`` at 100 ns, with no
+timed path between them except the station time synchronizers and the
+resets, which are bounded by ``set_max_delay`` with the hold check removed.
+Both clocks run at 40 ns in the shift mode. Clock gates (``sg13g2_slgcp_1``)
+sit in the lanes, the detection unit, peak search, pairing, the ring write
+FIFO and the output FIFO, with ``scan_en`` on their test enable. Every gate
+also opens while its reset is asserted.
+
+The clock tree is built to 150 ps of slew at the typical corner at every
+clock pin, SRAMs included, with the SRAM clock pins on a branch about 0.8 ns
+earlier than the register leaves at the slow corner. That lead gives the read
+path from each SRAM (5.3 ns clock to output) its margin and covers most of the
+SRAM input hold (about 1.0 ns at the slow corner).
+
+Scan is full scan with ``sg13g2_sdfrbpq_1``: seven chains on ``clk_core`` and
+one on ``clk_tref``, stitched by location after global placement, so that no
+chain crosses a clock domain and none ends on a synchronizer's first stage.
+In the shift mode ``scan_mode`` bypasses the reset synchronizers.

@@ -8,6 +8,7 @@ Builds each scenario as a stream of input words, runs the reference model
     python3 model/gen_vectors.py echo config  write the named scenarios only
     python3 model/gen_vectors.py --list       list the scenarios
     python3 model/gen_vectors.py --sweep      pilot metric of one burst over lags 0 to 127
+    python3 model/gen_vectors.py --out DIR    write into DIR in place of tests/cases
 """
 
 import argparse
@@ -907,7 +908,11 @@ def main():
     parser.add_argument("names", nargs="*", help="scenarios to write (default: all)")
     parser.add_argument("--list", action="store_true", help="list the scenarios")
     parser.add_argument("--sweep", action="store_true", help="print the metric of one burst over every lag")
+    parser.add_argument("--out", type=pathlib.Path, help="folder to write (default: tests/cases)")
     args = parser.parse_args()
+    if args.out:
+        global CASES
+        CASES = args.out
     if args.list:
         print("\n".join(SCENARIOS))
         return 0

@@ -1,0 +1,122 @@
+# Mesa-BPD
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: FORCE
+
+# ----------------------------------------------------------------------------
+# Physical flow: synthesis through placement
+# ----------------------------------------------------------------------------
+
+DESIGN_JSON ?= design.json
+FLOW_DIR ?= build/flow
+THREADS ?= 8
+YOSYS ?= yosys
+OPENROAD ?= openroad
+SIGNOFF_CONFIG ?= signoff/mesa_bpd.toml
+export FLOW_DIR THREADS
+export QT_QPA_PLATFORM ?= offscreen
+
+DESIGN_LIST = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1) 2>/dev/null)
+RTL_FILES = $(call DESIGN_LIST,files)
+RTL_INC = $(call DESIGN_LIST,inc)
+RTL_HEADERS = $(foreach dir,$(RTL_INC),$(wildcard $(dir)/*.svh))
+SDC_FILES := constraints/mesa_bpd_func.sdc constraints/mesa_bpd_shift.sdc
+FLOW_COMMON := flow/setup.tcl $(SDC_FILES)
+RUN_OPENROAD = $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(FLOW_DIR)/logs/$(1).log
+
+.PHONY: synth floorplan macros pins scan pdn global-place place report check-floorplan check-floorplan-global early flow clean-flow
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+macros: $(FLOW_DIR)/3_macros.odb
+pins: $(FLOW_DIR)/4_pins.odb
+scan: $(FLOW_DIR)/5_scan.odb
+pdn: $(FLOW_DIR)/6_pdn.odb
+global-place: $(FLOW_DIR)/7_global.odb
+place: $(FLOW_DIR)/8_place.odb
+report: $(FLOW_DIR)/reports/9_func_summary.txt
+flow: place report check-floorplan
+
+$(FLOW_DIR)/logs:
+	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+
+# Each stage has a stamp that changes only with the content of its script, inputs and upstream checkpoint
+$(FLOW_DIR)/1_synth.stamp: FORCE | $(FLOW_DIR)/logs
+	@scripts/stage_hash.sh $@ flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(RTL_HEADERS)
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp
+	@echo "synth: $(words $(RTL_FILES)) RTL files, log in $(FLOW_DIR)/logs/1_synth.log"
+	RTL_FILES="$(RTL_FILES)" RTL_INC="$(RTL_INC)" $(YOSYS) -q -c flow/synth.tcl -l $(FLOW_DIR)/logs/1_synth.log
+	@grep -E "Chip area|cells$$" $(FLOW_DIR)/reports/1_synth_stat.txt | head -3
+
+define openroad_stage
+$(FLOW_DIR)/$(1).stamp: $(FLOW_DIR)/$(2) FORCE
+	@scripts/stage_hash.sh $$@ flow/$(3).tcl $(FLOW_COMMON) $(FLOW_DIR)/$(2)
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
+	$(call RUN_OPENROAD,$(1)) flow/$(3).tcl
+endef
+$(eval $(call openroad_stage,2_floorplan,1_synth.v,floorplan))
+$(eval $(call openroad_stage,3_macros,2_floorplan.odb,macros))
+$(eval $(call openroad_stage,4_pins,3_macros.odb,pins))
+$(eval $(call openroad_stage,5_scan,4_pins.odb,scan))
+$(eval $(call openroad_stage,6_pdn,5_scan.odb,pdn))
+$(eval $(call openroad_stage,7_global,6_pdn.odb,global_place))
+$(eval $(call openroad_stage,8_place,7_global.odb,place))
+
+# Reports in both modes, a trial global route and a picture
+$(FLOW_DIR)/9_report.stamp: $(FLOW_DIR)/8_place.odb FORCE
+	@scripts/stage_hash.sh $@ flow/report.tcl $(FLOW_COMMON) $(FLOW_DIR)/8_place.odb
+
+$(FLOW_DIR)/reports/9_func_summary.txt: $(FLOW_DIR)/9_report.stamp
+	MODE=shift $(call RUN_OPENROAD,9_report_shift) flow/report.tcl
+	MODE=func $(call RUN_OPENROAD,9_report_func) flow/report.tcl
+	magick $(FLOW_DIR)/reports/9_place.png -resize 900x -colors 32 PNG8:$(FLOW_DIR)/reports/9_place_small.png
+
+# Floorplan targets on the placed design
+check-floorplan: $(FLOW_DIR)/8_place.odb
+	$(call RUN_OPENROAD,check_floorplan) scripts/check_floorplan.tcl
+
+# The same targets on the globally placed design, for CI
+check-floorplan-global: $(FLOW_DIR)/7_global.odb
+	FLOORPLAN_ODB=$(FLOW_DIR)/7_global.odb $(call RUN_OPENROAD,check_floorplan_global) scripts/check_floorplan.tcl
+
+# Constraints and taps by the sign-off command, on the placed design
+early: $(FLOW_DIR)/7_global.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_global.odb
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+# ----------------------------------------------------------------------------
+# Verification and the test command
+# ----------------------------------------------------------------------------
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: sim vectors check-vectors function test
+
+# Twelve testbench runs under Verilator, outside the sign-off command
+sim:
+	scripts/sim.sh
+
+# Regenerate the vectors from the reference model
+vectors:
+	python3 model/gen_vectors.py
+
+# Hold the committed vectors to the generator
+check-vectors:
+	rm -rf build/vectors && mkdir -p build/vectors
+	python3 model/gen_vectors.py --out build/vectors/cases > build/vectors/gen.log
+	diff -r -q tests/cases build/vectors/cases
+	@echo "check-vectors: tests/cases matches model/gen_vectors.py"
+
+# Lock, design, bench and mutants by the sign-off command
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff-function
+
+# The test command: function, the flow through global placement with its checks, the early sign-off
+# run and the floorplan check
+test:
+	scripts/test.sh

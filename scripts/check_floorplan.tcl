@@ -1,0 +1,274 @@
+# Floorplan targets on the placed design
+
+set flow_dir $::env(FLOW_DIR)
+set odb $flow_dir/8_place.odb
+if {[info exists ::env(FLOORPLAN_ODB)]} {
+    set odb $::env(FLOORPLAN_ODB)
+}
+read_db $odb
+puts "check_floorplan: $odb"
+
+set block [ord::get_db_block]
+set failures 0
+proc result {ok message} {
+    global failures
+    if {$ok} {
+        puts "  pass  $message"
+    } else {
+        puts "  FAIL  $message"
+        incr failures
+    }
+}
+proc um {value} {
+    return [ord::dbu_to_microns $value]
+}
+proc plain {name} {
+    return [string map {\\ {}} $name]
+}
+set ports {}
+foreach bterm [$block getBTerms] {
+    dict set ports [plain [$bterm getName]] $bterm
+}
+
+# Utilization and aspect ratio
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $used / $core_area}]
+result [expr {$utilization >= 47.0 && $utilization <= 57.0}] [format "utilization %.1f%% (47 to 57)" $utilization]
+set aspect [expr {double([$core dx]) / [$core dy]}]
+result [expr {$aspect >= 1.5 && $aspect <= 1.7}] [format "aspect ratio %.3f (1.5 to 1.7)" $aspect]
+
+# Macros by master, ordered by the index in their names
+proc macros_of {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $pattern [[$inst getMaster] getName]]} continue
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp {.*\[(\d+)\]} $name -> index] && ![regexp {(\d+)\D*$} $name -> index]} {
+            set index -1
+        }
+        lappend found [list $index $inst]
+    }
+    return [lmap pair [lsort -integer -index 0 $found] {lindex $pair 1}]
+}
+set pilots [macros_of RM_IHPSG13_1P_64x64*]
+set banks [macros_of RM_IHPSG13_2P_256x32*]
+set rings [macros_of RM_IHPSG13_1P_256x48*]
+result [expr {[llength $pilots] == 4 && [llength $banks] == 4 && [llength $rings] == 2}] \
+    "ten macros: [llength $pilots] pilots, [llength $banks] banks, [llength $rings] rings"
+
+# Rows from south to north, each with its pins toward its channel
+set plan [list \
+    P0 [lindex $pilots 0] MX  P1 [lindex $pilots 1] MX \
+    P2 [lindex $pilots 2] R0  P3 [lindex $pilots 3] R0 \
+    B0 [lindex $banks 0] MX   B1 [lindex $banks 1] MX \
+    B2 [lindex $banks 2] R0   B3 [lindex $banks 3] R0 \
+    R0 [lindex $rings 0] MX   R1 [lindex $rings 1] MX]
+set previous_top [$core yMin]
+foreach {label inst orient} $plan {
+    if {$inst eq ""} continue
+    set box [$inst getBBox]
+    result [expr {[$inst getOrient] eq $orient}] "$label [$inst getName] orientation [$inst getOrient] ($orient)"
+    set row_index [expr {[lsearch -exact {P0 P1 P2 P3 B0 B1 B2 B3 R0 R1} $label] / 2}]
+    set bottoms($row_index,[expr {[string index $label 1] % 2}]) [list [$box yMin] [$box xMin] [$box yMax]]
+}
+for {set row 0} {$row < 5} {incr row} {
+    if {![info exists bottoms($row,0)] || ![info exists bottoms($row,1)]} continue
+    lassign $bottoms($row,0) west_y west_x west_top
+    lassign $bottoms($row,1) east_y east_x east_top
+    result [expr {$west_y == $east_y && $west_x < $east_x && $west_y >= $previous_top}] \
+        "row [lindex {P0/P1 P2/P3 B0/B1 B2/B3 R0/R1} $row] level, even index to the west, above the row below"
+    set previous_top $west_top
+}
+
+# Keep-outs: a blockage tied to each macro, reaching past every side that faces the core
+set keepout_min 10.0
+set pin_keepout_min 20.0
+foreach {label inst orient} $plan {
+    if {$inst eq ""} continue
+    set box [$inst getBBox]
+    set found 0
+    foreach blockage [$block getBlockages] {
+        if {[$blockage getInstance] ne $inst} continue
+        set area [$blockage getBBox]
+        set margins [list \
+            [expr {[$box xMin] - [$area xMin]}] [expr {[$box yMin] - [$area yMin]}] \
+            [expr {[$area xMax] - [$box xMax]}] [expr {[$area yMax] - [$box yMax]}]]
+        set limits [list \
+            [expr {[$box xMin] - [$core xMin]}] [expr {[$box yMin] - [$core yMin]}] \
+            [expr {[$core xMax] - [$box xMax]}] [expr {[$core yMax] - [$box yMax]}]]
+        set pin_side [expr {[$inst getOrient] eq "R0" ? 1 : 3}]
+        set found 1
+        foreach margin $margins limit $limits side {0 1 2 3} {
+            set need [ord::microns_to_dbu [expr {$side == $pin_side ? $pin_keepout_min : $keepout_min}]]
+            if {$margin < min($need, $limit)} {
+                set found 0
+            }
+        }
+    }
+    result $found "$label keep-out at least $keepout_min um, $pin_keepout_min um on the pin edge"
+}
+
+# No cell inside a keep-out
+set intruders 0
+foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box xMin] < [$area xMax] && [$area xMin] < [$box xMax] && [$box yMin] < [$area yMax] && [$area yMin] < [$box yMax]} {
+            incr intruders
+        }
+    }
+}
+result [expr {$intruders == 0}] "no cell inside a keep-out ($intruders found)"
+
+# Pin sides and the north order
+set die [$block getDieArea]
+proc side_of {bterm} {
+    global die
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$box yMax] == [$die yMax]} { return north }
+    if {[$box yMin] == [$die yMin]} { return south }
+    if {[$box xMin] == [$die xMin]} { return west }
+    if {[$box xMax] == [$die xMax]} { return east }
+    return inside
+}
+proc bits {name width} {
+    return [lmap bit [lsearch -all [lrepeat $width x] x] {string cat $name "\[" $bit "\]"}]
+}
+set north_order [concat [bits in_i0 12] [bits in_q0 12] [bits in_i1 12] [bits in_q1 12] in_tag in_valid [bits rpt_data 64] rpt_valid rpt_ready]
+set south_pins [concat rst_core_n clk_tref rst_tref_n scan_en scan_mode [bits scan_in 8] [bits scan_out 8]]
+set expected {}
+foreach name $north_order { dict set expected $name north }
+foreach name $south_pins { dict set expected $name south }
+dict set expected clk_core west
+set wrong {}
+set layers_wrong {}
+set north {}
+foreach bterm [$block getBTerms] {
+    set name [plain [$bterm getName]]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set side [side_of $bterm]
+    if {![dict exists $expected $name] || [dict get $expected $name] ne $side} {
+        lappend wrong "$name:$side"
+    }
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    set want [expr {$side in {north south} ? "Metal4" : "Metal3"}]
+    if {$layer ne $want} {
+        lappend layers_wrong "$name:$layer"
+    }
+    if {$side eq "north"} {
+        lappend north [list [[[lindex [$bterm getBPins] 0] getBBox] xMin] $name]
+    }
+}
+result [expr {[llength $wrong] == 0}] "pin sides as planned [lrange $wrong 0 5]"
+result [expr {[llength $layers_wrong] == 0}] "pin layers Metal4 north and south, Metal3 west [lrange $layers_wrong 0 5]"
+set order [lmap pair [lsort -integer -index 0 $north] {lindex $pair 1}]
+result [expr {$order eq $north_order}] "north pins in order, in_i0\[0\] westmost to rpt_ready"
+set west_half [expr {[$die xMax] / 2}]
+set sample_east [lindex [lsort -integer -index 0 $north] [lsearch -exact $order in_valid] 0]
+result [expr {$sample_east < $west_half}] "sample stream within the west half"
+
+# South pins in the east part, beyond the pilot row
+set pilot_east [tcl::mathfunc::max {*}[lmap inst $pilots {[$inst getBBox] xMax}]]
+set south_west [tcl::mathfunc::min {*}[lmap name $south_pins {[[lindex [[dict get $ports $name] getBPins] 0] getBBox] xMin}]]
+result [expr {$south_west > $pilot_east}] "south pins east of the pilot row"
+
+# Layers: signals up to Metal5, supply pins on TopMetal1
+source [file join [file dirname [info script]] .. flow setup.tcl]
+result [expr {$signal_layers eq "Metal1-Metal5"}] "flow signal layers $signal_layers (Metal1-Metal5)"
+set high_pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach pin_box [$bpin getBoxes] {
+            if {[[$pin_box getTechLayer] getRoutingLevel] > 5} {
+                lappend high_pins [$bterm getName]
+            }
+        }
+    }
+}
+result [expr {[llength $high_pins] == 0}] "signal pins on Metal5 or below [lrange $high_pins 0 5]"
+set supply_layers {}
+foreach net {VDD VSS} {
+    foreach bpin [[dict get $ports $net] getBPins] {
+        foreach pin_box [$bpin getBoxes] {
+            lappend supply_layers [[$pin_box getTechLayer] getName]
+        }
+    }
+}
+result [expr {[lsort -unique $supply_layers] eq "TopMetal1"}] "supply pins on [lsort -unique $supply_layers] (TopMetal1)"
+
+# Scan chains: from each scan_in through buffers and scan flops to the scan_out of the same index
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc source_of {net} {
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+            return $driver
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+set flops 0
+set waiting 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    incr flops
+    set driver [source_of [[$inst findITerm SCD] getNet]]
+    if {$driver ne "" && [$driver getInst] eq $inst} {
+        incr waiting
+    }
+}
+if {$waiting == $flops} {
+    puts "  note  scan chains not stitched yet ($flops scan flops), chain check skipped"
+} else {
+    set chained 0
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set net [[dict get $ports "scan_out\[$chain\]"] getNet]
+        set length 0
+        set reached ""
+        while {$net ne "NULL" && $length <= $flops} {
+            set bterm_in [lsearch -inline -all -regexp [lmap bterm [$net getBTerms] {plain [$bterm getName]}] {^scan_in}]
+            if {[llength $bterm_in]} {
+                set reached [lindex $bterm_in 0]
+                break
+            }
+            set driver [driver_of $net]
+            if {$driver eq ""} break
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_sdf* $master]} {
+                incr length
+                set net [[$inst findITerm SCD] getNet]
+            } elseif {[string match sg13g2_buf* $master]} {
+                set net [[$inst findITerm A] getNet]
+            } else {
+                break
+            }
+        }
+        result [expr {$reached eq "scan_in\[$chain\]" && $length > 0}] "chain $chain: $length flops from $reached"
+        incr chained $length
+    }
+    result [expr {$chained == $flops}] "every scan flop on a chain ($chained of $flops)"
+}
+
+if {$failures} {
+    puts "check_floorplan: $failures failure(s)"
+    exit 1
+}
+puts "check_floorplan: all targets met"
