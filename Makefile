@@ -26,7 +26,7 @@ SDC_FILES := constraints/mesa_bpd_func.sdc constraints/mesa_bpd_shift.sdc
 FLOW_COMMON := flow/setup.tcl $(SDC_FILES)
 RUN_OPENROAD = $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(FLOW_DIR)/logs/$(1).log
 
-.PHONY: synth floorplan macros pins scan pdn global-place place report check-floorplan check-floorplan-global early flow clean-flow
+.PHONY: synth floorplan macros pins scan pdn global-place place report check-floorplan early flow clean-flow
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 macros: $(FLOW_DIR)/3_macros.odb
@@ -78,13 +78,9 @@ $(FLOW_DIR)/reports/9_func_summary.txt: $(FLOW_DIR)/9_report.stamp
 check-floorplan: $(FLOW_DIR)/8_place.odb
 	$(call RUN_OPENROAD,check_floorplan) scripts/check_floorplan.tcl
 
-# The same targets on the globally placed design, for CI
-check-floorplan-global: $(FLOW_DIR)/7_global.odb
-	FLOORPLAN_ODB=$(FLOW_DIR)/7_global.odb $(call RUN_OPENROAD,check_floorplan_global) scripts/check_floorplan.tcl
-
 # Constraints and taps by the sign-off command, on the placed design
-early: $(FLOW_DIR)/7_global.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_global.odb
+early: $(FLOW_DIR)/8_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/8_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -116,7 +112,7 @@ check-vectors:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff-function
 
-# The test command: function, the flow through global placement with its checks, the early sign-off
-# run and the floorplan check
+# The test command: function, the flow through placement with its checks, the early sign-off run
+# and the floorplan check
 test:
 	scripts/test.sh

@@ -21,6 +21,7 @@ proc put_pin {name layer x y} {
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -placed_status
 }
 
+# Name the bits of a bus
 proc bus_bits {name width} {
     set bits {}
     for {set bit 0} {$bit < $width} {incr bit} {

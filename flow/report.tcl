@@ -10,8 +10,15 @@ read_constraints [set sdc_$mode]
 estimate_parasitics -placement
 set reports $flow_dir/reports
 
-# Check the constraints of this mode
-if {![check_setup -verbose]} {
+# Check the constraints of this mode.
+# In shift the functional ports carry bounds in place of port delays, which check_setup counts as
+# unconstrained, so there it checks only clocks and loops.
+if {$mode eq "func"} {
+    set clean [check_setup -verbose]
+} else {
+    set clean [check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks]
+}
+if {!$clean} {
     fail "check_setup found unconstrained or unclocked logic in mode $mode"
 }
 

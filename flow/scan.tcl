@@ -4,9 +4,6 @@ source [file join [file dirname [info script]] setup.tcl]
 stage_begin scan
 load_checkpoint $flow_dir/4_pins.odb
 
-# Replace the flops before the power grid is built, because scan_replace fails once it exists.
-# Chains are stitched later, one clock domain to a chain.
-set_dft_config -clock_mixing no_mix
 # Count flops by master
 proc count_flops {} {
     set counts {}
@@ -18,10 +15,15 @@ proc count_flops {} {
     }
     return $counts
 }
+
+# Replace the flops before the power grid is built, because scan_replace crashes on IHP once it exists.
+# Chains are stitched later, one clock domain to a chain.
+set_dft_config -clock_mixing no_mix
 puts "scan: flops before [count_flops]"
 scan_replace
 puts "scan: flops after  [count_flops]"
 
+# Check that no plain flop is left
 set plain [dict filter [count_flops] key sg13g2_df*]
 if {[dict size $plain]} {
     fail "flops left without scan: $plain"
