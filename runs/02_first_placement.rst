@@ -69,3 +69,17 @@ What decided things on the way to this run:
 
 Not run yet: clock tree, routing, parasitic extraction and every sign-off
 check after placement. Scan chains are replaced but not stitched.
+
+Checks seen to fail on a bad input, in the same clone:
+
+- A constraint on a port that does not exist
+  (``set_input_delay ... [get_ports no_such_port]`` added to the functional
+  SDC) stops the floorplan stage: ``FLOW FAIL: ... gave 1 warning(s), first:
+  [WARNING STA-0366] port 'no_such_port' not found.``
+- The floorplan check run on the globally placed database, whose cells are
+  not legalized yet, fails: ``FAIL no cell inside a keep-out (489 found)``.
+  On the detailed placement it reports ``all targets met``.
+
+Not shown failing in a recorded run: the stops on an unconstrained endpoint,
+an illegal macro and an unconnected supply, which the stages check with
+``check_setup``, their own macro check and a supply pin count.
