@@ -1,4 +1,4 @@
 run,commit,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (ns),overflow,DRC,cells,cell area (um2),note
 01,fd8d30d,synthesis,,,,,,52633,912935,first synthesis LANES=2 (55442 with ABC buffers); LANES=1 gives 45645
-02,87e798e,detailed placement,-0.374,-1.916,-0.24 (ideal clocks),not routed,not routed,66700,1174000,clean clone at 8 threads; worst path fraction x peak in bpd_window
+02,87e798e,detailed placement,-0.374,-1.916,-0.237 (ideal clocks),0 (trial global route),not routed,64036,1154873,clean clone at 8 threads; worst path fraction x peak in bpd_window
 03,73732c6,mutants,,,,,,,,all draw 25/30 (bar 26) and control 17/20
