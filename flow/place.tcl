@@ -19,8 +19,8 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
 estimate_parasitics -placement
 
 # Take out chains of rebuffer cells and repair again without buffering.
-# repair_timing strings such chains along paths it cannot mend, and on the first full run a chain
-# of 14 cost the worst path 1.5 ns.
+# repair_timing strings such chains along paths it cannot mend, and here a chain of 14 once cost
+# the worst path 1.5 ns.
 set chained {}
 foreach inst [get_cells -quiet rebuffer*] {
     set input [get_pins -of_objects $inst -filter "direction == input"]
@@ -39,10 +39,6 @@ if {[llength $chained]} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70 -skip_buffering
     estimate_parasitics -placement
 }
-
-# Repair the slews and loads that timing repair left
-repair_design -slew_margin 10 -cap_margin 10
-estimate_parasitics -placement
 
 step "legalization"
 

@@ -43,9 +43,9 @@ The worst paths all run from the sampled peak fraction through the selection
 of a closing window's peak and the 16 x 4 partial products of ``t2`` in
 ``bpd_window``, in one cycle. The fix for the next run is in the RTL: register
 the closing peak before the partial products, one more stage in the offer
-path, which has cycles to spare. A development run of the flow on the RTL of
-commit ``fd8d30d`` reached -0.055 ns, so the 5% target is met or missed by
-placement noise on this path, not by a structural problem.
+path, which has cycles to spare. Run 04 (runs/04_placement_repair.rst) removes the final
+``repair_design`` of the placement stage, which caused this path, and reaches
+-0.055 ns.
 
 What decided things on the way to this run:
 
