@@ -10,7 +10,7 @@ the clock tree. The stage stamps now hash each input by base name and
 content, so a copied build folder keeps its stamps.
 
 The run was made in ``build/flow`` at 8 threads from the RTL and scripts of
-commit ``NEWCOMMIT`` (the stamps of synthesis and placement match that
+commit ``6cebda6`` (the stamps of synthesis and placement match that
 commit's files). A second run with the same scripts gave the same figures.
 
 ==============================  =============  =============

@@ -30,7 +30,7 @@ clone at 8 threads) unless the table says otherwise.
 | Mutants, all modules | 26 of 30 | 25 of 30 | run 03 | open, in `signoff/pending` |
 | Mutants, control logic | 14 of 20 | 17 of 20 | run 03 | met |
 | Cells at first synthesis | about 32,000 (estimate) | 52,633 without ABC buffers, `LANES` = 2 | run 01 | over the estimate, under the 64,000 ceiling |
-| Placed setup WNS, slow corner | within 5% of 7.35 ns (-0.37 ns) | -0.374 ns, TNS -1.92 ns | run 02 | open by 4 ps |
+| Placed setup WNS, slow corner | within 5% of 7.35 ns (-0.37 ns) | -0.055 ns, TNS -0.33 ns (`6cebda6`) | run 04 | met |
 | Utilization, cells and macros | 52% at sign-off | 50.0% placed, before the tree | run 02 | on plan |
 | Outline | about 1.6:1 | 2,475.84 x 1,557.36 µm die, 1.60:1 core | run 02 | met |
 | Floorplan check | rows, orientations, keep-outs, pins, layers | all targets met | `make check-floorplan`, run 02 | met |
