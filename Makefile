@@ -14,6 +14,7 @@ FLOW_DIR ?= build/flow
 THREADS ?= 8
 YOSYS ?= yosys
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 SIGNOFF_CONFIG ?= signoff/mesa_bpd.toml
 export FLOW_DIR THREADS
 export QT_QPA_PLATFORM ?= offscreen
@@ -26,7 +27,7 @@ SDC_FILES := constraints/mesa_bpd_func.sdc constraints/mesa_bpd_shift.sdc
 FLOW_COMMON := flow/setup.tcl $(SDC_FILES)
 RUN_OPENROAD = $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(FLOW_DIR)/logs/$(1).log
 
-.PHONY: synth floorplan macros pins scan pdn global-place place report check-floorplan early flow clean-flow
+.PHONY: synth floorplan macros pins scan pdn global-place place stitch tree cts groute route final gds report check-floorplan early flow clean-flow
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 macros: $(FLOW_DIR)/3_macros.odb
@@ -35,6 +36,13 @@ scan: $(FLOW_DIR)/5_scan.odb
 pdn: $(FLOW_DIR)/6_pdn.odb
 global-place: $(FLOW_DIR)/7_global.odb
 place: $(FLOW_DIR)/8_place.odb
+stitch: $(FLOW_DIR)/9_stitch.odb
+tree: $(FLOW_DIR)/10_tree.odb
+cts: $(FLOW_DIR)/11_cts.odb
+groute: $(FLOW_DIR)/12_groute.odb
+route: $(FLOW_DIR)/13_route.odb
+final: $(FLOW_DIR)/14_final.odb
+gds: $(FLOW_DIR)/14_final.gds
 report: $(FLOW_DIR)/reports/9_func_summary.txt
 flow: place report check-floorplan
 
@@ -64,6 +72,18 @@ $(eval $(call openroad_stage,5_scan,4_pins.odb,scan))
 $(eval $(call openroad_stage,6_pdn,5_scan.odb,pdn))
 $(eval $(call openroad_stage,7_global,6_pdn.odb,global_place))
 $(eval $(call openroad_stage,8_place,7_global.odb,place))
+$(eval $(call openroad_stage,9_stitch,8_place.odb,stitch))
+$(eval $(call openroad_stage,10_tree,9_stitch.odb,tree))
+$(eval $(call openroad_stage,11_cts,10_tree.odb,cts))
+$(eval $(call openroad_stage,12_groute,11_cts.odb,groute))
+$(eval $(call openroad_stage,13_route,12_groute.odb,droute))
+$(eval $(call openroad_stage,14_final,13_route.odb,final))
+
+# Stream the routed block with the kit's layouts
+$(FLOW_DIR)/14_final.gds: $(FLOW_DIR)/14_final.odb scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py $(FLOW_DIR)/14_final.def $@ > $(FLOW_DIR)/logs/14_stream.log 2>&1 \
+		|| { tail -5 $(FLOW_DIR)/logs/14_stream.log; exit 1; }
+	@tail -2 $(FLOW_DIR)/logs/14_stream.log
 
 # Reports in both modes, a trial global route and a picture
 $(FLOW_DIR)/9_report.stamp: $(FLOW_DIR)/8_place.odb FORCE
@@ -77,6 +97,25 @@ $(FLOW_DIR)/reports/9_func_summary.txt: $(FLOW_DIR)/9_report.stamp
 # Floorplan targets on the placed design
 check-floorplan: $(FLOW_DIR)/8_place.odb
 	$(call RUN_OPENROAD,check_floorplan) scripts/check_floorplan.tcl
+
+# Clock tree and SRAM hold figures, one session per corner because several loaded corners mix them
+DB ?= $(FLOW_DIR)/11_cts.odb
+SPEF ?=
+.PHONY: clock-report
+clock-report: $(DB) | $(FLOW_DIR)/logs
+	CORNER=slow DB=$(DB) SPEF=$(SPEF) $(call RUN_OPENROAD,clock_report_slow) scripts/clock_report.tcl
+	CORNER=fast DB=$(DB) SPEF=$(SPEF) $(call RUN_OPENROAD,clock_report_fast) scripts/clock_report.tcl
+	CORNER=typ DB=$(DB) SPEF=$(SPEF) $(call RUN_OPENROAD,clock_report_typ) scripts/clock_report.tcl
+
+# Scan shift through every chain of the final netlist at 25 MHz
+.PHONY: scan-flush xcheck
+scan-flush: $(FLOW_DIR)/14_final.odb
+	SCAN_FLUSH_DIR=build/scan_flush scripts/scan_flush.sh $(FLOW_DIR)/14_final.v $(FLOW_DIR)/reports/9_scan_chains.txt
+
+# Four-state simulation after reset, on the RTL and on the final netlist
+xcheck: $(FLOW_DIR)/14_final.odb
+	XCHECK_DIR=build/xcheck/rtl scripts/xcheck.sh
+	XCHECK_DIR=build/xcheck/final scripts/xcheck.sh $(FLOW_DIR)/14_final.v
 
 # Constraints and taps by the sign-off command, on the placed design
 early: $(FLOW_DIR)/8_place.odb

@@ -38,14 +38,22 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {rpt_data* rpt_valid}]
 set_input_delay {*}$core_outside -max 3.7 [get_ports rpt_ready]
 set_input_delay {*}$core_outside -min 0.0 [get_ports rpt_ready]
 
-# Scan ports, idle in this mode
-set_input_delay {*}$core_outside -max 2.9 [get_ports {scan_en scan_mode scan_in*}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en scan_mode scan_in*}]
-set_output_delay {*}$core_outside -max 3.7 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+# Scan ports, idle in this mode. Chains 0 to 6 shift on clk_core and chain 7 on clk_tref.
+set tref_outside [at_mean_arrival clk_tref]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max 2.9 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core_outside -max 2.9 $core_scan_in
+set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+set_output_delay {*}$core_outside -max 3.7 $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+set_input_delay {*}$tref_outside -max 2.9 [get_ports {scan_in[7]}]
+set_input_delay {*}$tref_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$tref_outside -max 3.7 [get_ports {scan_out[7]}]
+set_output_delay {*}$tref_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # Resets
-set tref_outside [at_mean_arrival clk_tref]
 set_input_delay {*}$core_outside 0.0 [get_ports rst_core_n]
 set_input_delay {*}$tref_outside 0.0 [get_ports rst_tref_n]
 

@@ -46,12 +46,14 @@ set_max_delay $shift_bound -ignore_clock_latency -to $held_outputs
 # Skip hold on the functional outputs, since the tester does not sample them while it shifts
 set_false_path -hold -to $held_outputs
 
-# Scan chains, one of which runs on clk_tref
-set_input_delay {*}$core_outside -max $tester_delay [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
-set_input_delay {*}$tref_outside -max $tester_delay -add_delay [get_ports scan_in*]
-set_input_delay {*}$tref_outside -min 0.0 -add_delay [get_ports scan_in*]
-set_output_delay {*}$core_outside -max $tester_delay [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
-set_output_delay {*}$tref_outside -max $tester_delay -add_delay [get_ports scan_out*]
-set_output_delay {*}$tref_outside -min 0.0 -add_delay [get_ports scan_out*]
+# Scan chains 0 to 6 on clk_core and chain 7 on clk_tref
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max $tester_delay $core_scan_in
+set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+set_output_delay {*}$core_outside -max $tester_delay $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+set_input_delay {*}$tref_outside -max $tester_delay [get_ports {scan_in[7]}]
+set_input_delay {*}$tref_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$tref_outside -max $tester_delay [get_ports {scan_out[7]}]
+set_output_delay {*}$tref_outside -min 0.0 [get_ports {scan_out[7]}]

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/14_final.odb"
+gds = "build/flow/14_final.gds"
 
 # Modes
 [[mode]]
@@ -50,3 +50,9 @@ scheme = "other"
 from = ["rst_core_n", "rst_tref_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers in the shift mode, so the resets are held static by the tester"
+
+# Reset bypass in scan mode
+[[extra_bench]]
+top = "mesa_bpd_scan_tb"
+files = ["tb/mesa_bpd_scan_tb.sv"]
+plusargs = ["+test=scan_reset"]

@@ -1,0 +1,22 @@
+# Final database, DEF, netlist and picture
+
+source [file join [file dirname [info script]] setup.tcl]
+stage_begin final
+read_libraries
+read_db $flow_dir/13_route.odb
+
+# Check the routed database before writing it out
+global_connect
+check_supplies
+check_macros
+check_placement -verbose
+
+# Write the views that sign-off and the stream read
+write_db $flow_dir/14_final.odb
+write_def $flow_dir/14_final.def
+write_verilog $flow_dir/14_final.v
+
+# Save a picture of the routed block
+save_image -resolution 1.6 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $flow_dir/reports/14_routed.png
+stage_end
