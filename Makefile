@@ -94,9 +94,12 @@ $(FLOW_DIR)/reports/9_func_summary.txt: $(FLOW_DIR)/9_report.stamp
 	MODE=func $(call RUN_OPENROAD,9_report_func) flow/report.tcl
 	magick $(FLOW_DIR)/reports/9_place.png -resize 900x -colors 32 PNG8:$(FLOW_DIR)/reports/9_place_small.png
 
-# Floorplan targets on the placed design
-check-floorplan: $(FLOW_DIR)/8_place.odb
-	$(call RUN_OPENROAD,check_floorplan) scripts/check_floorplan.tcl
+# Floorplan and scan targets on the stitched and on the final design
+check-floorplan: $(FLOW_DIR)/9_stitch.odb
+	FLOORPLAN_ODB=$(FLOW_DIR)/9_stitch.odb $(call RUN_OPENROAD,check_floorplan) scripts/check_floorplan.tcl
+
+check-final: $(FLOW_DIR)/14_final.odb
+	FLOORPLAN_ODB=$(FLOW_DIR)/14_final.odb $(call RUN_OPENROAD,check_final) scripts/check_floorplan.tcl
 
 # Clock tree and SRAM hold figures, one session per corner because several loaded corners mix them
 DB ?= $(FLOW_DIR)/11_cts.odb
@@ -108,7 +111,7 @@ clock-report: $(DB) | $(FLOW_DIR)/logs
 	CORNER=typ DB=$(DB) SPEF=$(SPEF) $(call RUN_OPENROAD,clock_report_typ) scripts/clock_report.tcl
 
 # Scan shift through every chain of the final netlist at 25 MHz
-.PHONY: scan-flush xcheck
+.PHONY: scan-flush xcheck check-final
 scan-flush: $(FLOW_DIR)/14_final.odb
 	SCAN_FLUSH_DIR=build/scan_flush scripts/scan_flush.sh $(FLOW_DIR)/14_final.v $(FLOW_DIR)/reports/9_scan_chains.txt
 
@@ -116,6 +119,31 @@ scan-flush: $(FLOW_DIR)/14_final.odb
 xcheck: $(FLOW_DIR)/14_final.odb
 	XCHECK_DIR=build/xcheck/rtl scripts/xcheck.sh
 	XCHECK_DIR=build/xcheck/final scripts/xcheck.sh $(FLOW_DIR)/14_final.v
+
+# The whole sign-off run on the final layout, then the project's own measurements on it
+SIGNOFF_OUT ?= build/signoff/mesa_bpd
+SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+.PHONY: signoff signoff-run clock-final eco-figures
+signoff: gds
+	$(MAKE) signoff-run
+	$(MAKE) check-final scan-flush xcheck clock-final eco-figures
+
+signoff-run: $(FLOW_DIR)/14_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) | tee $(FLOW_DIR)/logs/signoff.log
+
+# Clock tree and SRAM hold figures on the final layout with the sign-off command's parasitics
+clock-final: $(FLOW_DIR)/14_final.odb
+	for corner in slow fast typ; do \
+		CORNER=$$corner DB=$(FLOW_DIR)/14_final.odb SPEF=$(SPEF_DIR)/$$corner.spef \
+			$(call RUN_OPENROAD,clock_final_$$corner) scripts/clock_report.tcl || exit 1; \
+	done
+
+# The routed base at the ECO's margins: the sign-off command's timing from a scratch configuration,
+# and the cells that a repair would add
+eco-figures: $(FLOW_DIR)/14_final.odb
+	signoff run signoff/eco_figures.toml --only timing -j $(SIGNOFF_JOBS) --out build/signoff-eco \
+		| tee $(FLOW_DIR)/logs/eco_signoff.log
+	DB=$(FLOW_DIR)/14_final.odb SPEF_DIR=$(SPEF_DIR) $(call RUN_OPENROAD,eco_estimate) scripts/eco_estimate.tcl
 
 # Constraints and taps by the sign-off command, on the placed design
 early: $(FLOW_DIR)/8_place.odb

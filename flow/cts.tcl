@@ -69,6 +69,11 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 flow_mode
 set_propagated_clock [all_clocks]
+
+# Bound scan_en and scan_mode by one shift period from here on. Their input delay now counts from
+# the mean register arrival, so the placement stages' bound of one core period no longer fits, and
+# neither sign-off mode times them.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 
 # Mean insertion delays at the slow corner

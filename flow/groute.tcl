@@ -4,6 +4,13 @@ source [file join [file dirname [info script]] setup.tcl]
 stage_begin groute
 set ::clock_tree_built 1
 load_checkpoint $flow_dir/11_cts.odb
+
+# Bound scan_en and scan_mode by one shift period, as after the tree
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
+
+# Route the clock nets on Metal4 and Metal5, the layers that the tree was built for. On Metal2 and
+# Metal3 some 450 um branches had 1.56 ns edges at the leaf buffers.
+set_routing_layers -signal $signal_layers -clock Metal4-Metal5
 set block [ord::get_db_block]
 
 # Put a diode beside every SRAM input and every gate input that an SRAM drives.
@@ -26,14 +33,28 @@ proc tied {net} {
     }
     return 0
 }
+
+# A point just past the keep-out, off the macro edge that is nearest to a pin
+proc outside {inst box} {
+    set macro [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set step [ord::microns_to_dbu 45.0]
+    set edges [list \
+        [list [expr {$y - [$macro yMin]}] $x [expr {[$macro yMin] - $step}]] \
+        [list [expr {[$macro yMax] - $y}] $x [expr {[$macro yMax] + $step}]] \
+        [list [expr {$x - [$macro xMin]}] [expr {[$macro xMin] - $step}] $y] \
+        [list [expr {[$macro xMax] - $x}] [expr {[$macro xMax] + $step}] $y]]
+    return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [tied $net]} continue
         if {[$iterm isInputSignal]} {
-            set box [$iterm getBBox]
-            add_diode $net [$box xMin] [expr {[$box yMin] - 2000}]
+            lassign [outside $inst [$iterm getBBox]] x y
+            add_diode $net $x $y
         } elseif {[$iterm isOutputSignal]} {
             foreach load [$net getITerms] {
                 if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
@@ -44,9 +65,49 @@ foreach inst [$block getInsts] {
     }
 }
 puts "groute: $diodes diodes at the SRAM nets"
+
+estimate_parasitics -placement
+
+# Drive clock pins with a slow edge from a buffer beside them. A few sinks hang on upper tree
+# nets far from their other loads, which left edges of 0.3 ns at every corner.
+set clock_buffers 0
+set slow_sinks {}
+foreach pin [concat [all_registers -clock_pins] [get_pins -quiet */CLK]] {
+    if {[get_property $pin slew_max_rise] > 0.13} {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend slow_sinks [[$iterm getNet] getName] $iterm
+    }
+}
+foreach name [dict keys $slow_sinks] {
+    set sinks [lsort -unique [dict get $slow_sinks $name]]
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    set count [llength $sinks]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_slew_buffer_$clock_buffers]
+    set output [odb::dbNet_create $block clock_slew_net_$clock_buffers]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $name]
+    [$buffer findITerm X] connect $output
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $buffer setPlacementStatus PLACED
+    incr clock_buffers
+}
+puts "groute: $clock_buffers buffers for clock pins with slow edges"
+
+# Legalize the new cells, and estimate again so the estimator holds no stale nets
 detailed_placement
 check_placement -verbose
 global_connect
+estimate_parasitics -placement
 
 step "global route"
 
@@ -61,14 +122,16 @@ report_worst_slack -min -digits 3
 
 step "repair"
 
-# Repair on global-route parasitics
+# Repair on global-route parasitics. The resizer routes its own changes.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 8 -max_utilization 70
+
+# Legalize, and route again the nets of the cells that moved
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $flow_dir/reports/12_congestion_final.rpt
 estimate_parasitics -global_routing
 

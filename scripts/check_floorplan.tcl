@@ -217,7 +217,11 @@ proc driver_of {net} {
 proc source_of {net} {
     while {$net ne "NULL"} {
         set driver [driver_of $net]
-        if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {!([string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master])} {
             return $driver
         }
         set net [[[$driver getInst] findITerm A] getNet]
@@ -238,6 +242,7 @@ if {$waiting == $flops} {
     puts "  note  scan chains not stitched yet ($flops scan flops), chain check skipped"
 } else {
     set chained 0
+    set lengths {}
     for {set chain 0} {$chain < 8} {incr chain} {
         set net [[dict get $ports "scan_out\[$chain\]"] getNet]
         set length 0
@@ -255,7 +260,7 @@ if {$waiting == $flops} {
             if {[string match sg13g2_sdf* $master]} {
                 incr length
                 set net [[$inst findITerm SCD] getNet]
-            } elseif {[string match sg13g2_buf* $master]} {
+            } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
                 set net [[$inst findITerm A] getNet]
             } else {
                 break
@@ -263,8 +268,12 @@ if {$waiting == $flops} {
         }
         result [expr {$reached eq "scan_in\[$chain\]" && $length > 0}] "chain $chain: $length flops from $reached"
         incr chained $length
+        lappend lengths $length
     }
     result [expr {$chained == $flops}] "every scan flop on a chain ($chained of $flops)"
+    set core_lengths [lrange $lengths 0 6]
+    result [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1}] \
+        "clk_core chains balanced ([tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] flops)"
 }
 
 if {$failures} {
