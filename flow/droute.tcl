@@ -13,9 +13,8 @@ check_supplies
 
 step "detailed route"
 
-# Route on Metal1 to Metal5 under the grid's TopMetal1
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-    -output_drc $flow_dir/reports/13_route_drc.rpt -verbose 1
+# Route on Metal1 to Metal5 under the grid's TopMetal1, as set_routing_layers gives
+detailed_route -output_drc $flow_dir/reports/13_route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "droute: $violations violations after detailed routing"
 

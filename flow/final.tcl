@@ -11,18 +11,13 @@ check_supplies
 check_macros
 check_placement -verbose
 
-# Rename each net that has the name of an instance. The extra tie cells of the global placement
-# stage share their names with their nets, which Verilog readers reject.
+# Stop on a net that has the name of an instance, which Verilog readers reject
 set block [ord::get_db_block]
-set renamed 0
 foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        $net rename ${name}_net
-        incr renamed
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        fail "net [$net getName] has the name of an instance"
     }
 }
-puts "final: $renamed nets renamed"
 
 # Write the views that sign-off and the stream read
 write_db $flow_dir/14_final.odb

@@ -58,7 +58,7 @@ proc split_ties {master port} {
                 set group_net $net
             } else {
                 set cell [odb::dbInst_create $block [$tie getMaster] [$tie getName]_$index]
-                set group_net [odb::dbNet_create $block [$tie getName]_$index]
+                set group_net [odb::dbNet_create $block [$tie getName]_net_$index]
                 [$cell findITerm $port] connect $group_net
                 foreach load $group {
                     set term [lindex $load 2]

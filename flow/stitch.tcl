@@ -94,8 +94,8 @@ set chain_file [open $flow_dir/reports/9_scan_chains.txt w]
 set index 0
 foreach flops $chains {
     set clock [expr {$index < $core_chains ? "clk_core" : "clk_tref"}]
-    set in_term [$block findBTerm [format {scan_in\[%d\]} $index]]
-    set out_term [$block findBTerm [format {scan_out\[%d\]} $index]]
+    set in_term [$block findBTerm "scan_in\[$index\]"]
+    set out_term [$block findBTerm "scan_out\[$index\]"]
 
     # Buffer the scan input at its pin
     set in_net [$in_term getNet]

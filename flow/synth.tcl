@@ -52,7 +52,6 @@ abc -script $script -D $period_ps -liberty $cell_lib -constr $constraints {*}[co
 setundef -zero
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
-splitnets -ports
 insbuf -buf sg13g2_buf_1 A X
 opt_clean -purge
 check -assert

@@ -34,3 +34,17 @@ Mutant        Change                                                  Why no run
 These are arguments, not proofs: the command's own equivalence proof did not
 decide them, and each stays a survivor in ``signoff/pending`` until a test or
 a proof settles it.
+
+Later probe
+-----------
+
+A stimulus of 128 core resets, each held for two cycles, one at every sample
+offset of a block, was run from an all-ones start on the bench build of each
+of the five survivors. Every output log was byte-identical to the unmutated
+design's, so no test was added for them. An extra bench
+(``tb/mesa_bpd_scan_tb.sv``, run ``scan_reset``) now covers the scan-mode
+reset bypass. With it the full draw still catches 25 of 30, the control draw
+16 of 20 (bar 14), and coverage is 99.9% of lines and 99.8% of branches
+(bar 90%). The one uncovered line is the ``default`` arm of the sequencer's
+step case, which no phase reaches. It is not excluded, because the
+exclusion text would also match two reachable arms.
