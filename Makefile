@@ -27,7 +27,7 @@ SDC_FILES := constraints/mesa_bpd_func.sdc constraints/mesa_bpd_shift.sdc
 FLOW_COMMON := flow/setup.tcl $(SDC_FILES)
 RUN_OPENROAD = $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(FLOW_DIR)/logs/$(1).log
 
-.PHONY: synth floorplan macros pins scan pdn global-place place stitch tree cts groute route final gds report check-floorplan early flow clean-flow
+.PHONY: synth floorplan macros pins scan pdn global-place place stitch tree cts groute route antenna final gds report check-floorplan early flow clean-flow
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 macros: $(FLOW_DIR)/3_macros.odb
@@ -41,6 +41,7 @@ tree: $(FLOW_DIR)/10_tree.odb
 cts: $(FLOW_DIR)/11_cts.odb
 groute: $(FLOW_DIR)/12_groute.odb
 route: $(FLOW_DIR)/13_route.odb
+antenna: $(FLOW_DIR)/13_antenna.odb
 final: $(FLOW_DIR)/14_final.odb
 gds: $(FLOW_DIR)/14_final.gds
 report: $(FLOW_DIR)/reports/9_func_summary.txt
@@ -77,7 +78,8 @@ $(eval $(call openroad_stage,10_tree,9_stitch.odb,tree))
 $(eval $(call openroad_stage,11_cts,10_tree.odb,cts))
 $(eval $(call openroad_stage,12_groute,11_cts.odb,groute))
 $(eval $(call openroad_stage,13_route,12_groute.odb,droute))
-$(eval $(call openroad_stage,14_final,13_route.odb,final))
+$(eval $(call openroad_stage,13_antenna,13_route.odb,antenna))
+$(eval $(call openroad_stage,14_final,13_antenna.odb,final))
 
 # Stream the routed block with the kit's layouts
 $(FLOW_DIR)/14_final.gds: $(FLOW_DIR)/14_final.odb scripts/stream_gds.py
