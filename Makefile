@@ -112,6 +112,13 @@ clock-report: $(DB) | $(FLOW_DIR)/logs
 	CORNER=fast DB=$(DB) SPEF=$(SPEF) $(call RUN_OPENROAD,clock_report_fast) scripts/clock_report.tcl
 	CORNER=typ DB=$(DB) SPEF=$(SPEF) $(call RUN_OPENROAD,clock_report_typ) scripts/clock_report.tcl
 
+# Congestion map of the global route and a small picture of the routed block
+.PHONY: pictures
+pictures: $(FLOW_DIR)/12_groute.odb $(FLOW_DIR)/14_final.odb
+	QT_QPA_PLATFORM=offscreen $(call RUN_OPENROAD,congestion_map) scripts/congestion_map.tcl
+	python3 scripts/congestion_png.py $(FLOW_DIR)/reports/congestion.csv $(FLOW_DIR)/reports/congestion_small.png
+	magick $(FLOW_DIR)/reports/14_routed.png -resize 900x -colors 32 PNG8:$(FLOW_DIR)/reports/14_routed_small.png
+
 # Scan shift through every chain of the final netlist at 25 MHz
 .PHONY: scan-flush xcheck check-final
 scan-flush: $(FLOW_DIR)/14_final.odb
@@ -128,7 +135,7 @@ SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 .PHONY: signoff signoff-run clock-final eco-figures
 signoff: gds
 	$(MAKE) signoff-run
-	$(MAKE) check-final scan-flush xcheck clock-final eco-figures
+	$(MAKE) check-final scan-flush xcheck clock-final eco-figures pictures
 
 signoff-run: $(FLOW_DIR)/14_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) | tee $(FLOW_DIR)/logs/signoff.log

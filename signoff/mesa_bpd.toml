@@ -7,6 +7,10 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/14_final.odb"
 gds = "build/flow/14_final.gds"
 
+# DRC with the kit's main rules, as at a release of a block over 10,000 cells
+[decks]
+extra_rules = false
+
 # Modes
 [[mode]]
 name = "func"
