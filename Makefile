@@ -142,9 +142,9 @@ signoff-run: $(FLOW_DIR)/14_final.gds
 
 # Clock tree and SRAM hold figures on the final layout with the sign-off command's parasitics
 clock-final: $(FLOW_DIR)/14_final.odb
-	for corner in slow fast typ; do \
-		CORNER=$$corner DB=$(FLOW_DIR)/14_final.odb SPEF=$(SPEF_DIR)/$$corner.spef \
-			$(call RUN_OPENROAD,clock_final_$$corner) scripts/clock_report.tcl || exit 1; \
+	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C typ:typ_1p20V_25C; do \
+		CORNER=$${corner%%:*} DB=$(FLOW_DIR)/14_final.odb SPEF=$(SPEF_DIR)/$${corner#*:}.spef \
+			$(call RUN_OPENROAD,clock_final_$${corner%%:*}) scripts/clock_report.tcl || exit 1; \
 	done
 
 # The routed base at the ECO's margins: the sign-off command's timing from a scratch configuration,

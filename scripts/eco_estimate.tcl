@@ -4,7 +4,11 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 set spef_dir $::env(SPEF_DIR)
 set odb $::env(DB)
 set report $flow_dir/reports/eco_estimate.txt
-foreach file [list $odb $spef_dir/slow.spef $spef_dir/fast.spef] {
+proc spef_of {corner} {
+    global spef_dir corner_views
+    return $spef_dir/[dict get [dict get $corner_views $corner] stdcell].spef
+}
+foreach file [list $odb [spef_of slow] [spef_of fast]] {
     if {![file exists $file]} {
         fail "eco estimate: cannot read $file"
     }
@@ -14,16 +18,22 @@ foreach file [list $odb $spef_dir/slow.spef $spef_dir/fast.spef] {
 read_libraries
 read_db $odb
 foreach corner $corners {
-    read_spef -corner $corner $spef_dir/$corner.spef
+    read_spef -corner $corner [spef_of $corner]
 }
 set ::clock_tree_built 1
 read_constraints [file normalize constraints/eco/mesa_bpd_func_eco.sdc]
 
 # Count endpoints and pins that miss the ECO's margins
 proc failing_endpoints {corner} {
-    set text [report_checks -path_delay min -corner $corner -slack_max 0.0 -group_path_count 100000 \
-        -endpoint_path_count 1 -format end]
-    return [regexp -all -line {\(VIOLATED\)$} $text]
+    sta::redirect_string_begin
+    report_checks -path_delay min -corner $corner -slack_max 0.0 -group_path_count 100000 \
+        -endpoint_path_count 1 -format end
+    set text [sta::redirect_string_end]
+    set count [regexp -all {\(VIOLATED\)} $text]
+    if {$count == 0 && [sta::worst_slack -min -corner $corner] < 0.0} {
+        fail "eco estimate: no failing endpoint read at $corner, though its hold slack is negative"
+    }
+    return $count
 }
 set out [open $report w]
 foreach corner $corners {
