@@ -132,13 +132,15 @@ xcheck: $(FLOW_DIR)/14_final.odb
 # The whole sign-off run on the final layout, then the project's own measurements on it
 SIGNOFF_OUT ?= build/signoff/mesa_bpd
 SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+# Give SIGNOFF_RECORD=--record to write the run's main figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
 .PHONY: signoff signoff-run clock-final eco-figures
 signoff: gds
 	$(MAKE) signoff-run
 	$(MAKE) check-final scan-flush xcheck clock-final eco-figures pictures
 
 signoff-run: $(FLOW_DIR)/14_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) | tee $(FLOW_DIR)/logs/signoff.log
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) | tee $(FLOW_DIR)/logs/signoff.log
 
 # Clock tree and SRAM hold figures on the final layout with the sign-off command's parasitics
 clock-final: $(FLOW_DIR)/14_final.odb
