@@ -11,6 +11,6 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -allow_congestion -congestion_report_file $flow_dir/reports/congestion_map.rpt
 
-# Write each tile's usage
-gui::set_heatmap Routing rebuild
+# Write each tile's usage. The heat map gets its data only when a picture shows it.
+save_image -resolution 4 -display_option {{Heat Maps/Routing Congestion} true} $flow_dir/reports/congestion_gui.png
 gui::dump_heatmap Routing $flow_dir/reports/congestion.csv
