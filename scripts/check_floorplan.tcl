@@ -30,12 +30,13 @@ foreach bterm [$block getBTerms] {
     dict set ports [plain [$bterm getName]] $bterm
 }
 
-# Utilization and aspect ratio
+# Utilization without filler cells, and aspect ratio
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
