@@ -110,5 +110,75 @@ longer than the placement estimate (a reset fanout tree and the pilot SRAM
 outputs), and are left for the repair on the routed database. Each failing
 item has a row with its figure in ``signoff/pending``.
 
-OWN_PLACEHOLDER
+Own checks on the final layout
+------------------------------
+
+``make check-final scan-flush xcheck clock-final`` on the same build. The
+floorplan and scan check first failed on the routed database, since it
+counted filler cells into the utilization (88.9%). Without them it reads
+53.1%, like the sign-off command, and every target is met: the eight chains
+are traced through their hold cells from ``scan_in`` to ``scan_out``, 1,277 or
+1,278 flops on ``clk_core`` and 65 on ``clk_tref``.
+
+The scan flush on the final netlist (Icarus, 25 MHz) passes on every chain::
+
+    scan_flush: chain 6 length 1278, marker seen after 1278 shifts, 1311 bits compared, 0 errors: pass
+    scan_flush: chain 7 length 65, marker seen after 65 shifts, 1311 bits compared, 0 errors: pass
+    SCAN FLUSH PASS
+
+The four-state check passes on the RTL and on the final netlist (862 cycles,
+861 output samples, both resets alone, 0 faults).
+
+Clock report with the sign-off command's SPEF, one corner a session:
+
+==============================  ========  ========  ========
+Figure                          slow      typ       fast
+==============================  ========  ========  ========
+Register insertion, mean        2.236 ns  1.452 ns  1.011 ns
+Register skew                   0.621 ns  0.431 ns  0.335 ns
+SRAM lead, mean                 0.625 ns  0.450 ns  0.358 ns
+Worst clock pin slew            110 ps    72 ps     56 ps
+SRAM input hold, 40 ps          -0.146    +0.007    -0.014 ns
+SRAM input hold, 60 ps          -0.166    -0.013    -0.034 ns
+SRAM pins missing at 60 ps      17        2         2
+==============================  ========  ========  ========
+
+The hold buffers take 0.37% of the cell area (287 cells, limit 8%). The SRAM
+lead fell from 0.83 ns on the placement estimate to 0.63 ns once extracted,
+short of the plan's 0.8 ns. The script's worst SRAM hold at the slow corner
+(-0.146 ns at bank 2's ``B_DIN[1]``) is 49 ps worse than the sign-off
+command's figure for the same pin (-0.097 ns); the difference was not
+traced in this run.
+
+ECO figures
+-----------
+
+``make eco-figures`` times the same routed base at the ECO's 60 ps of hold
+uncertainty and 0.6 ns transition limit: the sign-off command from the
+scratch configuration ``signoff/eco_figures.toml`` (timing only), then a
+repair in memory by ``scripts/eco_estimate.tcl`` in the functional mode,
+which is not written back.
+
+==============================  ======================================================
+Figure                          Result
+==============================  ======================================================
+Slew over 0.6 ns                1,774 pins at slow, 51 at typical (sign-off command)
+Hold, func, slow                -0.117 ns, 5 endpoints (sign-off command)
+Hold, func, fast                -0.028 ns, 20 endpoints (sign-off command)
+Hold, shift                     -1.049 ns, 37 endpoints, the station time crossing
+Hold endpoints, own session     17 at slow, 70 at fast
+Cells a repair adds             85 hold cells, which clear hold at the fast corner;
+                                9 cells for transition, which leave 470 pins over 0.6 ns
+==============================  ======================================================
+
+The in-memory repair keeps the routed parasitics of every untouched net, so
+it cannot shorten the long routed nets that carry most slew misses. Those
+need new routing in the ECO. The own session reads setup 0.16 ns worse than
+the sign-off command on the same SPEF (-0.676 against -0.516 ns); that
+difference was not traced either.
+
+Not run in this pass: the kit's extra DRC rules and density, the lock check
+in the clone (run in the repository instead: pass), a flat timing across
+levels (the block has one level), and a clean-checkout CI run of the new
+test command.
 

@@ -27,7 +27,10 @@ a clean clone at 8 threads; its stage stamps match the flow of commit
 `9ffabbb`. The open items are listed with their figures in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit `73732c6`, its last change. Later RTL
-changes need a reason from a report, a review or a failing test.
+changes need a reason from a report, a review or a failing test. The freeze
+is declared with the all-module mutant bar still open (25 of 30 against 26),
+since no test was found for the five survivors and none of the run's
+failures asks for an RTL change.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -41,11 +44,11 @@ changes need a reason from a report, a review or a failing test.
 | Equivalence, RTL match, structure, crossings | pass | pass | run 06 | met |
 | Cells at first synthesis | about 32,000 (estimate) | 52,633 without ABC buffers, `LANES` = 2 | run 01 | over the estimate, under the 64,000 ceiling |
 | Placed setup WNS, slow corner | within 5% of 7.35 ns | -0.055 ns, TNS -0.33 ns | runs 04, 06 | met |
-| Scan chains | 7 on `clk_core`, 1 on `clk_tref`, balanced | 1,277 to 1,278 flops and 65 flops; flush passes at 25 MHz | run 06, `make scan-flush` | SCANFLUSH_STATE |
-| Four-state check after reset | no control output unknown | XCHECK_STATE | `make xcheck` | XCHECK_STATE2 |
+| Scan chains | 7 on `clk_core`, 1 on `clk_tref`, balanced | 1,277 to 1,278 flops and 65 flops; flush passes at 25 MHz | run 06, `make scan-flush` | met |
+| Four-state check after reset | no control output unknown | no unknown output on the RTL or the final netlist (862 cycles, both resets alone) | `make xcheck` | met |
 | Clock tree | 150 ps typical slew at every clock pin, fanout 8 | 69.7 ps worst clock-pin slew at typical, skew 0.594 ns, insertion 2.10 ns at the slow corner | run 06, `clocks` | met |
-| SRAM clock lead | about 0.8 ns at the slow corner | LEAD_MEASURED | run 06, `make clock-final` | LEAD_STATE |
-| Hold-buffer share | under 8% of cell area | HOLDSHARE_MEASURED | run 06, `make clock-final` | met |
+| SRAM clock lead | about 0.8 ns at the slow corner | 0.625 ns mean at the slow corner (0.392 to 0.727 ns) with extracted parasitics | run 06, `make clock-final` | short of 0.8 ns by 0.18 ns |
+| Hold-buffer share | under 8% of cell area | 0.37% (287 hold cells) | run 06, `make clock-final` | met |
 | Setup, slow corner, extracted | no negative slack | -0.516 ns, 21 endpoints, TNS -4.18 ns | run 06, `slack` | open |
 | Hold, func, slow and fast | no negative slack | -0.097 ns (2 endpoints) and -0.008 ns (4) | run 06, `slack` | open |
 | Hold, shift | no negative slack | -1.029 ns on the station time crossing | run 06, `slack` | open |
@@ -56,7 +59,7 @@ changes need a reason from a report, a review or a failing test.
 | Power and static drop | drop at most 3% | 78.2 mW on the workload, static drop 0.06% (ideal supplies at the TopMetal1 pins) | run 06, `power`, `ir` | met |
 | DRC, main rules | no marker | 0 markers (the extra rules were not run) | run 06, `drc` | met |
 | LVS | clean | 12 of 12 items clean, SRAMs as the kit's black boxes | run 06, `lvs` | met |
-| ECO figures at 60 ps hold and 0.6 ns slew | counted | ECO_MEASURED | run 06, `make eco-figures` | recorded |
+| ECO figures at 60 ps hold and 0.6 ns slew | counted | 1,774 slew pins at slow, 5 and 20 hold endpoints at slow and fast; a repair adds about 85 hold cells | run 06, `make eco-figures` | recorded |
 
 ## Use
 
