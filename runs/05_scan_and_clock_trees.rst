@@ -68,6 +68,6 @@ The 300 ps edges are on 7 nets where a few sinks hang on an upper tree net
 far from its other loads. The global route stage now drives such sinks from a
 buffer beside them. Hold repair added 142 buffers (0.18% of the cell area).
 The stage ended at WNS -0.067 ns, TNS -0.082 ns and hold WNS -0.009 ns with
-both corners loaded. The worst SRAM hold of the one-corner report comes from
-the clock wire model, which the tree stage set to Metal4 and the report does
-not.
+both corners loaded. The worst SRAM hold of the one-corner report differs,
+probably because the tree stage set the clock wire model to Metal4 and the
+report keeps the default one; this was not checked.
