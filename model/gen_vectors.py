@@ -676,7 +676,8 @@ def config():
 
 
 def core_reset():
-    scenario, pilots, spectra = opening("core_reset", "core reset in mid-traffic and the first accesses after it")
+    scenario, pilots, spectra = opening("core_reset", "core reset in mid-traffic and the first accesses after it",
+                                        fraction=0x90, window=56, echo_gap=10)
     noise = 60
     amplitude = amplitude_for(12, noise)
     before = Signal(at(5, 64), noise, 80)
@@ -694,8 +695,9 @@ def core_reset():
     scenario.command(model.COMMAND_FIRST_EDGE)
     scenario.read(model.ADDRESS_STATUS)
     scenario.read(model.ADDRESS_ID)
-    scenario.read(model.ADDRESS_CONTROL)
-    scenario.read(model.ADDRESS_THRESHOLD)
+    for address in (model.ADDRESS_CONTROL, model.ADDRESS_THRESHOLD, model.ADDRESS_FRACTION, model.ADDRESS_WINDOW,
+                    model.ADDRESS_ECHO_GAP):
+        scenario.read(address)
     scenario.configure(threshold=2000)
 
     after = Signal(8 * QUARTER, noise, 81)
@@ -706,8 +708,9 @@ def core_reset():
     scenario.cycles_since_sample = None
     scenario.samples(after.words())
 
-    # Reset during the load of block 7, read the counters, then a burst in the first block
-    scenario.command(model.COMMAND_CORE_RESET, 6)
+    # Reset during the load of block 7, read the counters, then a burst in the first block. The reset
+    # lasts two cycles only, so that the load's pipelines are still partly full when the core restarts.
+    scenario.command(model.COMMAND_CORE_RESET, 2)
     for address in (model.ADDRESS_STATUS, model.ADDRESS_BLOCK_CYCLES, model.ADDRESS_BLOCK_COUNT,
                     model.ADDRESS_REPORT_COUNT, model.ADDRESS_CONTROL):
         scenario.read(address)
