@@ -38,20 +38,21 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {rpt_data* rpt_valid}]
 set_input_delay {*}$core_outside -max 3.7 [get_ports rpt_ready]
 set_input_delay {*}$core_outside -min 0.0 [get_ports rpt_ready]
 
-# Scan ports, idle in this mode. Chains 0 to 6 shift on clk_core and chain 7 on clk_tref.
-set tref_outside [at_mean_arrival clk_tref]
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# Scan ports, idle in this mode
 set_input_delay {*}$core_outside -max 2.9 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core_outside -max 2.9 $core_scan_in
-set_input_delay {*}$core_outside -min 0.0 $core_scan_in
-set_output_delay {*}$core_outside -max 3.7 $core_scan_out
-set_output_delay {*}$core_outside -min 0.0 $core_scan_out
-set_input_delay {*}$tref_outside -max 2.9 [get_ports {scan_in[7]}]
-set_input_delay {*}$tref_outside -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$tref_outside -max 3.7 [get_ports {scan_out[7]}]
-set_output_delay {*}$tref_outside -min 0.0 [get_ports {scan_out[7]}]
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set tref_outside [at_mean_arrival clk_tref]
+
+# Bound the scan data ports by one core period, since the specification's limits give them no budget and they are idle here
+set_max_delay 7.35 -ignore_clock_latency -from $scan_inputs
+# Skip hold on the scan inputs, since they are idle in this mode
+set_false_path -hold -from $scan_inputs
+# Bound the scan outputs by one core period, for the same reason
+set_max_delay 7.35 -ignore_clock_latency -to $scan_outputs
+# Skip hold on the scan outputs, since nothing samples them in this mode
+set_false_path -hold -to $scan_outputs
 
 # Resets
 set_input_delay {*}$core_outside 0.0 [get_ports rst_core_n]

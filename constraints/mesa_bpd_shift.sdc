@@ -27,11 +27,6 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports rpt_*]
 
-# Tester budget for the scan ports, a quarter of the shift period each way
-set tester_delay 10.0
-set core_outside [at_mean_arrival clk_core]
-set tref_outside [at_mean_arrival clk_tref]
-
 # Functional ports and resets, held by the tester while it shifts
 set held_inputs [get_ports {in_* rpt_ready rst_core_n rst_tref_n}]
 set held_outputs [get_ports {rpt_data* rpt_valid}]
@@ -47,13 +42,23 @@ set_max_delay $shift_bound -ignore_clock_latency -to $held_outputs
 set_false_path -hold -to $held_outputs
 
 # Scan chains 0 to 6 on clk_core and chain 7 on clk_tref
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_outside -max $tester_delay $core_scan_in
-set_input_delay {*}$core_outside -min 0.0 $core_scan_in
-set_output_delay {*}$core_outside -max $tester_delay $core_scan_out
-set_output_delay {*}$core_outside -min 0.0 $core_scan_out
-set_input_delay {*}$tref_outside -max $tester_delay [get_ports {scan_in[7]}]
-set_input_delay {*}$tref_outside -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$tref_outside -max $tester_delay [get_ports {scan_out[7]}]
-set_output_delay {*}$tref_outside -min 0.0 [get_ports {scan_out[7]}]
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set tester_bound 20.0
+
+# Bound scan_in by half a shift period, since the specification's limits give the scan ports no budget and the tester drives them half a period from the capturing edge
+set_max_delay $tester_bound -ignore_clock_latency -from $scan_inputs
+# Skip hold on scan_in, since the tester holds it for half a period after the capturing edge
+set_false_path -hold -from $scan_inputs
+# Bound scan_out by half a shift period, since the tester strobes it half a period after the launching edge
+set_max_delay $tester_bound -ignore_clock_latency -to $scan_outputs
+# Skip hold on scan_out, since the tester strobes it before the next launching edge
+set_false_path -hold -to $scan_outputs
+
+# Station time crossing
+set sync_inputs [get_pins *sync*/D]
+
+# Bound the station time count into the synchronizers' first stage by one shift period, since the two clocks are not related
+set_max_delay $shift_bound -ignore_clock_latency -from [get_clocks clk_tref] -to $sync_inputs
+# Skip hold on the station time crossing, since the synchronizer resolves it
+set_false_path -hold -from [get_clocks clk_tref] -to $sync_inputs
