@@ -24,10 +24,10 @@ RTL_FILES = $(call DESIGN_LIST,files)
 RTL_INC = $(call DESIGN_LIST,inc)
 RTL_HEADERS = $(foreach dir,$(RTL_INC),$(wildcard $(dir)/*.svh))
 SDC_FILES := constraints/mesa_bpd_func.sdc constraints/mesa_bpd_shift.sdc
-FLOW_COMMON := flow/setup.tcl $(SDC_FILES)
+FLOW_COMMON := flow/setup.tcl constraints/mesa_bpd_func.sdc
 RUN_OPENROAD = $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(FLOW_DIR)/logs/$(1).log
 
-.PHONY: synth floorplan macros pins scan pdn global-place place stitch tree cts groute route antenna final gds report check-floorplan early flow clean-flow
+.PHONY: synth floorplan macros pins scan pdn global-place place stitch tree cts groute route repair antenna final gds report check-floorplan early flow clean-flow
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 macros: $(FLOW_DIR)/3_macros.odb
@@ -41,6 +41,7 @@ tree: $(FLOW_DIR)/10_tree.odb
 cts: $(FLOW_DIR)/11_cts.odb
 groute: $(FLOW_DIR)/12_groute.odb
 route: $(FLOW_DIR)/13_route.odb
+repair: $(FLOW_DIR)/13_repair.odb
 antenna: $(FLOW_DIR)/13_antenna.odb
 final: $(FLOW_DIR)/14_final.odb
 gds: $(FLOW_DIR)/14_final.gds
@@ -61,7 +62,7 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp
 
 define openroad_stage
 $(FLOW_DIR)/$(1).stamp: $(FLOW_DIR)/$(2) FORCE
-	@scripts/stage_hash.sh $$@ flow/$(3).tcl $(FLOW_COMMON) $(FLOW_DIR)/$(2)
+	@scripts/stage_hash.sh $$@ flow/$(3).tcl $(4) $(FLOW_COMMON) $(FLOW_DIR)/$(2)
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
 	$(call RUN_OPENROAD,$(1)) flow/$(3).tcl
@@ -78,7 +79,8 @@ $(eval $(call openroad_stage,10_tree,9_stitch.odb,tree))
 $(eval $(call openroad_stage,11_cts,10_tree.odb,cts))
 $(eval $(call openroad_stage,12_groute,11_cts.odb,groute))
 $(eval $(call openroad_stage,13_route,12_groute.odb,droute))
-$(eval $(call openroad_stage,13_antenna,13_route.odb,antenna))
+$(eval $(call openroad_stage,13_repair,13_route.odb,repair,flow/extract.tcl))
+$(eval $(call openroad_stage,13_antenna,13_repair.odb,antenna))
 $(eval $(call openroad_stage,14_final,13_antenna.odb,final))
 
 # Stream the routed block with the kit's layouts
@@ -89,7 +91,7 @@ $(FLOW_DIR)/14_final.gds: $(FLOW_DIR)/14_final.odb scripts/stream_gds.py
 
 # Reports in both modes, a trial global route and a picture
 $(FLOW_DIR)/9_report.stamp: $(FLOW_DIR)/8_place.odb FORCE
-	@scripts/stage_hash.sh $@ flow/report.tcl $(FLOW_COMMON) $(FLOW_DIR)/8_place.odb
+	@scripts/stage_hash.sh $@ flow/report.tcl $(FLOW_COMMON) constraints/mesa_bpd_shift.sdc $(FLOW_DIR)/8_place.odb
 
 $(FLOW_DIR)/reports/9_func_summary.txt: $(FLOW_DIR)/9_report.stamp
 	MODE=shift $(call RUN_OPENROAD,9_report_shift) flow/report.tcl

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 stage_begin antenna
 set ::clock_tree_built 1
-load_checkpoint $flow_dir/13_route.odb
+load_checkpoint $flow_dir/13_repair.odb
 
 # Repair and route again until the checker is clean, three rounds at most.
 # Diodes need free sites, so the fillers come out first and go back after.

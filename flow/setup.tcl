@@ -46,20 +46,27 @@ proc read_libraries {} {
 
 # Layer and wire parasitics for placement estimates, per micron in Liberty units.
 # Metal1 capacitance is a tiny positive value because the fitted figure came out negative.
+# Capacitance is scaled by corner as in sign-off's extraction (12% over nominal at slow, 12% under at fast),
+# and the cut resistances are sign-off's.
+set capacitance_scale {slow 1.12 fast 0.88 typ 1.0}
 proc set_parasitics {} {
-    set_layer_rc -layer Metal1 -resistance 8.54576e-03 -capacitance 1e-10
-    set_layer_rc -layer Metal2 -resistance 2.53519e-03 -capacitance 1.69121e-04
-    set_layer_rc -layer Metal3 -resistance 1.54329e-03 -capacitance 1.82832e-04
-    set_layer_rc -layer Metal4 -resistance 6.31424e-04 -capacitance 1.66454e-04
-    set_layer_rc -layer Metal5 -resistance 6.84051e-04 -capacitance 8.57431e-05
-    set_layer_rc -via Via1 -resistance 2.0e-3
-    set_layer_rc -via Via2 -resistance 2.0e-3
-    set_layer_rc -via Via3 -resistance 2.0e-3
-    set_layer_rc -via Via4 -resistance 2.0e-3
-    set_layer_rc -via TopVia1 -resistance 0.4e-3
-    set_layer_rc -via TopVia2 -resistance 0.22e-3
-    set_wire_rc -signal -resistance 2.07259e-03 -capacitance 1.73072e-04
-    set_wire_rc -clock -resistance 2.48603e-03 -capacitance 1.44812e-04
+    foreach corner $::corners {
+        set scale [dict get $::capacitance_scale $corner]
+        foreach {layer resistance capacitance} {
+            Metal1 8.54576e-03 1e-10
+            Metal2 2.53519e-03 1.69121e-04
+            Metal3 1.54329e-03 1.82832e-04
+            Metal4 6.31424e-04 1.66454e-04
+            Metal5 6.84051e-04 8.57431e-05
+        } {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+        foreach {via resistance} {Via1 20e-3 Via2 20e-3 Via3 20e-3 Via4 20e-3 TopVia1 4e-3 TopVia2 2.2e-3} {
+            set_layer_rc -corner $corner -via $via -resistance $resistance
+        }
+        set_wire_rc -corner $corner -signal -resistance 2.07259e-03 -capacitance [expr {1.73072e-04 * $scale}]
+        set_wire_rc -corner $corner -clock -resistance 2.48603e-03 -capacitance [expr {1.44812e-04 * $scale}]
+    }
 }
 
 # Signal layers, below the grid's TopMetal1

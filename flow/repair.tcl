@@ -1,0 +1,152 @@
+# Timing repair on the routed block
+
+source [file join [file dirname [info script]] setup.tcl]
+stage_begin repair
+set ::clock_tree_built 1
+load_checkpoint $flow_dir/13_route.odb
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
+set_routing_layers -signal $signal_layers -clock Metal4-Metal5
+set block [ord::get_db_block]
+
+# Extract a routed database in a session of its own, since the extractor rewrites the wires that it reads,
+# and scale capacitance by corner as sign-off does
+set extract_script [file join [file dirname [info script]] extract.tcl]
+proc extract {odb name} {
+    file delete $::flow_dir/$name.spef
+    set ::env(EXTRACT_ODB) $odb
+    set ::env(EXTRACT_SPEF) $::flow_dir/$name.spef
+    set openroad openroad
+    if {[info exists ::env(OPENROAD)]} {
+        set openroad $::env(OPENROAD)
+    }
+    set code [catch {exec $openroad -exit -no_init -threads 1 -log $::flow_dir/logs/${name}_extract.log \
+        $::extract_script >& /dev/null}]
+    if {$code || ![file exists $::flow_dir/$name.spef]} {
+        fail "extraction of $odb failed, see logs/${name}_extract.log"
+    }
+    set file [open $::flow_dir/$name.spef]
+    set text [read $file]
+    close $file
+    foreach corner $::corners {
+        set scaled $::flow_dir/${name}_$corner.spef
+        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $::capacitance_scale $corner] PF" corner_text]} {
+            fail "no capacitance unit line in $name.spef"
+        }
+        set file [open $scaled w]
+        puts -nonewline $file $corner_text
+        close $file
+        read_spef -corner $corner $scaled
+    }
+}
+
+# Count slew, capacitance and fanout misses and report slack
+proc report_state {label} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    set text [sta::redirect_string_end]
+    puts "repair: $label: [regexp -all {VIOLATED} $text] slew, capacitance and fanout misses"
+    report_worst_slack -max -digits 3
+    report_tns -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -min -digits 3
+}
+
+extract $flow_dir/13_route.odb 13_route
+report_state "routed"
+
+# Note every net's pins and every cell's master and place, to find what the repair changes
+set net_pins {}
+foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set net_pins [$net getName] [lsort $pins]
+}
+set cell_state {}
+foreach inst [$block getInsts] {
+    dict set cell_state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+step "repair"
+
+# Take the fillers out so that new and larger cells find room
+remove_fillers
+global_route -start_incremental
+
+# Repair with the extracted parasitics. Nets that the repair makes have no wire estimate, so the margins are wide.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 8 -max_utilization 70
+
+# Legalize only new and resized cells, holding the rest where the router left them
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cell_state $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $cell_state $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Unroute every net whose pins changed or whose cells moved
+set changed_cells 0
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cell_state $name]} {
+        incr changed_cells
+        continue
+    }
+    lassign [dict get $cell_state $name] master location
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+        dict set moved $name 1
+        incr changed_cells
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set pins {}
+    set touched 0
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        lappend pins $name/[[$iterm getMTerm] getName]
+        if {[dict exists $moved $name]} {
+            set touched 1
+        }
+    }
+    set name [$net getName]
+    if {$touched || ![dict exists $net_pins $name] || [dict get $net_pins $name] ne [lsort $pins]} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "repair: $changed_cells new, resized or moved cells, $rerouted routed nets unrouted"
+global_route -end_incremental -congestion_report_file $flow_dir/reports/13_repair_congestion.rpt
+
+# Fill the rows again and route the changed nets
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+check_supplies
+
+step "detailed route"
+
+detailed_route -output_drc $flow_dir/reports/13_repair_drc.rpt -verbose 1
+puts "repair: [detailed_route_num_drvs] violations after detailed routing"
+
+write_db $flow_dir/13_repair.odb
+
+step "extraction"
+
+extract $flow_dir/13_repair.odb 13_repair
+report_state "repaired"
+stage_end
