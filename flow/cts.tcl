@@ -157,7 +157,7 @@ check_placement -verbose
 global_connect
 check_supplies
 check_macros
-if {![check_setup -verbose]} {
+if {![check_constraints]} {
     fail "check_setup found unconstrained or unclocked logic after the tree"
 }
 estimate_parasitics -placement

@@ -5,7 +5,7 @@ stage_begin global_place
 load_checkpoint $flow_dir/6_pdn.odb
 
 # Stop on loose constraints before placing
-if {![check_setup -verbose]} {
+if {![check_constraints]} {
     fail "check_setup found unconstrained or unclocked logic"
 }
 

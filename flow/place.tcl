@@ -53,7 +53,7 @@ check_supplies
 check_macros
 
 # Check the constraints on the repaired netlist
-if {![check_setup -verbose]} {
+if {![check_constraints]} {
     fail "check_setup found unconstrained or unclocked logic after repair"
 }
 estimate_parasitics -placement

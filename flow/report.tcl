@@ -14,7 +14,7 @@ set reports $flow_dir/reports
 # In shift the functional ports carry bounds in place of port delays, which check_setup counts as
 # unconstrained, so there it checks only clocks and loops.
 if {$mode eq "func"} {
-    set clean [check_setup -verbose]
+    set clean [check_constraints]
 } else {
     set clean [check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks]
 }

@@ -125,6 +125,23 @@ proc flow_mode {} {
     set_false_path -hold -from [get_ports {scan_en scan_mode}]
 }
 
+# Check that every endpoint is constrained and every register clocked. The scan data ports carry
+# bounds in place of port delays, so they are the only ports allowed without one.
+proc check_constraints {} {
+    set clean [check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]
+    sta::redirect_string_begin
+    check_setup -verbose -no_input_delay -no_output_delay
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Warning: There are *" $name]} continue
+        if {[string match {scan_in\[[0-7]\]} $name] || [string match {scan_out\[[0-7]\]} $name]} continue
+        puts "port without a port delay: $name"
+        set clean 0
+    }
+    return $clean
+}
+
 # Read an SDC and stop on any STA warning, so that a name matching nothing fails the stage
 proc read_constraints {file} {
     utl::teeStringBegin

@@ -171,7 +171,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 check_supplies
-if {![check_setup -verbose]} {
+if {![check_constraints]} {
     fail "check_setup found unconstrained or unclocked logic after stitching"
 }
 estimate_parasitics -placement
