@@ -123,6 +123,11 @@ proc flow_mode {} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     set_max_delay 7.35 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
     set_false_path -hold -from [get_ports {scan_en scan_mode}]
+
+    # Give the scan inputs an arrival, since with scan_en free the chain heads would otherwise count as
+    # unconstrained. The SDC's bound and hold exception still decide how they are timed.
+    set_input_delay 0.0 -clock clk_core [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+    set_input_delay 0.0 -clock clk_tref [get_ports {scan_in[7]}]
 }
 
 # Check that every endpoint is constrained and every register clocked. The scan data ports carry
