@@ -122,10 +122,11 @@ report_worst_slack -min -digits 3
 
 step "repair"
 
-# Repair on global-route parasitics. The resizer routes its own changes.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 8 -max_utilization 70
+# Repair on global-route parasitics with wide margins, since the longest nets of run 06 came out of
+# detailed routing with up to three quarters more capacitance. The resizer routes its own changes.
+repair_design -slew_margin 25 -cap_margin 25
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 0.04 -max_buffer_percent 8 -max_utilization 70
 
 # Legalize, and route again the nets of the cells that moved
 global_route -start_incremental

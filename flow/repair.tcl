@@ -74,10 +74,11 @@ step "repair"
 remove_fillers
 global_route -start_incremental
 
-# Repair with the extracted parasitics. Nets that the repair makes have no wire estimate, so the margins are wide.
+# Repair with the extracted parasitics. Nets that the repair makes have no wire estimate, and the nets
+# that it changes are routed again around the others, so the margins are wide.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 8 -max_utilization 70
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8 -max_utilization 70
 
 # Legalize only new and resized cells, holding the rest where the router left them
 set held {}
