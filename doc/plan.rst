@@ -468,7 +468,12 @@ Clocks and test
 ``clk_core`` is constrained at 7.35 ns and ``clk_tref`` at 100 ns, with no
 timed path between them except the station time synchronizers and the
 resets, which are bounded by ``set_max_delay`` with the hold check removed.
-Both clocks run at 40 ns in the shift mode. Clock gates (``sg13g2_slgcp_1``)
+Both clocks run at 40 ns in the shift mode. The specification's limits give
+the scan data ports no port budget, so ``scan_in`` and ``scan_out`` are bounded
+instead: by one core period in the functional mode, where they are idle, and
+by half a shift period in the shift mode, where the tester drives and strobes
+them half a period away from the clock edges. Neither mode checks their hold.
+Clock gates (``sg13g2_slgcp_1``)
 sit in the lanes, the detection unit, peak search, pairing, the ring write
 FIFO and the output FIFO, with ``scan_en`` on their test enable. Every gate
 also opens while its reset is asserted.
