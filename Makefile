@@ -159,8 +159,8 @@ eco-figures: $(FLOW_DIR)/14_final.odb
 	DB=$(FLOW_DIR)/14_final.odb SPEF_DIR=$(SPEF_DIR) $(call RUN_OPENROAD,eco_estimate) scripts/eco_estimate.tcl
 
 # Constraints and taps by the sign-off command, on the placed design
-early: $(FLOW_DIR)/8_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/8_place.odb
+early: $(FLOW_DIR)/9_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/9_stitch.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -4,7 +4,7 @@
 # Steps: vectors against their generator, the sign-off command's lock, design, bench and
 # mutant checks, the flow through placement and scan stitching (its own checks stop it on
 # an unconstrained endpoint, an unmatched constraint, an illegal macro or an open supply),
-# the sign-off command's early run on the placed database, and the floorplan and scan check.
+# the sign-off command's early run on the stitched database, and the floorplan and scan check.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -42,7 +42,7 @@ step function signoff_step build/test_function_signoff.log \
     --only lock,design,bench,mutants -j "$jobs" --out build/signoff-function
 step place make stitch FLOW_DIR="$flow_dir"
 step early signoff_step build/test_early_signoff.log \
-    --early "$flow_dir/8_place.odb" -j "$jobs" --out build/signoff-early
+    --early "$flow_dir/9_stitch.odb" -j "$jobs" --out build/signoff-early
 step floorplan make check-floorplan FLOW_DIR="$flow_dir"
 
 echo "$passed passed, $failed failed"

@@ -73,7 +73,7 @@ failures asks for an RTL change.
 | `make check-floorplan` | holds the stitched design to the floorplan and scan targets |
 | `make clock-report` | insertion delay, skew, SRAM lead, clock slew, hold-buffer share and SRAM input hold, one corner per session |
 | `make scan-flush`, `make xcheck` | the scan shift simulation at 25 MHz and the four-state check after reset (Icarus) |
-| `make early` | `signoff run --early` on the placed database |
+| `make early` | `signoff run --early` on the placed and stitched database |
 
 `build/` may be a link to a folder on a larger disk. Every result is rebuilt
 from the committed files.
