@@ -27,10 +27,8 @@ a clean clone at 8 threads; its stage stamps match the flow of commit
 `9ffabbb`. The open items are listed with their figures in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit `73732c6`, its last change. Later RTL
-changes need a reason from a report, a review or a failing test. The freeze
-is declared with the all-module mutant bar still open (25 of 30 against 26),
-since no test was found for the five survivors and none of the run's
-failures asks for an RTL change.
+changes need a reason from a report, a review or a failing test. Coverage and
+both mutant bars are met on that RTL with the tests of commit `6de5b46`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -69,7 +67,7 @@ failures asks for an RTL change.
 | `make signoff` | synthesis through GDS under `build/flow/`, the whole sign-off run, then the project's own checks on the final layout: floorplan and scan chains, scan flush, four-state reset check, clock report with extracted parasitics, and the ECO figures |
 | `make sim` | the testbench runs under Verilator, outside the sign-off command |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
-| `make place`, `make stitch`, `make cts`, `make groute`, `make route`, `make gds` | the flow up to that stage; each stage restarts only when the content of its inputs changed |
+| `make place`, `make stitch`, `make cts`, `make groute`, `make route`, `make repair`, `make gds` | the flow up to that stage; each stage restarts only when the content of its inputs changed. `repair` extracts the routed block and repairs slew, load, setup and hold on it |
 | `make check-floorplan` | holds the stitched design to the floorplan and scan targets |
 | `make clock-report` | insertion delay, skew, SRAM lead, clock slew, hold-buffer share and SRAM input hold, one corner per session |
 | `make scan-flush`, `make xcheck` | the scan shift simulation at 25 MHz and the four-state check after reset (Icarus) |
