@@ -144,3 +144,50 @@ diode at pilot 0's ``A_DIN[60]``, the fallback moved that diode off the macro,
 but the round fixed only one net (29 left after the first routing round).
 Moving the diode off the macro takes it away from the gate it was meant to
 protect, and the stopped repair left the other nets without diodes.
+
+Sign-off
+--------
+
+``signoff run signoff/mesa_bpd.toml --record -j 8`` in the clone (which
+stands beside the locked files, so ``lock`` ran and passed)::
+
+    SIGNOFF FAIL mesa_bpd (not signed off): 23 passed; failed: routing, antenna, lvs, parasitics, slack, electrical;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+``slack`` failed only on its pending rows, which are gone: setup and hold
+pass in both modes at every corner. Every other failure comes from the
+stopped antenna repair, which left the nets of its new diodes unrouted::
+
+    fail opens: 29 of 68426 signal nets open: net1087 (ANTENNA_188/A on Metal1 at 2191.225 1521.435 um does not reach fanout1086/A), ...
+
+LVS reports the same 29 opens, ``parasitics`` the same nets as partly
+annotated, and the slew and load misses sit on pilot 0's pins, whose nets
+are among them.
+
+==============================  =========================  ========================================
+Figure                          Result                     Note
+==============================  =========================  ========================================
+Setup, func, slow               +0.179 ns                  u_input.word[46] to pilot_wr_word[62]
+Setup, func, typical and fast   +1.587 and +2.216 ns
+Hold, func, slow, typ, fast     +0.078, +0.088, +0.021 ns
+Hold, shift, slow, typ, fast    +0.079, +0.088, +0.081 ns
+Slew                            32 pins at slow            worst 1.444 ns at pilot 0's A_DIN[63]
+Load                            8 pins at slow             worst 161.1 fF at pilot 0's A_DOUT[51]
+Antennas                        28 nets                    worst ratio 295.2 (limit 200)
+Clock skew, insertion (slow)    0.529 ns, 2.070 ns         clock pin slew 71.4 ps at typical
+Utilization                     53.7%                      70,092 cells, 1,295,420 µm²
+Power, static drop              78.7 mW, 0.07%
+Wire                            4.60 m, 532,844 vias       DRC (main rules) 0 markers
+==============================  =========================  ========================================
+
+Mutants: 26 of 30 over all modules (86.7%) and 16 of 20 in control logic.
+Coverage: 99.9% of lines and 99.8% of branches.
+
+Next fix
+--------
+
+On the clone's repaired block, a scratch antenna round that removes the
+diode that the repair put on an SRAM, legalizes the rest and unroutes the
+nets of every new diode before routing was started; its result is not part
+of this run. Only the antenna stage and the stages after it have to run
+again for that fix.

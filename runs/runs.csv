@@ -5,3 +5,4 @@ run,commit,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (
 04,6cebda6,detailed placement,-0.055,-0.329,-0.237 (ideal clocks),0 (trial global route),not routed,64035,1154866,final repair_design removed from the placement stage
 05,790a955,clock trees (development build),-0.067,-0.082,-0.009 (placement estimate),,not routed,,1260317,scan stitched and SRAM branch with 0.68 ns lead; clock report skew 0.441 ns at slow
 06,7b5117f,GDS and whole sign-off,-0.516,-4.18,-0.008 (func); -1.029 (shift),0,0,68824,1273642,clean clone at 8 threads; sign-off FAIL with slack electrical sdc open and mutants 25/30
+07,f60d6fc,GDS and whole sign-off,+0.179,0,+0.021 (func); +0.079 (shift),0,0,70092,1295420,clean clone; resumed at 9a7c607 from the antenna stage; sign-off FAIL on 29 opens at antenna diodes (routing lvs parasitics electrical) and 28 antenna nets
