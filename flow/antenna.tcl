@@ -5,47 +5,41 @@ stage_begin antenna
 set ::clock_tree_built 1
 load_checkpoint $flow_dir/13_repair.odb
 
-# Move every diode that lies on an SRAM to 45 um beyond the macro's nearest edge that stays in the core,
-# where the pin keep-out ends. The repair puts a diode at the gate, which for an SRAM input is on the macro,
-# and the legalizer then finds no site for it.
-proc move_diodes_off_macros {} {
+# Take out every diode that the repair put on an SRAM, where the legalizer finds no site, legalize the
+# others, and unroute the nets of all new diodes, since a repair that stops leaves them unrouted
+proc recover_diodes {before} {
     set block [ord::get_db_block]
-    set core [$block getCoreArea]
-    set step [ord::microns_to_dbu 45.0]
     set macros {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             lappend macros [$inst getBBox]
         }
     }
-    set moved 0
+    set removed 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+        if {[dict exists $before [$inst getName]]} continue
         set box [$inst getBBox]
-        lassign [$inst getLocation] x y
         foreach macro $macros {
             if {[$box xMax] <= [$macro xMin] || [$box xMin] >= [$macro xMax] ||
                 [$box yMax] <= [$macro yMin] || [$box yMin] >= [$macro yMax]} continue
-            set places {}
-            if {[$macro yMin] - $step > [$core yMin]} {
-                lappend places [list [expr {$y - [$macro yMin]}] $x [expr {[$macro yMin] - $step}]]
-            }
-            if {[$macro yMax] + $step < [$core yMax]} {
-                lappend places [list [expr {[$macro yMax] - $y}] $x [expr {[$macro yMax] + $step}]]
-            }
-            if {[$macro xMin] - $step > [$core xMin]} {
-                lappend places [list [expr {$x - [$macro xMin]}] [expr {[$macro xMin] - $step}] $y]
-            }
-            if {[$macro xMax] + $step < [$core xMax]} {
-                lappend places [list [expr {[$macro xMax] - $x}] [expr {[$macro xMax] + $step}] $y]
-            }
-            lassign [lindex [lsort -integer -index 0 $places] 0] distance new_x new_y
-            $inst setLocation $new_x $new_y
-            incr moved
+            odb::dbInst_destroy $inst
+            incr removed
             break
         }
     }
-    puts "antenna: $moved diodes moved off the SRAMs"
+    detailed_placement
+    set unrouted 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr unrouted
+            }
+        }
+    }
+    puts "antenna: $removed diodes on SRAMs removed, $unrouted nets unrouted for the new diodes"
 }
 
 # Repair and route again until the checker is clean, three rounds at most.
@@ -56,10 +50,13 @@ set violations [check_antennas -report_file $flow_dir/reports/13_antenna_0.rpt]
 while {$violations > 0 && $round < 3} {
     incr round
     step "round $round, $violations nets"
+    set before {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set before [$inst getName] 1
+    }
     if {[catch {repair_antennas -iterations 1 -ratio_margin 10} message]} {
         puts "antenna: repair stopped with $message"
-        move_diodes_off_macros
-        detailed_placement
+        recover_diodes $before
         check_placement -verbose
     }
     detailed_route -output_drc $flow_dir/reports/13_antenna_drc_$round.rpt -verbose 1
