@@ -191,3 +191,28 @@ diode that the repair put on an SRAM, legalizes the rest and unroutes the
 nets of every new diode before routing was started; its result is not part
 of this run. Only the antenna stage and the stages after it have to run
 again for that fix.
+
+Own checks on the final layout
+------------------------------
+
+``make check-final scan-flush xcheck clock-final`` ran in the same
+invocation. The floorplan and scan check met every target (eight chains,
+9,007 of 9,007 scan flops on them, 1,277 to 1,278 flops on each
+``clk_core`` chain). The scan flush passed on all eight chains of the final
+netlist at 25 MHz (``SCAN FLUSH PASS``), and the four-state check passed on
+the RTL and on the final netlist (862 cycles, 0 faults).
+
+==============================  ========  ========  ========
+Figure (clock report)           slow      typ       fast
+==============================  ========  ========  ========
+Register insertion, mean        2.200 ns  1.424 ns  0.988 ns
+Register skew                   0.559 ns  0.423 ns  0.333 ns
+SRAM lead, mean                 0.490 ns  0.360 ns  0.296 ns
+Worst clock pin slew            104 ps    74 ps     59 ps
+==============================  ========  ========  ========
+
+Hold buffers take 0.66% of the cell area (521 cells). The SRAM lead is
+0.49 ns extracted at the slow corner, against 0.762 ns on the tree stage's
+estimate and the plan's 0.8 ns; every SRAM input still meets hold at 40 ps
+of uncertainty. The ECO figures and the pictures of this build were not
+made: the invocation was stopped there to rerun the antenna stage.

@@ -47,6 +47,10 @@ both mutant bars are met on that RTL with the tests of commit `6de5b46`.
 | Placed setup WNS, slow corner | within 5% of 7.35 ns | -0.074 ns, TNS -0.69 ns (capacitance scaled by corner) | run 07, flow | met |
 | Scan chains | 7 on `clk_core`, 1 on `clk_tref`, balanced | 1,277 to 1,278 flops and 65 flops | run 07, `make check-final` | met |
 | Clock tree | 150 ps typical slew at every clock pin, fanout 8 | 71.4 ps worst clock-pin slew at typical, skew 0.529 ns, insertion 2.07 ns at the slow corner | run 07, `clocks` | met |
+| Scan flush at 25 MHz, final netlist | every chain | 8 of 8 chains pass (Icarus) | run 07, `make scan-flush` | met |
+| Four-state check after reset | no control output unknown | no unknown output on the RTL or the final netlist (862 cycles, both resets alone) | run 07, `make xcheck` | met |
+| SRAM clock lead | about 0.8 ns at the slow corner | 0.490 ns mean at the slow corner (0.313 to 0.623 ns), extracted; 0.762 ns on the tree stage's estimate | run 07, `make clock-final` | short of 0.8 ns by 0.31 ns |
+| Hold-buffer share | under 8% of cell area | 0.66% (521 hold cells) | run 07, `make clock-final` | met |
 | Setup, every mode and corner, extracted | no negative slack | +0.179 ns (func, slow) | run 07, `slack` | met |
 | Hold, every mode and corner, extracted | no negative slack | +0.021 ns (func, fast); shift +0.079 ns | run 07, `slack` | met |
 | Port budgets and exceptions | the specification's | scan ports bounded, every exception with a reason | run 07, `sdc`, `exceptions`, `constrained` | met |
