@@ -213,6 +213,6 @@ Worst clock pin slew            104 ps    74 ps     59 ps
 
 Hold buffers take 0.66% of the cell area (521 cells). The SRAM lead is
 0.49 ns extracted at the slow corner, against 0.762 ns on the tree stage's
-estimate and the plan's 0.8 ns; every SRAM input still meets hold at 40 ps
-of uncertainty. The ECO figures and the pictures of this build were not
+estimate and the plan's 0.8 ns. Every SRAM input still meets hold at every
+corner with 40 and with 60 ps of uncertainty (worst +0.020 ns, slow, 60 ps). The ECO figures and the pictures of this build were not
 made: the invocation was stopped there to rerun the antenna stage.
