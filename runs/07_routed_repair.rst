@@ -188,9 +188,11 @@ Next fix
 
 On the clone's repaired block, a scratch antenna round that removes the
 diode that the repair put on an SRAM, legalizes the rest and unroutes the
-nets of every new diode before routing was started; its result is not part
-of this run. Only the antenna stage and the stages after it have to run
-again for that fix.
+nets of every new diode before routing left 5 nets over the rule (from 30)
+and no routing violation. The antenna stage now does that (commit
+``37b79ab``); only it and the stages after it have to run again. The diode
+for pilot 0's ``A_DIN[60]`` still needs a place of its own beside the pin
+keep-out, since the repair puts it on the macro in every round.
 
 Own checks on the final layout
 ------------------------------
