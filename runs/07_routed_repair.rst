@@ -218,3 +218,12 @@ Hold buffers take 0.66% of the cell area (521 cells). The SRAM lead is
 estimate and the plan's 0.8 ns. Every SRAM input still meets hold at every
 corner with 40 and with 60 ps of uncertainty (worst +0.020 ns, slow, 60 ps). The ECO figures and the pictures of this build were not
 made: the invocation was stopped there to rerun the antenna stage.
+
+A rebuild from the antenna stage with that commit was started in the clone
+and stopped by hand in its second round. The first round matched the
+scratch result (detailed routing 292, 74, 72, 1, 1, then 0 violations; 5
+antenna nets left). In the second round, with the diode on the SRAM taken
+out again and 4 nets unrouted, detailed routing did not converge: 223, 39,
+20, 14 and then between 13 and 105 violations for 80 iterations, 68 when it
+was stopped. No layout or sign-off of that rebuild exists. A second round
+should not run once the repair stops on the same SRAM diode again.
