@@ -46,18 +46,22 @@ proc recover_diodes {before} {
 # Diodes need free sites, so the fillers come out first and go back after.
 remove_fillers
 set round 0
+set stopped 0
 set violations [check_antennas -report_file $flow_dir/reports/13_antenna_0.rpt]
-while {$violations > 0 && $round < 3} {
+while {$violations > 0 && $round < 3 && !$stopped} {
     incr round
     step "round $round, $violations nets"
     set before {}
     foreach inst [[ord::get_db_block] getInsts] {
         dict set before [$inst getName] 1
     }
+    # Stop after this round if the repair stops, since it stops on the same SRAM diode in every round
+    # and in run 07 the second such round did not converge in detailed routing
     if {[catch {repair_antennas -iterations 1 -ratio_margin 10} message]} {
         puts "antenna: repair stopped with $message"
         recover_diodes $before
         check_placement -verbose
+        set stopped 1
     }
     detailed_route -output_drc $flow_dir/reports/13_antenna_drc_$round.rpt -verbose 1
     set violations [check_antennas -report_file $flow_dir/reports/13_antenna_$round.rpt]
