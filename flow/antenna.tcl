@@ -4,70 +4,139 @@ source [file join [file dirname [info script]] setup.tcl]
 stage_begin antenna
 set ::clock_tree_built 1
 load_checkpoint $flow_dir/13_repair.odb
+set block [ord::get_db_block]
 
-# Take out every diode that the repair put on an SRAM, where the legalizer finds no site, legalize the
-# others, and unroute the nets of all new diodes, since a repair that stops leaves them unrouted
-proc recover_diodes {before} {
-    set block [ord::get_db_block]
-    set macros {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend macros [$inst getBBox]
+# Diodes and buffers need free sites, so the fillers come out first and go back after
+remove_fillers
+set violations [check_antennas -report_file $flow_dir/reports/13_antenna_0.rpt]
+puts "antenna: $violations nets over the rule after the routed repair"
+
+# Read the violating SRAM input pins from the checker's report
+proc sram_pins {report} {
+    set pins {}
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s+Pin:\s+(\S+)/(\S+) \((RM_IHPSG13\S+)\)} $line -> inst pin]} {
+            lappend pins [list [string map {\\ ""} $inst] $pin]
         }
     }
-    set removed 0
-    foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]]} continue
-        set box [$inst getBBox]
-        foreach macro $macros {
-            if {[$box xMax] <= [$macro xMin] || [$box xMin] >= [$macro xMax] ||
-                [$box yMax] <= [$macro yMin] || [$box yMin] >= [$macro yMax]} continue
-            odb::dbInst_destroy $inst
-            incr removed
-            break
+    close $file
+    return [lsort -unique $pins]
+}
+
+# A point just past the keep-out, off the macro edge that is nearest to a pin
+proc outside {inst box} {
+    set macro [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set step [ord::microns_to_dbu 45.0]
+    set edges [list \
+        [list [expr {$y - [$macro yMin]}] $x [expr {[$macro yMin] - $step}]] \
+        [list [expr {[$macro yMax] - $y}] $x [expr {[$macro yMax] + $step}]] \
+        [list [expr {$x - [$macro xMin]}] [expr {[$macro xMin] - $step}] $y] \
+        [list [expr {[$macro xMax] - $x}] [expr {[$macro xMax] + $step}] $y]]
+    return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+}
+
+# Hold every placed cell while the new ones are legalized
+proc legalize_new {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match antenna_pin_* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
         }
     }
     detailed_placement
-    set unrouted 0
-    foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr unrouted
-            }
-        }
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
     }
-    puts "antenna: $removed diodes on SRAMs removed, $unrouted nets unrouted for the new diodes"
 }
 
-# Repair and route again until the checker is clean, three rounds at most.
-# Diodes need free sites, so the fillers come out first and go back after.
-remove_fillers
-set round 0
-set stopped 0
-set violations [check_antennas -report_file $flow_dir/reports/13_antenna_0.rpt]
-while {$violations > 0 && $round < 3 && !$stopped} {
-    incr round
-    step "round $round, $violations nets"
-    set before {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set before [$inst getName] 1
+step "SRAM inputs"
+
+# Drive each violating SRAM input from a buffer just past its keep-out. A diode there protects the pin
+# only if the router joins it below the failing layer, and the repair's own diode lands on the macro,
+# where it cannot be legalized (DPL-0036 in run 07). The pin's net is then 45 um long, and a diode
+# beside the buffer protects the rest of the old net.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set split 0
+foreach entry [sram_pins $flow_dir/reports/13_antenna_0.rpt] {
+    lassign $entry inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        fail "SRAM $inst_name of the antenna report not found"
     }
-    # Stop after this round if the repair stops, since it stops on the same SRAM diode in every round
-    # and in run 07 the second such round did not converge in detailed routing
-    if {[catch {repair_antennas -iterations 1 -ratio_margin 10} message]} {
-        puts "antenna: repair stopped with $message"
-        recover_diodes $before
-        check_placement -verbose
-        set stopped 1
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    lassign [outside $inst [$iterm getBBox]] x y
+    set buffer [odb::dbInst_create $block $buffer_master antenna_pin_buffer_$split]
+    set pin_net [odb::dbNet_create $block antenna_pin_net_$split]
+    set diode [odb::dbInst_create $block $diode_master antenna_pin_diode_$split]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
-    detailed_route -output_drc $flow_dir/reports/13_antenna_drc_$round.rpt -verbose 1
-    set violations [check_antennas -report_file $flow_dir/reports/13_antenna_$round.rpt]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $pin_net
+    $iterm connect $pin_net
+    [$diode findITerm A] connect $net
+    foreach cell [list $buffer $diode] {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+    }
+    puts "antenna: $inst_name/$pin_name now driven by antenna_pin_buffer_$split"
+    incr split
 }
-puts "antenna: $violations nets with antenna violations after $round rounds"
-puts "antenna: [detailed_route_num_drvs] routing violations"
+if {$split} {
+    legalize_new
+    check_placement -verbose
+    global_connect
+}
+puts "antenna: $split SRAM inputs given a buffer past the keep-out"
+
+step "repair"
+
+# One round of diodes on the routed wires, then route the changed nets
+set before [llength [$block getInsts]]
+if {$violations > 0} {
+    # Free the tie nets while diodes go in, since their dont-touch mark refuses the diode's pin (ODB-0373)
+    set tie_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend tie_nets $net
+        }
+    }
+    repair_antennas sg13g2_antennanp -diode_only -iterations 1 -ratio_margin 10
+    foreach net $tie_nets {
+        $net setDoNotTouch 1
+    }
+    check_placement -verbose
+    global_connect
+}
+puts "antenna: [expr {[llength [$block getInsts]] - $before}] diodes added on the routed wires"
+detailed_route -output_drc $flow_dir/reports/13_antenna_drc.rpt -verbose 1
+set drvs [detailed_route_num_drvs]
+set violations [check_antennas -report_file $flow_dir/reports/13_antenna_1.rpt]
+puts "antenna: $violations nets over the rule and $drvs routing violations after one round"
+
+# Count signal nets that have pins but no wires
+set opens 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        puts "antenna: net [$net getName] is not routed"
+        incr opens
+    }
+}
+
+# Stop rather than write a database that is open or over the rule
+if {$violations || $drvs || $opens} {
+    fail "$violations antenna nets, $drvs routing violations and $opens unrouted nets after the antenna round"
+}
 
 # Fill the rows again
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -124,7 +124,9 @@ step "repair"
 
 # Repair on global-route parasitics with wide margins, since the longest nets of run 06 came out of
 # detailed routing with up to three quarters more capacitance. The resizer routes its own changes.
-repair_design -slew_margin 25 -cap_margin 25
+# The slew margin is narrower than the capacitance margin because the flow's limit is already the
+# ECO's 0.6 ns.
+repair_design -slew_margin 15 -cap_margin 25
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.04 -max_buffer_percent 8 -max_utilization 70
 
@@ -138,8 +140,21 @@ estimate_parasitics -global_routing
 
 step "antennas"
 
-# Repair antennas on the global routes
-repair_antennas -iterations 5 -ratio_margin 30
+# Free the tie nets while diodes go in, since their dont-touch mark refuses the diode's pin (ODB-0373)
+set tie_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend tie_nets $net
+    }
+}
+
+# Repair antennas on the global routes with diodes only. Jumpers change only the guides, and in run 07
+# detailed routing still left 20 nets over the rule after the repair had given 77 nets jumpers.
+repair_antennas sg13g2_antennanp -diode_only -iterations 5 -ratio_margin 40
+foreach net $tie_nets {
+    $net setDoNotTouch 1
+}
 check_placement -verbose
 global_connect
 check_supplies

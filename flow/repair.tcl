@@ -76,7 +76,7 @@ global_route -start_incremental
 
 # Repair with the extracted parasitics. Nets that the repair makes have no wire estimate, and the nets
 # that it changes are routed again around the others, so the margins are wide.
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 10 -cap_margin 20
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8 -max_utilization 70
 

@@ -181,6 +181,85 @@ figure sram_lead_mean [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}] ns
 figure sram_lead_min [tcl::mathfunc::min {*}$leads] ns
 figure sram_lead_max [tcl::mathfunc::max {*}$leads] ns
 
+# Time the setup of the paths that the SRAM lead trades against each other
+puts "clock report: SRAM read and write setup"
+set read_worst ""
+set write_worst ""
+foreach cell $srams {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack] || $slack > 1e10} continue
+        if {$read_worst eq "" || $slack < $read_worst} {
+            set read_worst $slack
+            set read_pin [get_full_name $pin]
+        }
+    }
+    foreach pin $inputs($cell) {
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack] || $slack > 1e10} continue
+        if {$write_worst eq "" || $slack < $write_worst} {
+            set write_worst $slack
+            set write_pin [get_full_name $pin]
+        }
+    }
+}
+if {$read_worst eq "" || $write_worst eq ""} {
+    fail "clock report: no timed SRAM read or write path"
+}
+figure sram_read_setup_slack $read_worst ns
+note "worst SRAM read path starts at $read_pin"
+figure sram_write_setup_slack $write_worst ns
+note "worst SRAM write path ends at $write_pin"
+
+# Split the register skew by clock gate and by quarter of the core width
+puts "clock report: register skew by branch"
+proc clock_gate_of {pin} {
+    set seen 0
+    while {$seen < 40} {
+        incr seen
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} { return "" }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver eq ""} { return "" }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match sg13g2_*lgcp* $master]} { return [get_full_name $cell] }
+        set pin [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+        if {$pin eq ""} { return "" }
+    }
+    return ""
+}
+set core [$block getCoreArea]
+set quarter [expr {([$core xMax] - [$core xMin]) / 4.0}]
+foreach group {gated free q1 q2 q3 q4} {
+    set group_arrivals($group) {}
+}
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_property $cell liberty_cell] is_memory]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[clock_gate_of $pin] ne ""} {
+        lappend group_arrivals(gated) $arrival
+    } else {
+        lappend group_arrivals(free) $arrival
+    }
+    set x [lindex [[[ord::get_db_block] findInst [get_full_name $cell]] getLocation] 0]
+    set index [expr {min(4, 1 + int(($x - [$core xMin]) / $quarter))}]
+    lappend group_arrivals(q$index) $arrival
+}
+foreach group {gated free q1 q2 q3 q4} {
+    set values $group_arrivals($group)
+    if {![llength $values]} {
+        note "no clk_core register leaves in group $group"
+        continue
+    }
+    figure clk_core_${group}_leaves [llength $values] pins %d
+    figure clk_core_${group}_insertion_min [tcl::mathfunc::min {*}$values] ns
+    figure clk_core_${group}_insertion_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] ns
+    figure clk_core_${group}_insertion_max [tcl::mathfunc::max {*}$values] ns
+}
+note "gated leaves sit behind a clock gate; q1 to q4 are quarters of the core width, west to east"
+
 # Walk both trees from their ports through buffers, inverters and clock gates
 puts "clock report: clock nets"
 set pending {}
