@@ -17,7 +17,7 @@ proc sram_pins {report} {
     set file [open $report]
     while {[gets $file line] >= 0} {
         if {[regexp {^\s+Pin:\s+(\S+)/(\S+) \((RM_IHPSG13\S+)\)} $line -> inst pin]} {
-            lappend pins [list [string map {\\ ""} $inst] $pin]
+            lappend pins [list $inst $pin]
         }
     }
     close $file
@@ -65,6 +65,9 @@ set split 0
 foreach entry [sram_pins $flow_dir/reports/13_antenna_0.rpt] {
     lassign $entry inst_name pin_name
     set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
     if {$inst eq "NULL"} {
         fail "SRAM $inst_name of the antenna report not found"
     }
