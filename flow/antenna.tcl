@@ -11,17 +11,30 @@ remove_fillers
 set violations [check_antennas -report_file $flow_dir/reports/13_antenna_0.rpt]
 puts "antenna: $violations nets over the rule after the routed repair"
 
-# Read the violating SRAM input pins from the checker's report
-proc sram_pins {report} {
+# Read the violating gate pins from the checker's report
+proc violating_pins {report} {
     set pins {}
     set file [open $report]
+    set pin ""
     while {[gets $file line] >= 0} {
-        if {[regexp {^\s+Pin:\s+(\S+)/(\S+) \((RM_IHPSG13\S+)\)} $line -> inst pin]} {
-            lappend pins [list $inst $pin]
+        if {[regexp {^\s+Pin:\s+(\S+)/(\S+) \((\S+)\)} $line -> inst name master]} {
+            set pin [list $inst $name $master]
+        } elseif {$pin ne "" && [string match *VIOLATED* $line]} {
+            lappend pins $pin
         }
     }
     close $file
     return [lsort -unique $pins]
+}
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {\\ ""} $name]]
+    }
+    if {$inst eq "NULL"} {
+        fail "instance $name of the antenna report not found"
+    }
+    return $inst
 }
 
 # A point just past the keep-out, off the macro edge that is nearest to a pin
@@ -38,88 +51,87 @@ proc outside {inst box} {
     return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
 }
 
-# Hold every placed cell while the new ones are legalized
-proc legalize_new {} {
-    set held {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![string match antenna_pin_* [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-step "SRAM inputs"
-
-# Drive each violating SRAM input from a buffer just past its keep-out. A diode there protects the pin
-# only if the router joins it below the failing layer, and the repair's own diode lands on the macro,
-# where it cannot be legalized (DPL-0036 in run 07). The pin's net is then 45 um long, and a diode
-# beside the buffer protects the rest of the old net.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set new_cells {}
+set changed_nets {}
+proc add_cell {master name x y} {
+    global block new_cells
+    set cell [odb::dbInst_create $block $master $name]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend new_cells $cell
+    return $cell
+}
+
+step "diodes"
+
+# Route the changed nets again from scratch inside one incremental global route, so that each gets
+# guides and the router reaches every new diode from its gate on the lowest layers.
+# The repair's own diodes were joined from whatever wire lay nearest, through Metal3 on some nets,
+# which left the Metal2 below still over the rule (5 of 29 nets in a trial on run 07).
+global_route -start_incremental
 set split 0
-foreach entry [sram_pins $flow_dir/reports/13_antenna_0.rpt] {
-    lassign $entry inst_name pin_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-        fail "SRAM $inst_name of the antenna report not found"
-    }
+set diodes 0
+foreach entry [violating_pins $flow_dir/reports/13_antenna_0.rpt] {
+    lassign $entry inst_name pin_name master
+    set inst [find_inst $inst_name]
     set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        fail "pin $inst_name/$pin_name of the antenna report not found"
+    }
     set net [$iterm getNet]
-    lassign [outside $inst [$iterm getBBox]] x y
-    set buffer [odb::dbInst_create $block $buffer_master antenna_pin_buffer_$split]
-    set pin_net [odb::dbNet_create $block antenna_pin_net_$split]
-    set diode [odb::dbInst_create $block $diode_master antenna_pin_diode_$split]
+    dict set changed_nets [$net getName] $net
+    if {[[$inst getMaster] isBlock]} {
+        # Drive an SRAM input from a buffer past its keep-out, with a diode beside the buffer.
+        # A diode at the pin cannot be legalized there (DPL-0036 in run 07).
+        lassign [outside $inst [$iterm getBBox]] x y
+        set buffer [add_cell $buffer_master antenna_pin_buffer_$split $x $y]
+        set pin_net [odb::dbNet_create $block antenna_pin_net_$split]
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $pin_net
+        $iterm connect $pin_net
+        set diode [add_cell $diode_master antenna_diode_$diodes $x $y]
+        [$diode findITerm A] connect $net
+        puts "antenna: $inst_name/$pin_name driven by antenna_pin_buffer_$split"
+        incr split
+    } else {
+        set was_held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        set diode [add_cell $diode_master antenna_diode_$diodes {*}[$inst getLocation]]
+        [$diode findITerm A] connect $net
+        $net setDoNotTouch $was_held
+    }
+    incr diodes
+}
+puts "antenna: $diodes diodes and $split SRAM input buffers added"
+
+# Legalize only the new cells, holding every placed cell where the router left it
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Unroute the changed nets and route them globally again
+foreach net [dict values $changed_nets] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $pin_net
-    $iterm connect $pin_net
-    [$diode findITerm A] connect $net
-    foreach cell [list $buffer $diode] {
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-    }
-    puts "antenna: $inst_name/$pin_name now driven by antenna_pin_buffer_$split"
-    incr split
 }
-if {$split} {
-    legalize_new
-    check_placement -verbose
-    global_connect
-}
-puts "antenna: $split SRAM inputs given a buffer past the keep-out"
+global_route -end_incremental -congestion_report_file $flow_dir/reports/13_antenna_congestion.rpt
 
-step "repair"
+step "detailed route"
 
-# One round of diodes on the routed wires, then route the changed nets
-set before [llength [$block getInsts]]
-if {$violations > 0} {
-    # Free the tie nets while diodes go in, since their dont-touch mark refuses the diode's pin (ODB-0373)
-    set tie_nets {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isDoNotTouch]} {
-            $net setDoNotTouch 0
-            lappend tie_nets $net
-        }
-    }
-    repair_antennas sg13g2_antennanp -diode_only -iterations 1 -ratio_margin 10
-    foreach net $tie_nets {
-        $net setDoNotTouch 1
-    }
-    check_placement -verbose
-    global_connect
-}
-puts "antenna: [expr {[llength [$block getInsts]] - $before}] diodes added on the routed wires"
 detailed_route -output_drc $flow_dir/reports/13_antenna_drc.rpt -verbose 1
 set drvs [detailed_route_num_drvs]
 set violations [check_antennas -report_file $flow_dir/reports/13_antenna_1.rpt]
