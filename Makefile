@@ -27,7 +27,7 @@ SDC_FILES := constraints/mesa_bpd_func.sdc constraints/mesa_bpd_shift.sdc
 FLOW_COMMON := flow/setup.tcl constraints/mesa_bpd_func.sdc
 RUN_OPENROAD = $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(FLOW_DIR)/logs/$(1).log
 
-.PHONY: synth floorplan macros pins scan pdn global-place place stitch tree cts groute route repair antenna final gds report check-floorplan early flow clean-flow
+.PHONY: synth floorplan macros pins scan pdn global-place place stitch tree cts groute route repair antenna final gds report check-floorplan check-floorplan-global early flow clean-flow
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 macros: $(FLOW_DIR)/3_macros.odb
@@ -102,6 +102,10 @@ $(FLOW_DIR)/reports/9_func_summary.txt: $(FLOW_DIR)/9_report.stamp
 check-floorplan: $(FLOW_DIR)/9_stitch.odb
 	FLOORPLAN_ODB=$(FLOW_DIR)/9_stitch.odb $(call RUN_OPENROAD,check_floorplan) scripts/check_floorplan.tcl
 
+# The same targets on the globally placed design, as far as it has them, for CI
+check-floorplan-global: $(FLOW_DIR)/7_global.odb
+	FLOORPLAN_ODB=$(FLOW_DIR)/7_global.odb $(call RUN_OPENROAD,check_floorplan_global) scripts/check_floorplan.tcl
+
 check-final: $(FLOW_DIR)/14_final.odb
 	FLOORPLAN_ODB=$(FLOW_DIR)/14_final.odb $(call RUN_OPENROAD,check_final) scripts/check_floorplan.tcl
 
@@ -140,9 +144,19 @@ SIGNOFF_RECORD ?=
 signoff: gds
 	$(MAKE) signoff-run
 	$(MAKE) check-final scan-flush xcheck clock-final eco-figures pictures
+	$(MAKE) signoff-eco
+	$(MAKE) views
 
-signoff-run: $(FLOW_DIR)/14_final.gds
+# The sign-off run is redone when the layout or a tracked input that it reads changes
+SIGNOFF_INPUTS = $(shell git ls-files rtl tb tests constraints signoff model design.json 2>/dev/null)
+$(FLOW_DIR)/signoff.stamp: $(FLOW_DIR)/14_final.gds FORCE
+	@scripts/stage_hash.sh $@ $(SIGNOFF_INPUTS) $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/14_final.odb $(FLOW_DIR)/14_final.gds
+
+$(SIGNOFF_OUT)/report.json: $(FLOW_DIR)/signoff.stamp
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) | tee $(FLOW_DIR)/logs/signoff.log
+	@test -s $@ || { echo "signoff: no report from the sign-off run"; exit 1; }
+
+signoff-run: $(SIGNOFF_OUT)/report.json
 
 # Clock tree and SRAM hold figures on the final layout with the sign-off command's parasitics
 clock-final: $(FLOW_DIR)/14_final.odb
@@ -158,12 +172,104 @@ eco-figures: $(FLOW_DIR)/14_final.odb
 		| tee $(FLOW_DIR)/logs/eco_signoff.log
 	DB=$(FLOW_DIR)/14_final.odb SPEF_DIR=$(SPEF_DIR) $(call RUN_OPENROAD,eco_estimate) scripts/eco_estimate.tcl
 
-# Constraints and taps by the sign-off command, on the placed design
-early: $(FLOW_DIR)/9_stitch.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/9_stitch.odb
+# Constraints and taps by the sign-off command, on the globally placed design that CI reaches
+early: $(FLOW_DIR)/7_global.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_global.odb -j $(SIGNOFF_JOBS) --out build/signoff-early
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# ----------------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------------
+
+ECO_SDC_FILES := constraints/eco/mesa_bpd_func_eco.sdc constraints/eco/mesa_bpd_shift_eco.sdc
+ECO_SIGNOFF_OUT ?= build/signoff/mesa_bpd_eco
+.PHONY: eco eco-gds signoff-eco-run eco-check signoff-eco
+eco: $(FLOW_DIR)/15_eco.odb
+eco-gds: $(FLOW_DIR)/15_eco.gds
+
+# Re-close the routed base at the ECO's hold uncertainty and transition limit
+$(eval $(call openroad_stage,15_eco,14_final.odb,eco,flow/extract.tcl $(ECO_SDC_FILES)))
+
+# Stream the ECO's layout
+$(FLOW_DIR)/15_eco.gds: $(FLOW_DIR)/15_eco.odb scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py $(FLOW_DIR)/15_eco.def $@ > $(FLOW_DIR)/logs/15_stream.log 2>&1 \
+		|| { tail -5 $(FLOW_DIR)/logs/15_stream.log; exit 1; }
+	@tail -2 $(FLOW_DIR)/logs/15_stream.log
+
+# The ECO's own sign-off run
+signoff-eco-run: $(FLOW_DIR)/15_eco.gds
+	signoff run signoff/mesa_bpd_eco.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) \
+		| tee $(FLOW_DIR)/logs/signoff_eco.log
+
+# Frozen macros, flops and outline, and the ECO's budgets against the base
+eco-check: $(FLOW_DIR)/15_eco.odb | $(FLOW_DIR)/logs
+	BASE_ODB=$(FLOW_DIR)/14_final.odb ECO_ODB=$(FLOW_DIR)/15_eco.odb \
+		$(call RUN_OPENROAD,eco_frozen) scripts/eco_frozen.tcl
+	BASE_ODB=$(FLOW_DIR)/14_final.odb ECO_ODB=$(FLOW_DIR)/15_eco.odb \
+		$(call RUN_OPENROAD,eco_budget) scripts/eco_budget.tcl
+
+signoff-eco: eco-gds
+	$(MAKE) signoff-eco-run
+	$(MAKE) eco-check
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Views of the base (14_final) and of the ECO revision (15_eco), each in a folder of its own
+REVISION ?= base eco
+VIEWS_ROOT ?= build/views
+SIGNOFF_ROOT ?= build/signoff
+VIEWS_SPEF_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+RUN_VIEWS = VIEWS_DIR=$(VIEWS_ROOT)/$* REVISION=$* $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	-log $(VIEWS_ROOT)/$*/logs/$(1).log scripts/views.tcl
+
+views-base: VIEWS_STAGE := 14_final
+views-base: VIEWS_SIGNOFF := mesa_bpd
+views-base: VIEWS_MODES := func:constraints/mesa_bpd_func.sdc shift:constraints/mesa_bpd_shift.sdc
+views-eco: VIEWS_STAGE := 15_eco
+views-eco: VIEWS_SIGNOFF := mesa_bpd_eco
+views-eco: VIEWS_MODES := func:constraints/eco/mesa_bpd_func_eco.sdc shift:constraints/eco/mesa_bpd_shift_eco.sdc
+
+.PHONY: views views-base views-eco
+views: $(addprefix views-,$(REVISION))
+
+# Copy the layout, netlist and sign-off parasitics, then write the abstract, the SDC of each mode,
+# a functional timing model for each corner (one corner a session) and the timing reports
+views-base views-eco: views-%:
+	@echo "views: $* from $(FLOW_DIR)/$(VIEWS_STAGE) and $(SIGNOFF_ROOT)/$(VIEWS_SIGNOFF)/parasitics into $(VIEWS_ROOT)/$*"
+	@for file in $(addprefix $(FLOW_DIR)/$(VIEWS_STAGE),.gds .odb .v) \
+		$(patsubst %,$(SIGNOFF_ROOT)/$(VIEWS_SIGNOFF)/parasitics/%.spef,$(VIEWS_SPEF_NAMES)) \
+		$(foreach mode,$(VIEWS_MODES),$(word 2,$(subst :, ,$(mode)))); do \
+		test -s $$file || { echo "views: missing $$file"; exit 1; }; \
+	done
+	rm -rf $(VIEWS_ROOT)/$*
+	mkdir -p $(VIEWS_ROOT)/$*/logs $(VIEWS_ROOT)/$*/reports $(VIEWS_ROOT)/$*/work
+	@date +%s > $(VIEWS_ROOT)/$*/logs/start
+	cp $(FLOW_DIR)/$(VIEWS_STAGE).gds $(VIEWS_ROOT)/$*/mesa_bpd.gds
+	cp $(FLOW_DIR)/$(VIEWS_STAGE).odb $(VIEWS_ROOT)/$*/mesa_bpd.odb
+	cp $(FLOW_DIR)/$(VIEWS_STAGE).v $(VIEWS_ROOT)/$*/mesa_bpd.v
+	for name in $(VIEWS_SPEF_NAMES); do \
+		cp $(SIGNOFF_ROOT)/$(VIEWS_SIGNOFF)/parasitics/$$name.spef $(VIEWS_ROOT)/$*/mesa_bpd_$$name.spef || exit 1; \
+	done
+	VIEW_TASK=lef CORNERS=slow $(call RUN_VIEWS,lef)
+	for mode in $(VIEWS_MODES); do \
+		VIEW_TASK=sdc VIEW_MODE=$${mode%%:*} VIEW_SDC=$${mode#*:} CORNERS="slow typ fast" \
+			$(call RUN_VIEWS,sdc_$${mode%%:*}) || exit 1; \
+	done
+	for corner in slow typ fast; do \
+		VIEW_TASK=liberty VIEW_MODE=func CORNERS=$$corner $(call RUN_VIEWS,liberty_$$corner) || exit 1; \
+	done
+	for mode in $(VIEWS_MODES); do \
+		for corner in slow typ fast; do \
+			VIEW_TASK=timing VIEW_MODE=$${mode%%:*} VIEW_SDC=$${mode#*:} CORNERS=$$corner \
+				$(call RUN_VIEWS,timing_$${mode%%:*}_$$corner) || exit 1; \
+		done; \
+	done
+	@cd $(VIEWS_ROOT)/$* && ls -l mesa_bpd* reports
+	@echo "views: $* written in $$(( $$(date +%s) - $$(cat $(VIEWS_ROOT)/$*/logs/start) )) s"
 
 # ----------------------------------------------------------------------------
 # Verification and the test command
@@ -188,11 +294,11 @@ check-vectors:
 	diff -r -q tests/cases build/vectors/cases
 	@echo "check-vectors: tests/cases matches model/gen_vectors.py"
 
-# Lock, design, bench and mutants by the sign-off command
+# Lock, design, bench, coverage and mutants by the sign-off command
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-function
 
-# The test command: function, the flow through placement with its checks, the early sign-off run
-# and the floorplan check
+# The test command: function, the flow through global placement with its checks, the early sign-off
+# run and the floorplan check
 test:
 	scripts/test.sh

@@ -462,6 +462,14 @@ Layers
     set by the pilots' shortest supply pin) that meet their Metal4 supply
     pins. TopMetal2 belongs to the chip.
 
+    Over the logic, Metal5 is left to signals. The rails reach TopMetal1
+    through a via stack at every crossing, and Metal5 straps there would
+    leave the rails next to each strap without a stack (PDN-0179). The
+    stacks alone hold the static drop far inside the specification's 3% per
+    rail (0.07% in run 07), while Metal5 carried about 800 mm of the 4,600 mm of
+    routed signal wire in run 07, most of the long east-west runs between
+    the north pins, the lane channel and the detection area.
+
 Clocks and test
 ---------------
 

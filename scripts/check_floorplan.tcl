@@ -6,7 +6,35 @@ if {[info exists ::env(FLOORPLAN_ODB)]} {
     set odb $::env(FLOORPLAN_ODB)
 }
 read_db $odb
+set stage [file rootname [file tail $odb]]
 puts "check_floorplan: $odb"
+
+# Targets by checkpoint
+# The final band is the specification's 52% within 2 points. Placement repair adds 2.7 to 3.0
+# points after global placement, and the clock tree, routed repair and hold cells another 3.1 to 3.4
+# after stitching (runs 06 and 07), so the earlier bands are the final one moved down by that growth
+# and rounded to the nearest half point.
+set stages {
+    7_global {band {43.5 48.0} legal 0 stitched 0}
+    8_place  {band {46.5 51.0} legal 1 stitched 0}
+    9_stitch {band {46.5 51.0} legal 1 stitched 1}
+    14_final {band {50.0 54.0} legal 1 stitched 1}
+}
+if {![dict exists $stages $stage]} {
+    puts "check_floorplan: no targets for checkpoint $stage ([join [dict keys $stages] {, }])"
+    exit 1
+}
+set band [dict get $stages $stage band]
+if {[info exists ::env(UTILIZATION_BAND)]} {
+    set band $::env(UTILIZATION_BAND)
+    puts "check_floorplan: utilization band $band from UTILIZATION_BAND"
+}
+if {[llength $band] != 2 || ![string is double -strict [lindex $band 0]] || ![string is double -strict [lindex $band 1]]} {
+    puts "check_floorplan: utilization band '$band' is not two percentages"
+    exit 1
+}
+set legal [dict get $stages $stage legal]
+set stitched [dict get $stages $stage stitched]
 
 set block [ord::get_db_block]
 set failures 0
@@ -30,7 +58,7 @@ foreach bterm [$block getBTerms] {
     dict set ports [plain [$bterm getName]] $bterm
 }
 
-# Utilization without filler cells, and aspect ratio
+# Utilization of cells and macros without fillers, and aspect ratio
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
@@ -40,7 +68,9 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
-result [expr {$utilization >= 47.0 && $utilization <= 57.0}] [format "utilization %.1f%% (47 to 57)" $utilization]
+lassign $band low high
+result [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "utilization %.1f%% (%s to %s at %s)" $utilization $low $high $stage]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 result [expr {$aspect >= 1.5 && $aspect <= 1.7}] [format "aspect ratio %.3f (1.5 to 1.7)" $aspect]
 
@@ -127,7 +157,12 @@ foreach blockage [$block getBlockages] {
         }
     }
 }
-result [expr {$intruders == 0}] "no cell inside a keep-out ($intruders found)"
+if {$legal} {
+    result [expr {$intruders == 0}] "no cell inside a keep-out ($intruders found)"
+} else {
+    puts "  note  $intruders cells overlap a keep-out before legalization, which moves them out."
+    puts "        make check-floorplan holds the keep-outs clear on the legalized 9_stitch.odb."
+}
 
 # Pin sides and the north order
 set die [$block getDieArea]
@@ -168,6 +203,13 @@ foreach bterm [$block getBTerms] {
         lappend north [list [[[lindex [$bterm getBPins] 0] getBBox] xMin] $name]
     }
 }
+set missing {}
+foreach name [dict keys $expected] {
+    if {![dict exists $ports $name]} {
+        lappend missing $name
+    }
+}
+result [expr {[llength $missing] == 0}] "every planned signal pin present [lrange $missing 0 5]"
 result [expr {[llength $wrong] == 0}] "pin sides as planned [lrange $wrong 0 5]"
 result [expr {[llength $layers_wrong] == 0}] "pin layers Metal4 north and south, Metal3 west [lrange $layers_wrong 0 5]"
 set order [lmap pair [lsort -integer -index 0 $north] {lindex $pair 1}]
@@ -178,7 +220,10 @@ result [expr {$sample_east < $west_half}] "sample stream within the west half"
 
 # South pins in the east part, beyond the pilot row
 set pilot_east [tcl::mathfunc::max {*}[lmap inst $pilots {[$inst getBBox] xMax}]]
-set south_west [tcl::mathfunc::min {*}[lmap name $south_pins {[[lindex [[dict get $ports $name] getBPins] 0] getBBox] xMin}]]
+set south_west [tcl::mathfunc::min {*}[lmap name $south_pins {
+    if {![dict exists $ports $name]} continue
+    [[lindex [[dict get $ports $name] getBPins] 0] getBBox] xMin
+}]]
 result [expr {$south_west > $pilot_east}] "south pins east of the pilot row"
 
 # Layers: signals up to Metal5, supply pins on TopMetal1
@@ -198,6 +243,7 @@ foreach bterm [$block getBTerms] {
 result [expr {[llength $high_pins] == 0}] "signal pins on Metal5 or below [lrange $high_pins 0 5]"
 set supply_layers {}
 foreach net {VDD VSS} {
+    if {![dict exists $ports $net]} continue
     foreach bpin [[dict get $ports $net] getBPins] {
         foreach pin_box [$bpin getBoxes] {
             lappend supply_layers [[$pin_box getTechLayer] getName]
@@ -206,7 +252,7 @@ foreach net {VDD VSS} {
 }
 result [expr {[lsort -unique $supply_layers] eq "TopMetal1"}] "supply pins on [lsort -unique $supply_layers] (TopMetal1)"
 
-# Scan chains: from each scan_in through buffers and scan flops to the scan_out of the same index
+# Scan flops, their enable and their chains
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -229,18 +275,57 @@ proc source_of {net} {
     }
     return ""
 }
+proc port_of {net} {
+    while {$net ne "NULL"} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+            return [plain [[lindex $bterms 0] getName]]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {!([string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master])} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
+# Check that every flop is a scan flop enabled from scan_en
 set flops 0
 set waiting 0
+set plain_flops {}
+set loose_enables {}
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match sg13g2_*lgcp* [$master getName]]} continue
+    if {![string match sg13g2_sdf* [$master getName]]} {
+        lappend plain_flops [plain [$inst getName]]
+        continue
+    }
     incr flops
+    if {[port_of [[$inst findITerm SCE] getNet]] ne "scan_en"} {
+        lappend loose_enables [plain [$inst getName]]
+    }
     set driver [source_of [[$inst findITerm SCD] getNet]]
     if {$driver ne "" && [$driver getInst] eq $inst} {
         incr waiting
     }
 }
-if {$waiting == $flops} {
-    puts "  note  scan chains not stitched yet ($flops scan flops), chain check skipped"
+result [expr {$flops > 0 && [llength $plain_flops] == 0}] \
+    "every flop replaced by a scan flop ($flops scan flops, [llength $plain_flops] others) [lrange $plain_flops 0 3]"
+result [expr {[llength $loose_enables] == 0}] \
+    "every scan enable driven from scan_en ([llength $loose_enables] not) [lrange $loose_enables 0 3]"
+
+# Trace each chain from its scan_out through buffers and scan flops back to the scan_in of its index.
+# Chains are stitched only after detailed placement, and until then each scan input is on its own flop's output.
+if {!$stitched} {
+    result [expr {$waiting == $flops}] "scan inputs on their own outputs until stitching ($waiting of $flops)"
+    puts "  note  $stage has no scan chains, because they are stitched after detailed placement."
+    puts "        Chains are checked only by make check-floorplan (9_stitch.odb) and make check-final (14_final.odb)."
 } else {
     set chained 0
     set lengths {}

@@ -1,10 +1,5 @@
 #!/usr/bin/env bash
 # Test command of the repository
-#
-# Steps: vectors against their generator, the sign-off command's lock, design, bench and
-# mutant checks, the flow through placement and scan stitching (its own checks stop it on
-# an unconstrained endpoint, an unmatched constraint, an illegal macro or an open supply),
-# the sign-off command's early run on the stitched database, and the floorplan and scan check.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -17,15 +12,23 @@ mkdir -p build
 step() {
     local name=$1
     shift
+    local start=$SECONDS
     echo "test: $name"
     if "$@" > "build/test_$name.log" 2>&1; then
         passed=$((passed + 1))
-        echo "test: $name passed"
+        echo "test: $name passed in $((SECONDS - start)) s"
     else
         failed=$((failed + 1))
-        echo "test: $name FAILED"
+        echo "test: $name FAILED in $((SECONDS - start)) s"
         tail -25 "build/test_$name.log"
+        return 1
     fi
+}
+
+# Count a step as failed without running it
+blocked() {
+    failed=$((failed + 1))
+    echo "test: $1 FAILED, not run because $2 failed"
 }
 
 # A sign-off run passes here only with PASS, OPEN or PARTIAL as its verdict
@@ -37,13 +40,24 @@ signoff_step() {
     grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" "$log" && [[ $status -eq 0 ]]
 }
 
+# Check the vectors against their generator
 step vectors make check-vectors
-step function signoff_step build/test_function_signoff.log \
-    --only lock,design,bench,mutants -j "$jobs" --out build/signoff-function
-step place make stitch FLOW_DIR="$flow_dir"
-step early signoff_step build/test_early_signoff.log \
-    --early "$flow_dir/9_stitch.odb" -j "$jobs" --out build/signoff-early
-step floorplan make check-floorplan FLOW_DIR="$flow_dir"
 
-echo "$passed passed, $failed failed"
+# Run lock, design, bench, coverage and mutants by the sign-off command
+step function signoff_step build/test_function_signoff.log \
+    --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff-function
+
+# Run the flow through global placement. Its stages stop on an unconstrained endpoint, a constraint
+# that matches nothing, an illegal macro or an open supply. The later steps judge 7_global.odb, so
+# they are not run on a database that an earlier build left behind when this step fails.
+if step global_place make global-place FLOW_DIR="$flow_dir"; then
+    step early signoff_step build/test_early_signoff.log \
+        --early "$flow_dir/7_global.odb" -j "$jobs" --out build/signoff-early
+    step floorplan make check-floorplan-global FLOW_DIR="$flow_dir"
+else
+    blocked early global_place
+    blocked floorplan global_place
+fi
+
+echo "test: $passed passed, $failed failed in $SECONDS s"
 [[ $failed -eq 0 ]]
