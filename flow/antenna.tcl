@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 stage_begin antenna
 set ::clock_tree_built 1
 load_checkpoint $flow_dir/13_repair.odb
+set_routing_layers -signal $signal_layers -clock Metal4-Metal5
 set block [ord::get_db_block]
 
 # Diodes and buffers need free sites, so the fillers come out first and go back after
@@ -107,7 +108,13 @@ foreach entry [violating_pins $flow_dir/reports/13_antenna_0.rpt] {
 }
 puts "antenna: $diodes diodes and $split SRAM input buffers added"
 
-# Legalize only the new cells, holding every placed cell where the router left it
+# Legalize only the new cells, holding every placed cell where the router left it.
+# Letting cells within 25 um of a new cell move made no room: in the full pilot channel of run 07 the
+# nearest free site of three diodes was still 145 to 179 um from the gate.
+set spots {}
+foreach cell $new_cells {
+    lappend spots [$cell getLocation]
+}
 set held {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
@@ -121,6 +128,19 @@ foreach inst $held {
 }
 check_placement -verbose
 global_connect
+
+# Report how far the legalizer took the new cells from their gates
+set farthest 0
+set farthest_cell none
+foreach cell $new_cells spot $spots {
+    lassign [$cell getLocation] x y
+    set distance [expr {abs($x - [lindex $spot 0]) + abs($y - [lindex $spot 1])}]
+    if {$distance > $farthest} {
+        set farthest $distance
+        set farthest_cell [$cell getName]
+    }
+}
+puts "antenna: new cells at most [ord::dbu_to_microns $farthest] um from their gates ($farthest_cell)"
 
 # Unroute the changed nets and route them globally again
 foreach net [dict values $changed_nets] {
