@@ -38,12 +38,12 @@ proc find_inst {name} {
     return $inst
 }
 
-# A point just past the keep-out, off the macro edge that is nearest to a pin
+# A point in the outer half of the pin keep-out, off the macro edge that is nearest to a pin
 proc outside {inst box} {
     set macro [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set step [ord::microns_to_dbu 45.0]
+    set step [ord::microns_to_dbu 25.0]
     set edges [list \
         [list [expr {$y - [$macro yMin]}] $x [expr {[$macro yMin] - $step}]] \
         [list [expr {[$macro yMax] - $y}] $x [expr {[$macro yMax] + $step}]] \
@@ -72,6 +72,7 @@ step "diodes"
 # The repair's own diodes were joined from whatever wire lay nearest, through Metal3 on some nets,
 # which left the Metal2 below still over the rule (5 of 29 nets in a trial on run 07).
 global_route -start_incremental
+set opened_keepouts {}
 set split 0
 set diodes 0
 foreach entry [violating_pins $flow_dir/reports/13_antenna_0.rpt] {
@@ -83,7 +84,30 @@ foreach entry [violating_pins $flow_dir/reports/13_antenna_0.rpt] {
     }
     set net [$iterm getNet]
     dict set changed_nets [$net getName] $net
+    set tie ""
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]} {
+            set tie $pin
+        }
+    }
     if {[[$inst getMaster] isBlock]} {
+        dict set opened_keepouts [$inst getName] $inst
+    }
+    if {[[$inst getMaster] isBlock] && $tie ne ""} {
+        # Tie a constant SRAM input from a tie cell of its own past its keep-out
+        lassign [outside $inst [$iterm getBBox]] x y
+        set cell [add_cell [[$tie getInst] getMaster] antenna_pin_tie_$split $x $y]
+        set pin_net [odb::dbNet_create $block antenna_pin_net_$split]
+        $net setDoNotTouch 0
+        $iterm disconnect
+        $net setDoNotTouch 1
+        [$cell findITerm [[$tie getMTerm] getName]] connect $pin_net
+        $iterm connect $pin_net
+        $pin_net setDoNotTouch 1
+        puts "antenna: $inst_name/$pin_name tied by antenna_pin_tie_$split"
+        incr split
+        continue
+    } elseif {[[$inst getMaster] isBlock]} {
         # Drive an SRAM input from a buffer past its keep-out, with a diode beside the buffer.
         # A diode at the pin cannot be legalized there (DPL-0036 in run 07).
         lassign [outside $inst [$iterm getBBox]] x y
@@ -106,7 +130,28 @@ foreach entry [violating_pins $flow_dir/reports/13_antenna_0.rpt] {
     }
     incr diodes
 }
-puts "antenna: $diodes diodes and $split SRAM input buffers added"
+puts "antenna: $diodes diodes added and $split SRAM inputs driven from past the keep-out"
+
+# Narrow the pin keep-out of each SRAM that gets such a cell from 40 to 20 um, the floorplan check's
+# least, so that the cell finds a site near its pin. The channels beyond the keep-outs are full, and
+# past a pilot's keep-out the nearest free site of run 08 was 359 um away.
+foreach inst [dict values $opened_keepouts] {
+    foreach blockage [$block getBlockages] {
+        if {[$blockage getInstance] ne $inst} continue
+        set box [$blockage getBBox]
+        set macro [$inst getBBox]
+        set pin_keepout [ord::microns_to_dbu 20.0]
+        if {[$inst getOrient] eq "R0"} {
+            set corners [list [$box xMin] [expr {[$macro yMin] - $pin_keepout}] [$box xMax] [$box yMax]]
+        } else {
+            set corners [list [$box xMin] [$box yMin] [$box xMax] [expr {[$macro yMax] + $pin_keepout}]]
+        }
+        odb::dbBlockage_destroy $blockage
+        odb::dbBlockage_create $block {*}$corners $inst
+        puts "antenna: pin keep-out of [$inst getName] narrowed to 20 um"
+        break
+    }
+}
 
 # Legalize only the new cells, holding every placed cell where the router left it.
 # Letting cells within 25 um of a new cell move made no room: in the full pilot channel of run 07 the

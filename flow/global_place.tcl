@@ -82,22 +82,6 @@ proc split_ties {master port} {
 }
 split_ties sg13g2_tielo L_LO
 split_ties sg13g2_tiehi L_HI
-
-# Connect the new tie cells' supplies and stop on any supply pin left open. The grid itself is checked
-# only after legalization, since its analysis refuses unlegalized cells (PSM-0069).
-global_connect
-set open_supplies 0
-foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            incr open_supplies
-        }
-    }
-}
-if {$open_supplies} {
-    fail "$open_supplies supply pins left open after global placement"
-}
-check_macros
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 

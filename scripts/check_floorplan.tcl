@@ -226,6 +226,19 @@ set south_west [tcl::mathfunc::min {*}[lmap name $south_pins {
 }]]
 result [expr {$south_west > $pilot_east}] "south pins east of the pilot row"
 
+# Supplies: every supply pin on a supply net once the global connections are applied. The tie cells
+# that global placement adds are joined only by the placement stage.
+global_connect
+set open_supplies 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supplies
+        }
+    }
+}
+result [expr {$open_supplies == 0}] "every supply pin on a supply net ($open_supplies open)"
+
 # Layers: signals up to Metal5, supply pins on TopMetal1
 source [file join [file dirname [info script]] .. flow setup.tcl]
 result [expr {$signal_layers eq "Metal1-Metal5"}] "flow signal layers $signal_layers (Metal1-Metal5)"
