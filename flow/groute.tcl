@@ -124,9 +124,7 @@ step "repair"
 
 # Repair on global-route parasitics with wide margins, since the longest nets of run 06 came out of
 # detailed routing with up to three quarters more capacitance. The resizer routes its own changes.
-# The slew margin is narrower than the capacitance margin because the flow's limit is already the
-# ECO's 0.6 ns.
-repair_design -slew_margin 15 -cap_margin 25
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.04 -max_buffer_percent 8 -max_utilization 70
 

@@ -76,39 +76,9 @@ global_route -start_incremental
 
 # Repair with the extracted parasitics. Nets that the repair makes have no wire estimate, and the nets
 # that it changes are routed again around the others, so the margins are wide.
-repair_design -slew_margin 10 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8 -max_utilization 70
-
-# Put a diode beside every input of a new cell whose net spans 100 um or more. The router joins a diode
-# placed before it routes the net on the lowest layers, and in run 07 six of the repair's new buffers
-# at the end of long Metal2 to Metal4 runs broke the antenna rule.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set repair_diodes 0
-set span_limit [ord::microns_to_dbu 100.0]
-foreach inst [$block getInsts] {
-    if {[dict exists $cell_state [$inst getName]] || [[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
-        set xs {}
-        set ys {}
-        foreach pin [$net getITerms] {
-            lassign [[$pin getInst] getLocation] x y
-            lappend xs $x
-            lappend ys $y
-        }
-        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {$span < $span_limit} continue
-        set diode [odb::dbInst_create $block $diode_master repair_diode_$repair_diodes]
-        [$diode findITerm A] connect $net
-        $diode setLocation {*}[$inst getLocation]
-        $diode setPlacementStatus PLACED
-        incr repair_diodes
-    }
-}
-puts "repair: $repair_diodes diodes beside the new cells on long nets"
 
 # Legalize only new and resized cells, holding the rest where the router left them
 set held {}

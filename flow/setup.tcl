@@ -124,10 +124,6 @@ proc flow_mode {} {
     set_max_delay 7.35 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
     set_false_path -hold -from [get_ports {scan_en scan_mode}]
 
-    # Repair to the ECO revision's 0.6 ns transition limit from the start, so that the ECO is left
-    # mostly with hold. Run 06 had 1,774 pins over 0.6 ns. The base's own limit stays 0.9 ns.
-    set_max_transition 0.6 [current_design]
-
     # Give the scan inputs an arrival, since with scan_en free the chain heads would otherwise count as
     # unconstrained. The SDC's bound and hold exception still decide how they are timed.
     set_input_delay 0.0 -clock clk_core [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
