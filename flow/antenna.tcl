@@ -72,7 +72,6 @@ step "diodes"
 # The repair's own diodes were joined from whatever wire lay nearest, through Metal3 on some nets,
 # which left the Metal2 below still over the rule (5 of 29 nets in a trial on run 07).
 global_route -start_incremental
-set opened_keepouts {}
 set split 0
 set diodes 0
 foreach entry [violating_pins $flow_dir/reports/13_antenna_0.rpt] {
@@ -89,9 +88,6 @@ foreach entry [violating_pins $flow_dir/reports/13_antenna_0.rpt] {
         if {[$pin isOutputSignal] && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]} {
             set tie $pin
         }
-    }
-    if {[[$inst getMaster] isBlock]} {
-        dict set opened_keepouts [$inst getName] $inst
     }
     if {[[$inst getMaster] isBlock] && $tie ne ""} {
         # Tie a constant SRAM input from a tie cell of its own past its keep-out
@@ -132,26 +128,25 @@ foreach entry [violating_pins $flow_dir/reports/13_antenna_0.rpt] {
 }
 puts "antenna: $diodes diodes added and $split SRAM inputs driven from past the keep-out"
 
-# Narrow the pin keep-out of each SRAM that gets such a cell from 40 to 20 um, the floorplan check's
-# least, so that the cell finds a site near its pin. The channels beyond the keep-outs are full, and
-# past a pilot's keep-out the nearest free site of run 08 was 359 um away.
-foreach inst [dict values $opened_keepouts] {
-    foreach blockage [$block getBlockages] {
-        if {[$blockage getInstance] ne $inst} continue
-        set box [$blockage getBBox]
-        set macro [$inst getBBox]
-        set pin_keepout [ord::microns_to_dbu 20.0]
-        if {[$inst getOrient] eq "R0"} {
-            set corners [list [$box xMin] [expr {[$macro yMin] - $pin_keepout}] [$box xMax] [$box yMax]]
-        } else {
-            set corners [list [$box xMin] [$box yMin] [$box xMax] [expr {[$macro yMax] + $pin_keepout}]]
-        }
-        odb::dbBlockage_destroy $blockage
-        odb::dbBlockage_create $block {*}$corners $inst
-        puts "antenna: pin keep-out of [$inst getName] narrowed to 20 um"
-        break
+# Narrow every pin keep-out from 40 to 20 um, the floorplan check's least, so that the new cells find
+# sites near their gates. The channels beyond the keep-outs are full: past a pilot's keep-out the
+# nearest free site was 359 um away in run 08, and diodes for gates in the pilot channel of run 07
+# landed 145 to 179 um away and left their nets over the rule.
+foreach blockage [$block getBlockages] {
+    set inst [$blockage getInstance]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    set box [$blockage getBBox]
+    set macro [$inst getBBox]
+    set pin_keepout [ord::microns_to_dbu 20.0]
+    if {[$inst getOrient] eq "R0"} {
+        set corners [list [$box xMin] [expr {max([$box yMin], [$macro yMin] - $pin_keepout)}] [$box xMax] [$box yMax]]
+    } else {
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [expr {min([$box yMax], [$macro yMax] + $pin_keepout)}]]
     }
+    odb::dbBlockage_destroy $blockage
+    odb::dbBlockage_create $block {*}$corners $inst
 }
+puts "antenna: pin keep-outs narrowed to 20 um"
 
 # Legalize only the new cells, holding every placed cell where the router left it.
 # Letting cells within 25 um of a new cell move made no room: in the full pilot channel of run 07 the
