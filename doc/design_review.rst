@@ -92,21 +92,25 @@ Plan review
      - medium
      - The SRAM clock branch is about 0.8 ns early at the slow corner, with a
        delay cell per failing pin as the fallback.
-     - Hold report at every SRAM pin after the first clock tree (not run
-       yet).
+     - Clock report on run 07's routed layout: every SRAM input meets hold
+       at 40 and 60 ps at every corner (worst +0.020 ns) with a routed lead of
+       0.31 to 0.62 ns (run 07, and the plan's Clocks and test).
    * - 11
      - A clock leaf at 0.30 ns at the typical corner passes a 0.6 ns rule but
        fails the 150 ps clock-pin slew, and the ECO cannot mend a frozen tree.
      - medium
      - The tree is built to 150 ps at the typical corner at every clock pin.
-     - Sign-off clock slew check on the first tree (not run yet).
+     - Sign-off ``clocks`` check of run 07: worst clock-pin slew 71.4 ps at
+       the typical corner.
    * - 12
      - Nets at 0.6 to 0.9 ns and hold endpoints within 20 ps pass the base
        revision but each cost an ECO cell.
      - medium
      - The first routed base is timed with the ECO's figures.
-     - Timing run with 60 ps hold uncertainty and 0.6 ns transition on the
-       first routed base (not run yet).
+     - Timing of run 06's routed base at 60 ps and 0.6 ns: 1,774 pins over
+       0.6 ns, 5 hold endpoints at slow and 20 at fast (run 06). Repairing the
+       base to 0.6 ns from placement on failed in run 08, so the ECO stage
+       carries that repair (run 08).
    * - 13
      - The throughput goals bound only the workload run, so a directed run
        could reach 8,750 cycles and pass.

@@ -422,6 +422,17 @@ Core at 1.6:1                   2,455.68 x 1,534.68 µm (site and row multiples)
 Die                             2,475.84 x 1,557.36 µm
 ==============================  ======================================================
 
+The final database is held to 52 ± 2 points of utilization (standard cells
+without fillers, plus the macros, over the core). The band covers what the
+tree, the repairs and the hold and antenna cells moved the figure between
+runs (53.1% in run 06, 53.7% in run 07). Earlier databases are held to the
+same band moved down by the growth that follows them: 43.5 to 48.0% after
+global placement and 46.5 to 51.0% after detailed placement and stitching
+(runs 06 and 07 grew by 2.7 to 3.0 points through placement repair and by
+3.1 to 3.4 points after stitching). Repairing to the ECO revision's 0.6 ns
+from placement on put run 08 at 51.6% after placement and filled the input
+strip, so the base is repaired to its own 0.9 ns and the ECO takes the rest.
+
 The macros stand in two columns on the west side, about a 40 µm corridor for
 wires between channels. From south to north:
 
@@ -440,6 +451,9 @@ cells, because half of a bank's 150 signal pins pass any point of its edge
 and Metal3 and Metal5 give about 2.1 tracks per µm after the straps with a
 50% routing margin (75 / 2.1 = 36 µm). The ends of a macro keep 20 µm, so the
 corridor between the two macros of a row is 40 µm, and the backs keep 10 µm.
+After routing, the antenna stage narrows every pin keep-out to 20 µm, so
+that the few diodes and pin cells it adds find sites within about 20 µm of
+their gates, since the channels beyond the keep-outs are full by then.
 The pilot channel is 117 µm high: twice the 40 µm keep-out plus rows for the
 262 read registers and the select (about 1,200 cells). The input strip under
 the north edge is 203 µm: the rings' keep-out plus the input unit (about
@@ -487,10 +501,36 @@ FIFO and the output FIFO, with ``scan_en`` on their test enable. Every gate
 also opens while its reset is asserted.
 
 The clock tree is built to 150 ps of slew at the typical corner at every
-clock pin, SRAMs included, with the SRAM clock pins on a branch about 0.8 ns
-earlier than the register leaves at the slow corner. That lead gives the read
-path from each SRAM (5.3 ns clock to output) its margin and covers most of the
-SRAM input hold (about 1.0 ns at the slow corner).
+clock pin, SRAMs included, with the SRAM clock pins on a branch that the tree
+stage builds about 0.8 ns earlier than the register leaves at the slow
+corner, on its own estimate. That lead gives the read path from each SRAM
+(5.3 ns clock to output) its margin and covers most of the SRAM input hold
+(about 1.0 ns at the slow corner).
+
+Routing takes about 0.3 ns of the lead: on the extracted layout of run 07 it
+is 0.31 to 0.62 ns (mean 0.49 ns). The lead trades read setup against write
+setup and input hold, and run 07's layout shows what each needs at the slow
+corner:
+
+===============================  ==========  ==============================================
+Path                             Slack       Bound on the lead
+===============================  ==========  ==============================================
+SRAM read, worst                 +0.265 ns   at least 0.23 ns (bank 2, ``A_DOUT[23]``)
+SRAM write, worst                +0.609 ns   at most 1.10 ns (ring 0, ``A_DIN[7]``)
+SRAM input hold at 60 ps         +0.020 ns   no less than the routed lead
+===============================  ==========  ==============================================
+
+So the tree stage keeps its 0.8 ns target, and a routed lead of 0.3 to 0.6 ns
+is accepted. A longer lead would buy read margin only with hold buffers at the
+pins that already lead least.
+
+The register skew of 0.56 ns at the slow corner (7.6% of the period) is not
+between branches. The leaves behind clock gates and the free leaves have mean
+arrivals 38 ps apart (2.212 and 2.174 ns), and the four quarters of the core
+width have means within 92 ps of each other (2.157 to 2.249 ns). It is the
+spread of the leaves within each branch, 0.47 ns behind the gates and 0.56 ns
+on the free leaves, that the worst paths pay for. Balancing it would take a
+tree of its own at the last levels, which this revision does not have.
 
 Scan is full scan with ``sg13g2_sdfrbpq_1``: seven chains on ``clk_core`` and
 one on ``clk_tref``, stitched by location after global placement, so that no

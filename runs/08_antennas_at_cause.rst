@@ -69,6 +69,19 @@ Antenna stage          One diode per violating gate, added by the stage itself. 
                        round, and writes no database.
 =====================  ==================================================================
 
+Gates over the rule by class, from ``scripts/antenna_classes.tcl`` (run 07
+before the fixes, run 08 with them):
+
+=================================  =====  ======  =========  =====  ===============
+Database                           Nets   SRAM    SRAM read  Logic  Repair buffer
+                                          input   net        input  input
+=================================  =====  ======  =========  =====  ===============
+Run 07, after the routed repair    30     1       5          12     13
+Run 08, after detailed routing     14     3       0          6      5
+Run 08, after the routed repair    33     4       1          18     11
+Run 08, after the antenna stage    1      0       0          0      1
+=================================  =====  ======  =========  =====  ===============
+
 Trials of the antenna stage on run 07's repaired block (30 nets):
 
 ==========================================  ==========  ==========  ==========
@@ -126,6 +139,20 @@ buffers had left none, and the legalizer took them far away::
      2    0.555    2.211    0.895   13.017 v _62700_/Y (sg13g2_nor2_2)
      3    0.558    2.875    2.829   15.846 v wire15615/X (sg13g2_buf_1)
      1    0.464    6.003    6.575   22.421 ^ _62701_/Y (sg13g2_a21oi_1)
+
+After the routed repair the cells and macros stood at 55.1% of the core
+(74,240 cells, 1,346,279 µm²), against 53.7% for run 07's final layout.
+
+The antenna stage of ``5ea0e64`` then took the repaired block's 33 nets to 1,
+with 0 routing violations and 0 unrouted nets, and stopped as it should::
+
+    antenna: 33 diodes added and 4 SRAM inputs driven from past the keep-out
+    antenna: new cells at most 34.02 um from their gates (antenna_diode_27)
+    antenna: 1 nets over the rule and 0 routing violations after one round
+    FLOW FAIL: 1 antenna nets, 0 routing violations and 0 unrouted nets after the antenna round
+
+The net left (``net15720`` at ``wire15719/A``) is one of the routed repair's
+far-placed buffers. No GDS and no sign-off run exist for this build.
 
 The 0.6 ns repair from placement on and the routed repair's diodes are
 therefore taken out again (commit ``75f2efa``): the flow repairs to 0.9 ns

@@ -6,3 +6,4 @@ run,commit,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (
 05,790a955,clock trees (development build),-0.067,-0.082,-0.009 (placement estimate),,not routed,,1260317,scan stitched and SRAM branch with 0.68 ns lead; clock report skew 0.441 ns at slow
 06,7b5117f,GDS and whole sign-off,-0.516,-4.18,-0.008 (func); -1.029 (shift),0,0,68824,1273642,clean clone at 8 threads; sign-off FAIL with slack electrical sdc open and mutants 25/30
 07,f60d6fc,GDS and whole sign-off,+0.179,0,+0.021 (func); +0.079 (shift),0,0,70092,1295420,clean clone; resumed at 9a7c607 from the antenna stage; sign-off FAIL on 29 opens at antenna diodes (routing lvs parasitics electrical) and 28 antenna nets
+08,42a01ec,antenna stage (stopped),-14.193,-137.146,+0.047 (routed repair; both corners),0,0 routing; 1 antenna net,74240,1346279,clean clone at 8 threads; pulled 5ea0e64 (antenna stage only) during the repair stage; 0.6 ns repair from placement on filled the input strip (55.1% after the routed repair) and the routed repair legalized its new cells far away; antenna stage 33 nets to 1 then stopped

@@ -243,7 +243,7 @@ foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
     } else {
         lappend group_arrivals(free) $arrival
     }
-    set x [lindex [[[ord::get_db_block] findInst [get_full_name $cell]] getLocation] 0]
+    set x [lindex [[sta::sta_to_db_inst $cell] getLocation] 0]
     set index [expr {min(4, 1 + int(($x - [$core xMin]) / $quarter))}]
     lappend group_arrivals(q$index) $arrival
 }
