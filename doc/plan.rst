@@ -521,8 +521,8 @@ SRAM input hold at 60 ps         +0.020 ns   no less than the routed lead
 ===============================  ==========  ==============================================
 
 So the tree stage keeps its 0.8 ns target, and a routed lead of 0.3 to 0.6 ns
-is accepted. A longer lead would buy read margin only with hold buffers at the
-pins that already lead least.
+is accepted. A longer routed lead would add read setup and input hold margin
+and take write margin, of which 0.6 ns is left.
 
 The register skew of 0.56 ns at the slow corner (7.6% of the period) is not
 between branches. The leaves behind clock gates and the free leaves have mean
@@ -536,3 +536,43 @@ Scan is full scan with ``sg13g2_sdfrbpq_1``: seven chains on ``clk_core`` and
 one on ``clk_tref``, stitched by location after global placement, so that no
 chain crosses a clock domain and none ends on a synchronizer's first stage.
 In the shift mode ``scan_mode`` bypasses the reset synchronizers.
+
+ECO revision
+------------
+
+The ECO revision re-closes the routed base to the chip's stepping-B policy:
+60 ps of hold uncertainty in every mode and a 0.6 ns transition limit. The
+outline, macros, pins, flops, the clock tree and its gates stay as in the
+base. The ECO may add up to 3% of the base's instances and move up to 3%,
+setup must stay met, hold buffers must stay under 8% of cell area, and its
+netlist must be equivalent to the base's final netlist. It changes no
+function, so ``eco/`` holds no RTL patch.
+
+What the tighter figures cost on a routed base was measured on run 06 and
+tried on run 07:
+
+==========================================  ====================================
+Figure                                      Value
+==========================================  ====================================
+Pins over 0.6 ns, run 06                    1,774
+Hold endpoints failing at 60 ps, run 06     5 at slow, 20 at fast
+Budget at 70,092 instances (run 07)        2,102 added and 2,102 moved
+Trial on run 07's base                      1,115 new, resized or moved cells
+==========================================  ====================================
+
+Fillers are left out of the instance counts, since every legalization takes
+them out and puts them back. Diodes and hold buffers count.
+
+Repairing the base itself to 0.6 ns from placement on was tried in run 08 and
+failed: it added 3,800 placement buffers, filled the input strip and the
+pilot channel, and left the routed repair no site near its nets. So the base
+keeps its own 0.9 ns, and the ECO takes the whole repair, within its budget.
+
+The ECO is the scripted stage ``15_eco`` on the base's routed database. It
+extracts the base, repairs transitions to 0.6 ns and hold at 60 ps with setup
+kept, with every sequential master barred and the clock nets untouched,
+legalizes only the new and resized cells, routes the changed nets again,
+puts diodes on the new routes, and stops on any antenna net or routing
+violation. An own check then holds every macro's place and orientation and
+every flop's master and place to the base, and a budget check counts the
+added and moved instances, the hold-buffer share and setup at every corner.
