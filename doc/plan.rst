@@ -556,7 +556,7 @@ Figure                                      Value
 ==========================================  ====================================
 Pins over 0.6 ns, run 06                    1,774
 Hold endpoints failing at 60 ps, run 06     5 at slow, 20 at fast
-Budget at 70,092 instances (run 07)        2,102 added and 2,102 moved
+Budget at 70,092 instances (run 07)         2,102 added and 2,102 moved
 Trial on run 07's base                      1,115 new, resized or moved cells
 ==========================================  ====================================
 
