@@ -80,7 +80,12 @@ Run 07, after the routed repair    30     1       5          12     13
 Run 08, after detailed routing     14     3       0          6      5
 Run 08, after the routed repair    33     4       1          18     11
 Run 08, after the antenna stage    1      0       0          0      1
+Run 09, after detailed routing     13     0       0          7      6
+Run 09, after the routed repair    21     0       2          12     7
+Run 09, after the antenna stage    0      0       0          0      0
 =================================  =====  ======  =========  =====  ===============
+
+Run 07 had 20 nets after detailed routing, not sorted by class.
 
 Trials of the antenna stage on run 07's repaired block (30 nets):
 
