@@ -61,3 +61,41 @@ on a long net is the smallest. Run 07 met timing on the same path by chance
 of where its buffers fell. A sizing pass on the extracted parasitics after
 the reroute, with only the resized cells legalized and their nets rerouted,
 is the next fix. It has not been written or run yet.
+
+Sign-off
+--------
+
+``signoff run signoff/mesa_bpd.toml --record -j 8`` in the clone, as the
+last step of the same invocation::
+
+    SIGNOFF FAIL mesa_bpd (not signed off): 23 passed; failed: routing, antenna, lvs, parasitics, slack; open: electrical;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+``routing``, ``antenna``, ``lvs`` and ``parasitics`` failed only on run 07's
+pending rows, which now match nothing and are removed: the layout has no
+open net, no antenna violation, a clean LVS and full parasitics. What fails
+is setup in the functional mode at the slow corner, and the slew and load
+at pilot 0's and pilot 2's pins, now in ``signoff/pending`` with their
+figures.
+
+==============================  =========================  ========================================
+Figure                          Result                     Note
+==============================  =========================  ========================================
+Setup, func, slow               -0.383 ns                  28 endpoints, -6.376 ns in all;
+                                                           u_input.word[36] to longest_block[0]
+Setup, func, typical and fast   +1.582 and +2.213 ns
+Hold, func, slow, typ, fast     +0.019, +0.064, +0.040 ns
+Hold, shift, slow, typ, fast    +0.019, +0.064, +0.084 ns
+Slew                            69 pins at slow            worst 2.052 ns at pilot 0's A_DIN[46]
+Load                            13 pins at slow            worst 164.4 fF at pilot 0's A_DOUT[53]
+Antennas, opens, DRC, LVS       0, 0, 0, clean             DRC with the kit's main rules
+Clock skew, insertion (slow)    0.533 ns, 2.069 ns         clock pin slew 70.3 ps at typical
+Utilization                     53.7%                      70,158 cells, 1,295,863 µm²
+Power, static drop              78.7 mW, 0.059%
+Wire                            4.62 m
+Mutants                         86.7% all, 80% control     coverage passed
+==============================  =========================  ========================================
+
+The slew and load misses were already in run 07, where they were put down to
+its open nets. With no open net left they stand on their own: the routed
+repair took the block's slew, load and fanout misses only from 85 to 81.

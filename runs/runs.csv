@@ -7,3 +7,4 @@ run,commit,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (
 06,7b5117f,GDS and whole sign-off,-0.516,-4.18,-0.008 (func); -1.029 (shift),0,0,68824,1273642,clean clone at 8 threads; sign-off FAIL with slack electrical sdc open and mutants 25/30
 07,f60d6fc,GDS and whole sign-off,+0.179,0,+0.021 (func); +0.079 (shift),0,0,70092,1295420,clean clone; resumed at 9a7c607 from the antenna stage; sign-off FAIL on 29 opens at antenna diodes (routing lvs parasitics electrical) and 28 antenna nets
 08,42a01ec,antenna stage (stopped),-14.193,-137.146,+0.047 (routed repair; both corners),0,0 routing; 1 antenna net,74240,1346279,clean clone at 8 threads; pulled 5ea0e64 (antenna stage only) during the repair stage; 0.6 ns repair from placement on filled the input strip (55.1% after the routed repair) and the routed repair legalized its new cells far away; antenna stage 33 nets to 1 then stopped
+09,6cf28ab,GDS and whole sign-off,-0.383,-6.376,+0.019 (func slow); +0.040 (func fast); +0.019 (shift),0,0,70158,1295863,clean clone at 8 threads; one make signoff with no pull; sign-off FAIL on setup (func slow) and open slew and load at pilot 0 and 2 pins; antenna 21 nets to 0 in one round; 0 opens; DRC 0; LVS clean

@@ -25,55 +25,54 @@ are hidden. The global-route congestion map is `doc/congestion_groute.png`.
 `make signoff` from a clean checkout has yet given `SIGNOFF PASS`. The open
 items stand in `signoff/pending` with their figures.
 
-- Base revision: the last complete sign-off run is run 07 (clean clone of
-  `f60d6fc`, resumed at `9a7c607`). Setup and hold passed in both modes at
-  every corner; it failed on its antenna stage (28 antenna nets, 29 nets open
-  at the stage's diodes, and the slew and load misses on those nets).
-- Run 08 (clean clone of `42a01ec`, antenna stage of `5ea0e64`) rebuilt the
-  antenna repair at its cause and took the antenna nets from 33 to 1 in one
-  round with no open net, but its 0.6 ns slew repair from placement on
-  crowded the input strip, the routed repair failed (setup -14.2 ns), and it
-  stopped in the antenna stage by design. See `runs/08_antennas_at_cause.rst`.
-- Run 09 (clean clone of `6cf28ab`, one `make signoff` at 8 threads) is the
-  base with the antenna fixes and the 0.9 ns repair of run 07.
+- Base revision, run 09 (clean clone of `6cf28ab`, one `make signoff` at 8
+  threads with no pull): SIGNOFF FAIL on setup in the functional mode at the
+  slow corner (-0.383 ns, 28 endpoints) and on the slew and load at pilot 0's
+  and pilot 2's pins. It has no antenna violation, no open net, a clean LVS,
+  0 DRC markers and hold met in both modes at every corner. The antenna
+  stage took 21 nets to 0 in one round. See `runs/09_clean_base.rst`.
+- Run 08 (clean clone of `42a01ec`, antenna stage of `5ea0e64`) repaired to
+  0.6 ns from placement on for the ECO; that crowded the input strip and the
+  routed repair failed, so it was taken out again (`runs/08_antennas_at_cause.rst`).
 - ECO revision: the stage (`flow/eco.tcl`), its sign-off configuration
   (`signoff/mesa_bpd_eco.toml`), and its own frozen and budget checks are
-  written, and tried on run 07's base. It has not been signed off.
+  written and were tried on run 07's base. No ECO revision has been built
+  from a clean checkout or signed off.
 
 RTL freeze: the RTL is frozen at commit `73732c6`, its last change. Later RTL
 changes need a reason from a report, a review or a failing test. Coverage and
 both mutant bars are met on that RTL with the tests of commit `6de5b46`.
 
-Base revision targets (run 07 unless named):
+Base revision targets (run 09 at `6cf28ab` unless named):
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Testbench, twelve runs and the scan-reset bench | all pass | 12 of 12 and 1 of 1 pass | run 07, `bench` | met |
-| Longest block | at most 4,352 cycles | 4,129 cycles (`bench_max_block_cycles`) | run 07 | met |
-| Report latency | at most 8,704 cycles | 8,524 cycles (`bench_max_report_latency_cycles`) | run 07 | met |
-| Coverage, lines and branches | 90% | 99.9% and 99.8% | run 07, `coverage` | met |
-| Mutants, all modules | 26 of 30 (85%) | 26 of 30 (86.7%) | run 07, `mutants` | met |
-| Mutants, control logic | 14 of 20 (70%) | 16 of 20 | run 07, `mutants` | met |
-| Gate simulation, synthesis and final netlists | all runs pass | 24 of 24 runs pass | run 07, `gatesim` | met |
-| Equivalence, RTL match, structure, crossings | pass | pass | run 07 | met |
+| Testbench, twelve runs and the scan-reset bench | all pass | 12 of 12 and 1 of 1 pass | run 09, `bench` | met |
+| Longest block | at most 4,352 cycles | 4,129 cycles (`bench_max_block_cycles`) | run 09 | met |
+| Report latency | at most 8,704 cycles | 8,524 cycles (`bench_max_report_latency_cycles`) | run 09 | met |
+| Coverage, lines and branches | 90% | 99.9% and 99.8% | run 07, `coverage` (passed again in run 09) | met |
+| Mutants, all modules | 26 of 30 (85%) | 86.7% | run 09, `mutants` | met |
+| Mutants, control logic | 14 of 20 (70%) | 80% | run 09, `mutants` | met |
+| Gate simulation, synthesis and final netlists | all runs pass | 24 of 24 runs pass | run 09, `gatesim` | met |
+| Equivalence, RTL match, structure, crossings | pass | pass | run 09 | met |
 | Outline | at most 3,856,000 µm² | 2,475.84 x 1,557.36 µm (3,855,778 µm²) | floorplan | met |
 | Cells at first synthesis | about 32,000 (estimate) | 52,633 without ABC buffers, `LANES` = 2 | run 01 | over the estimate, under the 64,000 ceiling |
 | Scan chains | 7 on `clk_core`, 1 on `clk_tref`, balanced | 1,277 to 1,278 flops and 65 flops | run 07, `make check-final` | met |
-| Clock tree | 150 ps typical slew at every clock pin, fanout 8 | 71.4 ps worst clock-pin slew at typical, skew 0.529 ns, insertion 2.07 ns at the slow corner | run 07, `clocks` | met |
+| Clock tree | 150 ps typical slew at every clock pin, fanout 8 | 70.3 ps worst clock-pin slew at typical, skew 0.533 ns, insertion 2.07 ns at the slow corner | run 09, `clocks` | met |
 | Scan flush at 25 MHz, final netlist | every chain | 8 of 8 chains pass (Icarus) | run 07, `make scan-flush` | met |
 | Four-state check after reset | no control output unknown | no unknown output on the RTL or the final netlist | run 07, `make xcheck` | met |
 | SRAM clock lead | about 0.8 ns at the slow corner on the tree estimate | 0.762 ns on the tree estimate; 0.31 to 0.62 ns routed, with read setup +0.265 ns and write setup +0.609 ns | run 07, `make clock-final` | met as the plan now states it |
 | Hold-buffer share | under 8% of cell area | 0.66% (521 hold cells) | run 07, `make clock-final` | met |
-| Setup, every mode and corner, extracted | no negative slack | +0.179 ns (func, slow) | run 07, `slack` | met |
-| Hold, every mode and corner, extracted | no negative slack | +0.021 ns (func, fast); shift +0.079 ns | run 07, `slack` | met |
-| Port budgets and exceptions | the specification's | scan ports bounded, every exception with a reason | run 07, `sdc`, `exceptions`, `constrained` | met |
-| Slew and load | Liberty's and 0.9 ns | 32 pins at pilot 0's inputs up to 1.444 ns, 8 of its outputs up to 161.1 fF | run 07, `electrical` | open |
-| Routing and LVS | no open, no short | 29 nets open at the antenna stage's diodes | run 07, `routing`, `lvs` | open |
-| Antennas | the kit's rule | 28 nets over, worst ratio 295 (run 07); 1 net after run 08's antenna stage | runs 07 and 08 | open |
-| Grid, placement, macros | clean | clean | run 07 | met |
-| Utilization, cells and macros | 52 ± 2% | 53.7% (cells 1,295,420 µm², macros 728,723 µm², core 3,768,683 µm²) | run 07, `placement` | met |
-| Power and static drop | drop at most 3% | 78.7 mW on the workload, static drop 0.07% | run 07, `power`, `ir` | met |
-| DRC, main rules | no marker | 0 markers (the extra rules were not run) | run 07, `drc` | met |
+| Setup, every mode and corner, extracted | no negative slack | -0.383 ns (func, slow), 28 endpoints; typ +1.582, fast +2.213 ns; shift +18.23 ns | run 09, `slack` | open |
+| Hold, every mode and corner, extracted | no negative slack | +0.019 ns (func and shift, slow); func fast +0.040 ns | run 09, `slack` | met |
+| Port budgets and exceptions | the specification's | scan ports bounded, every exception with a reason | run 09, `sdc`, `exceptions`, `constrained` | met |
+| Slew and load | Liberty's and 0.9 ns | 69 pins up to 2.052 ns at pilot 0's and 2's inputs, 13 pins up to 164.4 fF at pilot 0's outputs | run 09, `electrical` | open |
+| Routing and LVS | no open, no short | no open net, LVS clean | run 09, `routing`, `lvs` | met |
+| Antennas | the kit's rule | 0 nets (21 to 0 in the antenna stage's one round) | run 09, `antenna` | met |
+| Grid, placement, macros | clean | clean | run 09 | met |
+| Utilization, cells and macros | 52 ± 2% | 53.7% (cells 1,295,863 µm², macros 728,723 µm², core 3,768,683 µm²) | run 09, `placement` | met |
+| Power and static drop | drop at most 3% | 78.7 mW on the workload, static drop 0.059% | run 09, `power`, `ir` | met |
+| DRC, main rules | no marker | 0 markers (the extra rules were not run) | run 09, `drc` | met |
 
 ECO revision targets: not measured on a built revision. The trial of the
 ECO stage on run 07's base (60 ps hold, 0.6 ns transition) repaired to +0.050
