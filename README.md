@@ -15,7 +15,7 @@ Each run that decided something has a record in `runs/`.
 
 ![Routed layout](doc/layout_routed.png)
 
-The routed block of run 07: SRAM rows on the west side, the lane channel
+The routed block of run 09: SRAM rows on the west side, the lane channel
 between the bank rows, detection and pairing logic in the east. Power straps
 are hidden. The global-route congestion map is `doc/congestion_groute.png`.
 
@@ -57,10 +57,10 @@ Base revision targets (run 09 at `6cf28ab` unless named):
 | Equivalence, RTL match, structure, crossings | pass | pass | run 09 | met |
 | Outline | at most 3,856,000 µm² | 2,475.84 x 1,557.36 µm (3,855,778 µm²) | floorplan | met |
 | Cells at first synthesis | about 32,000 (estimate) | 52,633 without ABC buffers, `LANES` = 2 | run 01 | over the estimate, under the 64,000 ceiling |
-| Scan chains | 7 on `clk_core`, 1 on `clk_tref`, balanced | 1,277 to 1,278 flops and 65 flops | run 07, `make check-final` | met |
+| Scan chains | 7 on `clk_core`, 1 on `clk_tref`, balanced | 1,277 to 1,278 flops and 65 flops; utilization 53.7% in the 50 to 54% band | run 09, `make check-final` | met |
 | Clock tree | 150 ps typical slew at every clock pin, fanout 8 | 70.3 ps worst clock-pin slew at typical, skew 0.533 ns, insertion 2.07 ns at the slow corner | run 09, `clocks` | met |
-| Scan flush at 25 MHz, final netlist | every chain | 8 of 8 chains pass (Icarus) | run 07, `make scan-flush` | met |
-| Four-state check after reset | no control output unknown | no unknown output on the RTL or the final netlist | run 07, `make xcheck` | met |
+| Scan flush at 25 MHz, final netlist | every chain | 8 of 8 chains pass (Icarus) | run 09, `make scan-flush` | met |
+| Four-state check after reset | no control output unknown | no unknown output on the RTL or the final netlist (862 cycles, both resets alone) | run 09, `make xcheck` | met |
 | SRAM clock lead | about 0.8 ns at the slow corner on the tree estimate | 0.762 ns on the tree estimate; 0.31 to 0.62 ns routed, with read setup +0.265 ns and write setup +0.609 ns | run 07, `make clock-final` | met as the plan now states it |
 | Hold-buffer share | under 8% of cell area | 0.66% (521 hold cells) | run 07, `make clock-final` | met |
 | Setup, every mode and corner, extracted | no negative slack | -0.383 ns (func, slow), 28 endpoints; typ +1.582, fast +2.213 ns; shift +18.23 ns | run 09, `slack` | open |
