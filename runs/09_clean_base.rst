@@ -99,3 +99,42 @@ Mutants                         86.7% all, 80% control     coverage passed
 The slew and load misses were already in run 07, where they were put down to
 its open nets. With no open net left they stand on their own: the routed
 repair took the block's slew, load and fanout misses only from 85 to 81.
+
+Own checks
+----------
+
+In the same invocation ``make check-final`` passed every floorplan and scan
+target (utilization 53.7%, in the 50 to 54% band), the scan flush passed on
+all eight chains of the final netlist at 25 MHz, and the four-state check
+found no unknown output on the RTL or the final netlist. ``make clock-final``
+then stopped on a fault of the clock report of ``6cf28ab``::
+
+    clock report: register skew by branch
+    Error: clock_report.tcl, 249 invalid command name "NULL"
+
+It looked up each register by its escaped name. The report of ``8e01f31``
+takes the instance from the timer instead, and was run on this layout
+afterwards; the ECO figures and pictures, which follow the clock report in
+``make signoff``, were run afterwards too.
+
+Clock report on the final layout with the sign-off parasitics (own session,
+kit's Liberty):
+
+==============================  =====================  ======================================
+Figure                          Slow                   Fast
+==============================  =====================  ======================================
+Register skew                   0.564 ns               0.334 ns
+SRAM lead, mean                 0.489 ns
+SRAM lead, range                0.318 to 0.614 ns
+SRAM read and write setup       +0.211 and +0.630 ns
+Gated and free leaf means       2.208 and 2.179 ns
+Quarter means, west to east     2.217, 2.248, 2.156,
+                                2.197 ns
+SRAM input hold at 40 ps        -0.019 ns, 1 pin       +0.066 ns
+SRAM input hold at 60 ps        -0.039 ns, 1 pin       +0.046 ns
+Hold cells                      524, 0.66% of area
+==============================  =====================  ======================================
+
+The one SRAM input under hold at slow in the own session reads +0.019 ns or
+better in the sign-off run, which times with its own copy of the standard
+cell views (run 07). At 60 ps the ECO has to mend it.
