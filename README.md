@@ -61,7 +61,7 @@ Base revision targets (run 09 at `6cf28ab` unless named):
 | Clock tree | 150 ps typical slew at every clock pin, fanout 8 | 70.3 ps worst clock-pin slew at typical, skew 0.533 ns, insertion 2.07 ns at the slow corner | run 09, `clocks` | met |
 | Scan flush at 25 MHz, final netlist | every chain | 8 of 8 chains pass (Icarus) | run 09, `make scan-flush` | met |
 | Four-state check after reset | no control output unknown | no unknown output on the RTL or the final netlist (862 cycles, both resets alone) | run 09, `make xcheck` | met |
-| SRAM clock lead | about 0.8 ns at the slow corner on the tree estimate | 0.907 ns on the tree estimate (run 08); 0.318 to 0.614 ns routed, with read setup +0.211 ns and write setup +0.630 ns | run 09, `make clock-final` (script of `8e01f31`) | met as the plan now states it |
+| SRAM clock lead | about 0.8 ns at the slow corner on the tree estimate | 0.762 ns on the tree estimate; 0.318 to 0.614 ns routed, with read setup +0.211 ns and write setup +0.630 ns | run 09, `make clock-final` (script of `8e01f31`) | met as the plan now states it |
 | Hold-buffer share | under 8% of cell area | 0.66% (524 hold cells) | run 09, `make clock-final` | met |
 | Setup, every mode and corner, extracted | no negative slack | -0.383 ns (func, slow), 28 endpoints; typ +1.582, fast +2.213 ns; shift +18.23 ns | run 09, `slack` | open |
 | Hold, every mode and corner, extracted | no negative slack | +0.019 ns (func and shift, slow); func fast +0.040 ns | run 09, `slack` | met |
