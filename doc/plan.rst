@@ -558,6 +558,8 @@ Pins over 0.6 ns, run 06                    1,774
 Hold endpoints failing at 60 ps, run 06     5 at slow, 20 at fast
 Budget at 70,092 instances (run 07)         2,102 added and 2,102 moved
 Trial on run 07's base                      1,115 new, resized or moved cells
+Pins over 0.6 ns, run 09                    645 at slow, 46 at typical, 6 at fast
+Hold endpoints failing at 60 ps, run 09     1 at slow, 0 at fast
 ==========================================  ====================================
 
 Fillers are left out of the instance counts, since every legalization takes

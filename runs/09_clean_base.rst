@@ -138,3 +138,18 @@ Hold cells                      524, 0.66% of area
 The one SRAM input under hold at slow in the own session reads +0.019 ns or
 better in the sign-off run, which times with its own copy of the standard
 cell views (run 07). At 60 ps the ECO has to mend it.
+
+ECO figures on this base (``make eco-figures``: the sign-off command's
+timing at 60 ps of hold uncertainty and a 0.6 ns transition limit, from a
+scratch configuration):
+
+==============================  ========================================
+Figure                          Result
+==============================  ========================================
+Pins over the slew limit        645 at slow, 46 at typical, 6 at fast
+Hold endpoints failing          1 at slow (-0.001 ns, pilot 3's
+                                ``A_DIN[7]``, both modes), 0 at fast
+Setup                           -0.383 ns, as the base
+==============================  ========================================
+
+Against run 06 (1,774 pins, 5 and 20 hold endpoints) the ECO has less to do.
