@@ -137,6 +137,7 @@ proc net_pins {} {
     return $pins
 }
 
+# Extract the base and find its open nets
 extract $flow_dir/14_final.odb 15_eco_base
 report_state "base"
 set base_open [open_nets]
@@ -161,6 +162,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $frozen_cells] flops, clock gates and SRAMs held"
 
+# Stop if a flop, clock gate or SRAM changed its master, place or orientation
 proc check_frozen {} {
     foreach inst $::frozen_cells {
         set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -208,6 +210,7 @@ proc legalize_changed {before} {
     check_placement -verbose
 }
 
+# Remove the wires of the named nets
 proc unroute {names} {
     set count 0
     foreach name $names {
@@ -297,11 +300,17 @@ proc eco_round {round parasitics open} {
     step "round $round repair"
     set before [cell_states]
     set pins_before [net_pins]
+
+    # Hold the clock tree out of the repair
     set clock_nets [sta::find_all_clk_nets]
     foreach net $clock_nets {
         $net setDoNotTouch 1
     }
+
+    # Take the fillers out so that new and larger cells find room
     remove_fillers
+
+    # Start the incremental router with one load of each open net detached
     set detached {}
     foreach name $open {
         set net [$block findNet $name]
@@ -320,6 +329,8 @@ proc eco_round {round parasitics open} {
     foreach {iterm net} $detached {
         $iterm connect $net
     }
+
+    # Estimate every net, then read the extracted parasitics over the estimates
     estimate_parasitics -placement
     read_parasitics $parasitics
 
@@ -336,6 +347,8 @@ proc eco_round {round parasitics open} {
     repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2 -max_utilization 70
     report_state "round $round hold repaired"
     check_frozen
+
+    # Release the clock nets, since a diode cannot be connected to a dont_touch net
     foreach net $clock_nets {
         $net setDoNotTouch 0
     }
