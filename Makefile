@@ -144,8 +144,9 @@ SIGNOFF_RECORD ?=
 signoff: gds
 	$(MAKE) signoff-run
 	$(MAKE) check-final scan-flush xcheck clock-final eco-figures pictures
+	$(MAKE) views-base
 	$(MAKE) signoff-eco
-	$(MAKE) views
+	$(MAKE) views-eco
 
 # The sign-off run is redone when the layout or a tracked input that it reads changes
 SIGNOFF_INPUTS = $(shell git ls-files rtl tb tests constraints signoff model design.json 2>/dev/null)

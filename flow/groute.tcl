@@ -13,58 +13,8 @@ set_max_delay 40.0 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
 set_routing_layers -signal $signal_layers -clock Metal4-Metal5
 set block [ord::get_db_block]
 
-# Put a diode beside every SRAM input and every gate input that an SRAM drives.
-# The SRAM abstracts carry no antenna figures, so the router cannot see these nets' charge.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-proc add_diode {net x y} {
-    global block diode_master diodes
-    set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
-    [$diode findITerm A] connect $net
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    incr diodes
-}
-proc tied {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-# A point just past the keep-out, off the macro edge that is nearest to a pin
-proc outside {inst box} {
-    set macro [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set step [ord::microns_to_dbu 45.0]
-    set edges [list \
-        [list [expr {$y - [$macro yMin]}] $x [expr {[$macro yMin] - $step}]] \
-        [list [expr {[$macro yMax] - $y}] $x [expr {[$macro yMax] + $step}]] \
-        [list [expr {$x - [$macro xMin]}] [expr {[$macro xMin] - $step}] $y] \
-        [list [expr {[$macro xMax] - $x}] [expr {[$macro xMax] + $step}] $y]]
-    return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
-}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [tied $net]} continue
-        if {[$iterm isInputSignal]} {
-            lassign [outside $inst [$iterm getBBox]] x y
-            add_diode $net $x $y
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
-                lassign [[$load getInst] getLocation] x y
-                add_diode $net $x $y
-            }
-        }
-    }
-}
-puts "groute: $diodes diodes at the SRAM nets"
+# The SRAM inputs got their diodes before global placement. A gate that an SRAM drives is an ordinary
+# cell input, which the antenna repair below sees like any other.
 
 estimate_parasitics -placement
 

@@ -3,6 +3,16 @@
 source [file join [file dirname [info script]] setup.tcl]
 stage_begin place
 load_checkpoint $flow_dir/7_global.odb
+
+# Free the pilot channel's spacers for the repair
+set spacers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match channel_spacer_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr spacers
+    }
+}
+puts "place: $spacers channel spacers removed"
 estimate_parasitics -placement
 
 step "electrical repair"

@@ -54,96 +54,145 @@ proc report_state {label} {
 extract $flow_dir/13_route.odb 13_route
 report_state "routed"
 
-# Note every net's pins and every cell's master and place, to find what the repair changes
-set net_pins {}
-foreach net [$block getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+# One round: repair on the extracted parasitics of the source database, legalize only new and resized
+# cells, and route the changed nets again
+proc repair_round {round source} {
+    global block flow_dir corners
+
+    # Note every net's pins and every cell's master and place, to find what the repair changes
+    set net_pins {}
+    foreach net [$block getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set net_pins [$net getName] [lsort $pins]
     }
-    dict set net_pins [$net getName] [lsort $pins]
-}
-set cell_state {}
-foreach inst [$block getInsts] {
-    dict set cell_state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-step "repair"
-
-# Take the fillers out so that new and larger cells find room
-remove_fillers
-global_route -start_incremental
-
-# Repair with the extracted parasitics. Nets that the repair makes have no wire estimate, and the nets
-# that it changes are routed again around the others, so the margins are wide.
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8 -max_utilization 70
-
-# Legalize only new and resized cells, holding the rest where the router left them
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cell_state $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lindex [dict get $cell_state $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+    set cell_state {}
+    foreach inst [$block getInsts] {
+        dict set cell_state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# Unroute every net whose pins changed or whose cells moved
-set changed_cells 0
-set moved {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cell_state $name]} {
-        incr changed_cells
-        continue
+    step "repair round $round"
+
+    # Take the fillers out so that new and larger cells find room
+    remove_fillers
+    global_route -start_incremental
+
+    # Estimate every net from placement, then read the extracted parasitics over the estimate again. Nets
+    # that the repair then makes or changes get a placement estimate; with the extracted parasitics alone
+    # they had none (EST-0027), and in run 09 the repair drove a new 570 um net from a smallest buffer.
+    estimate_parasitics -placement
+    foreach corner $corners {
+        read_spef -corner $corner $flow_dir/${source}_$corner.spef
     }
-    lassign [dict get $cell_state $name] master location
-    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
-        dict set moved $name 1
-        incr changed_cells
-    }
-}
-set rerouted 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set pins {}
-    set touched 0
-    foreach iterm [$net getITerms] {
-        set name [[$iterm getInst] getName]
-        lappend pins $name/[[$iterm getMTerm] getName]
-        if {[dict exists $moved $name]} {
-            set touched 1
+    report_worst_slack -max -digits 3
+
+    # Repair with wide margins, since the nets that it changes are routed again around the others
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70
+    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8 -max_utilization 70
+
+    # Note where the repair put its new cells
+    set repair_place {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $cell_state [$inst getName]]} {
+            dict set repair_place [$inst getName] [$inst getLocation]
         }
     }
-    set name [$net getName]
-    if {$touched || ![dict exists $net_pins $name] || [dict get $net_pins $name] ne [lsort $pins]} {
-        odb::dbWire_destroy $wire
-        incr rerouted
+
+    # Legalize only new and resized cells, holding the rest where the router left them
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cell_state $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[lindex [dict get $cell_state $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
     }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Report how far legalization took the new cells from where the repair put them
+    set far 0
+    set farthest 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cell_state $name] || ![dict exists $repair_place $name]} continue
+        lassign [dict get $repair_place $name] x0 y0
+        lassign [$inst getLocation] x y
+        set d [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$d > [ord::microns_to_dbu 50]} {
+            incr far
+        }
+        set farthest [expr {max($farthest, $d)}]
+    }
+    puts "repair: round $round: $far new cells legalized more than 50 um from their repair place, farthest [ord::dbu_to_microns $farthest] um"
+    check_placement -verbose
+
+    # Unroute every net whose pins changed or whose cells moved
+    set changed_cells 0
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cell_state $name]} {
+            incr changed_cells
+            continue
+        }
+        lassign [dict get $cell_state $name] master location
+        if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+            dict set moved $name 1
+            incr changed_cells
+        }
+    }
+    set rerouted 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set pins {}
+        set touched 0
+        foreach iterm [$net getITerms] {
+            set name [[$iterm getInst] getName]
+            lappend pins $name/[[$iterm getMTerm] getName]
+            if {[dict exists $moved $name]} {
+                set touched 1
+            }
+        }
+        set name [$net getName]
+        if {$touched || ![dict exists $net_pins $name] || [dict get $net_pins $name] ne [lsort $pins]} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    puts "repair: round $round: $changed_cells new, resized or moved cells, $rerouted routed nets unrouted"
+    global_route -end_incremental -congestion_report_file $flow_dir/reports/13_repair_${round}_congestion.rpt
+
+    # Fill the rows again and route the changed nets
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    check_placement -verbose
+    global_connect
+    check_supplies
+
+    step "round $round detailed route"
+
+    detailed_route -output_drc $flow_dir/reports/13_repair_${round}_drc.rpt -verbose 1
+    puts "repair: round $round: [detailed_route_num_drvs] violations after detailed routing"
 }
-puts "repair: $changed_cells new, resized or moved cells, $rerouted routed nets unrouted"
-global_route -end_incremental -congestion_report_file $flow_dir/reports/13_repair_congestion.rpt
 
-# Fill the rows again and route the changed nets
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-global_connect
-check_supplies
+repair_round 1 13_route
+write_db $flow_dir/13_repair_1.odb
 
-step "detailed route"
+step "round 1 extraction"
 
-detailed_route -output_drc $flow_dir/reports/13_repair_drc.rpt -verbose 1
-puts "repair: [detailed_route_num_drvs] violations after detailed routing"
+extract $flow_dir/13_repair_1.odb 13_repair_1
+report_state "repaired once"
 
+# Repair once more on the first round's routes. A changed net routes longer than its placement
+# estimate, and on run 09's routed block the first round's +0.108 ns of setup came out at -0.365 ns.
+repair_round 2 13_repair_1
 write_db $flow_dir/13_repair.odb
 
 step "extraction"
