@@ -88,9 +88,11 @@ proc repair_round {round source} {
     }
     report_worst_slack -max -digits 3
 
-    # Repair with wide margins, since the nets that it changes are routed again around the others
+    # Repair with wide margins, since the nets that it changes are routed again around the others.
+    # Buffer removal stays off, because merging two routed nets stopped the global router on a second
+    # round (GRT-0703).
     repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70 -skip_buffer_removal
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8 -max_utilization 70
 
     # Note where the repair put its new cells
