@@ -455,7 +455,15 @@ After routing, the antenna stage narrows every pin keep-out to 20 µm, so
 that the few diodes and pin cells it adds find sites within about 20 µm of
 their gates, since the channels beyond the keep-outs are full by then.
 The pilot channel is 117 µm high: twice the 40 µm keep-out plus rows for the
-262 read registers and the select (about 1,200 cells). The input strip under
+262 read registers and the select (about 1,200 cells). Its long east-west
+nets also take about 4,400 µm² of repeaters in placement repair, which
+filled its rows in run 09, so that every cell added after placement landed
+hundreds of µm away. Spacers therefore hold 40% of the channel's sites
+through global placement and are removed when placement repair starts.
+Each SRAM input gets a diode fixed on the first row past its keep-out
+before any cell is placed, because the kit's abstracts give the inputs a
+gate area and a diode added once the rows have filled is legalized too far
+from its pin. The input strip under
 the north edge is 203 µm: the rings' keep-out plus the input unit (about
 7,000 cells at 65%). The lane channel between the bank rows takes the rest of
 the height, 649 µm, and opens east into the detection, pairing and report

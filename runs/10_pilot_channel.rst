@@ -1,0 +1,131 @@
+Run 10: the pilot channel, SRAM diodes and the routed repair
+=============================================================
+
+Run 09 failed sign-off on setup at the slow corner (-0.383 ns) and on slew
+and load at pilot 0 and pilot 2 (69 pins up to 2.05 ns, 13 read outputs up
+to 164 fF). These trials read run 09's databases to find the cause, then
+tried each fix on them before a new clean run.
+
+Causes
+------
+
+The worst slew pin, pilot 0's ``A_DIN[46]``, is on a net that runs from
+``u_input.pilot_wr_word[46]`` through ``load_slew11802``, a buffer that the
+routed repair added. Legalization put that buffer at y = 476 µm, 350 µm
+north of the pilot channel, and the net also carries two of the SRAM diodes
+that global route added, legalized to (389, 117) and (445, 136) µm, 155 to
+210 µm from the pins that they protect. The worst load, pilot 0's
+``A_DOUT[53]``, drives its read register 42 µm away and a diode 270 µm away
+whose gate the repair had since taken off the net.
+
+Global route put a diode beside every SRAM input and every gate that an SRAM
+drives, 1,354 in all, after the rows there had filled. Distance from each
+diode to its SRAM pin (inputs) or to the nearest gate that it protects
+(outputs), on run 09's routed database:
+
+===================  ========  =========  ==========  ==========
+Diodes               < 50 µm   50-100 µm  100-450 µm  no gate
+===================  ========  =========  ==========  ==========
+SRAM inputs (708)    375       255        78          -
+SRAM outputs (646)   545       18         66          17
+===================  ========  =========  ==========  ==========
+
+The output diodes were not needed. The kit's SRAM abstracts carry antenna
+figures (``ANTENNAGATEAREA`` on every input, ``ANTENNADIFFAREA`` on every
+output), so the router's checks already see these nets, and a gate that an
+SRAM drives is an ordinary cell input.
+
+The pilot channel was full. Its rows between the two keep-outs, used by cells
+(fillers left out) in the part where the misses were (x = 500 to 900 µm):
+
+=====================  ==============
+Database (run 09)      Used
+=====================  ==============
+after global place     55 to 61%
+after placement        80 to 95%
+after the clock tree   93 to 98%
+after global route     97 to 102%
+=====================  ==============
+
+Placement repair adds about 4,400 µm² of ``wire`` repeaters there, for the
+channel's long east-west nets. Once the rows were full, every cell added
+later (the tree's, global route's diodes, the routed repair's buffers) was
+legalized wherever a site was free.
+
+The routed repair also sized its new cells blind. The resizer printed
+``[WARNING EST-0027] no estimated parasitics. Using wire load models.``,
+since extracted parasitics alone leave it no estimate for a net that it makes
+or changes.
+
+Fixes
+-----
+
+=====================  ==================================================================
+Stage                  Change
+=====================  ==================================================================
+Global place           A diode is fixed beside each SRAM input on the first row past its
+                       keep-out, before any cell is placed (764 diodes). Spacers hold 40%
+                       of the pilot channel's sites through global placement.
+Placement              The spacers are removed before repair.
+Global route           No diodes of its own; ``repair_antennas`` handles the SRAM read
+                       nets like any other.
+Routed repair          Every net is estimated from placement and the extracted SPEF is
+                       read over it, once the fillers are out and the incremental router
+                       has started (``EST-0104`` otherwise). A second round repairs on the
+                       first round's routes.
+=====================  ==================================================================
+
+Trials on run 09's databases
+----------------------------
+
+Global placement with the diodes and spacers took 95 s (87 s before). The
+channel, fillers and spacers left out, at x = 400 to 1,000 µm:
+
+=====================  ==============  ==============
+Database               Run 09          Trial
+=====================  ==============  ==============
+after global place     45 to 61%       36 to 41%
+after placement        64 to 95%       54 to 79%
+=====================  ==============  ==============
+
+Placement repair then ended at -0.239 ns (run 09: -0.074 ns), with
+``u_peak`` products and ``u_input`` counters worst. The input unit's
+registers moved out of the channel, and the pilot write endpoints no longer
+lead.
+
+The first routed repair round with estimates, on run 09's routed database
+(8 threads, 22 minutes):
+
+===============================  ==============  ==============
+Figure                           Run 09          Trial
+===============================  ==============  ==============
+misses before (slew, load,       85              85
+fanout)
+setup before                     -0.655 ns       -0.655 ns
+setup at the end of repair       not printed     +0.108 ns
+                                                 (estimated)
+new cells legalized > 50 µm      not counted     46, up to 416 µm
+misses after reroute             81              32
+setup after reroute (extracted)  -0.556 ns       -0.365 ns
+hold after reroute               -0.019 ns       +0.017 ns
+===============================  ==============  ==============
+
+The worst path after the trial is the pilot stage decode,
+``u_input.word[44]`` to ``u_input.staged_top[6]``, through seven ``wire``
+buffers and three ``fanout`` buffers (one ``sg13g2_buf_2`` driving 0.264 pF).
+The 0.47 ns between the estimate and the extraction comes from the changed
+nets routing longer than their estimate around a full channel, which the
+second round and the freed channel address. Of the 32 misses left (17 slew,
+15 load), 17 were at pilot pins (2 write inputs of pilot 0 up to 1.44 ns,
+15 read outputs of pilots 0 to 3 up to 170 fF), on a database whose channel
+and displaced diodes were still those of run 09.
+
+A second round on the trial's result stopped in its setup repair::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The resizer merges the global routes of two nets when it takes a buffer
+out, and the routes loaded from a routed database need not meet at the
+buffer's pin. The routed repair therefore runs ``repair_timing`` with
+``-skip_buffer_removal``. The first clean run of ``e287dff`` was stopped in
+placement for this and started again from a clean clone of ``d8a2492``.
