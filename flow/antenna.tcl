@@ -38,7 +38,7 @@ proc find_inst {name} {
     return $inst
 }
 
-# A point in the outer half of the pin keep-out, off the macro edge that is nearest to a pin
+# A point just past the narrowed pin keep-out, off the macro edge that is nearest to a pin
 proc outside {inst box} {
     set macro [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -128,27 +128,8 @@ foreach entry [violating_pins $flow_dir/reports/13_antenna_0.rpt] {
 }
 puts "antenna: $diodes diodes added and $split SRAM inputs driven from past the keep-out"
 
-# Narrow every pin keep-out from 40 to 20 um, the floorplan check's least, so that the new cells find
-# sites near their gates. The channels beyond the keep-outs are full: past a pilot's keep-out the
-# nearest free site was 359 um away in run 08, and diodes for gates in the pilot channel of run 07
-# landed 145 to 179 um away and left their nets over the rule.
-foreach blockage [$block getBlockages] {
-    set inst [$blockage getInstance]
-    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
-    set box [$blockage getBBox]
-    set macro [$inst getBBox]
-    set pin_keepout [ord::microns_to_dbu 20.0]
-    if {[$inst getOrient] eq "R0"} {
-        set corners [list [$box xMin] [expr {max([$box yMin], [$macro yMin] - $pin_keepout)}] [$box xMax] [$box yMax]]
-    } else {
-        set corners [list [$box xMin] [$box yMin] [$box xMax] [expr {min([$box yMax], [$macro yMax] + $pin_keepout)}]]
-    }
-    odb::dbBlockage_destroy $blockage
-    odb::dbBlockage_create $block {*}$corners $inst
-}
-puts "antenna: pin keep-outs narrowed to 20 um"
-
-# Legalize only the new cells, holding every placed cell where the router left it.
+# Legalize only the new cells, holding every placed cell where the router left it. The routed repair
+# has narrowed the pin keep-outs to 20 um, so sites near the SRAM pins are free.
 # Letting cells within 25 um of a new cell move made no room: in the full pilot channel of run 07 the
 # nearest free site of three diodes was still 145 to 179 um from the gate.
 set spots {}

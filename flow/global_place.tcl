@@ -13,7 +13,8 @@ if {![check_constraints]} {
 # cell is placed. The kit's SRAM abstracts give each input a gate area, so these are gates at the end of
 # whatever the router draws. Added at global route instead (run 09), when the rows near the pins were
 # full, a fifth of them were legalized 100 to 400 um away, which lengthened the pilot write nets to
-# 2 ns edges at pilot 0 and 2. Fixed here, the placer builds around them.
+# 2 ns edges at pilot 0 and 2. Fixed here, the placer builds around them. The clock pins get none, since
+# a diode on a clock net stops the tree builder's latency balancing (a crash in run 10).
 proc reserve_sram_diodes {} {
     global taken
     set block [ord::get_db_block]
@@ -41,7 +42,7 @@ proc reserve_sram_diodes {} {
         set macro [$inst getBBox]
         set keepout [dict get $keepouts [$inst getName]]
         foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal]} continue
+            if {![$iterm isInputSignal] || [string match *_CLK [[$iterm getMTerm] getName]]} continue
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
             set tied 0

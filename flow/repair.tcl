@@ -49,10 +49,30 @@ proc report_state {label} {
     report_tns -digits 3
     report_worst_slack -min -digits 3
     report_tns -min -digits 3
+    return [list [regexp -all {VIOLATED} $text] [sta::worst_slack -max]]
 }
 
 extract $flow_dir/13_route.odb 13_route
 report_state "routed"
+
+# Narrow every pin keep-out from 40 to 20 um, since the routes to the pins are in place. The repair's
+# cells then find sites beside the SRAM pins; in run 09 the channels beyond the keep-outs were full and
+# new cells were legalized up to 416 um from where the repair put them.
+foreach blockage [$block getBlockages] {
+    set inst [$blockage getInstance]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    set box [$blockage getBBox]
+    set macro [$inst getBBox]
+    set pin_keepout [ord::microns_to_dbu 20.0]
+    if {[$inst getOrient] eq "R0"} {
+        set corners [list [$box xMin] [expr {max([$box yMin], [$macro yMin] - $pin_keepout)}] [$box xMax] [$box yMax]]
+    } else {
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [expr {min([$box yMax], [$macro yMax] + $pin_keepout)}]]
+    }
+    odb::dbBlockage_destroy $blockage
+    odb::dbBlockage_create $block {*}$corners $inst
+}
+puts "repair: pin keep-outs narrowed to 20 um"
 
 # One round: repair on the extracted parasitics of the source database, legalize only new and resized
 # cells, and route the changed nets again
@@ -190,7 +210,7 @@ write_db $flow_dir/13_repair_1.odb
 step "round 1 extraction"
 
 extract $flow_dir/13_repair_1.odb 13_repair_1
-report_state "repaired once"
+set first [report_state "repaired once"]
 
 # Repair once more on the first round's routes. A changed net routes longer than its placement
 # estimate, and on run 09's routed block the first round's +0.108 ns of setup came out at -0.365 ns.
@@ -200,5 +220,18 @@ write_db $flow_dir/13_repair.odb
 step "extraction"
 
 extract $flow_dir/13_repair.odb 13_repair
-report_state "repaired"
+set second [report_state "repaired"]
+
+# Keep the first round's result if the second made setup or the misses worse. On run 09's full pilot
+# channel a second round took setup from -0.365 to -0.829 ns.
+lassign $first first_misses first_slack
+lassign $second second_misses second_slack
+if {$second_slack < $first_slack - 0.005 || ($second_misses > $first_misses && $second_slack <= $first_slack)} {
+    puts [format "repair: round 2 worse (%.3f ns, %d misses) than round 1 (%.3f ns, %d misses), round 1 kept" \
+        $second_slack $second_misses $first_slack $first_misses]
+    file copy -force $flow_dir/13_repair_1.odb $flow_dir/13_repair.odb
+    foreach name [concat 13_repair [lmap corner $corners {string cat 13_repair_ $corner}]] {
+        file copy -force $flow_dir/[string map {13_repair 13_repair_1} $name].spef $flow_dir/$name.spef
+    }
+}
 stage_end
