@@ -65,12 +65,12 @@ foreach blockage [$block getBlockages] {
     set macro [$inst getBBox]
     set pin_keepout [ord::microns_to_dbu 20.0]
     if {[$inst getOrient] eq "R0"} {
-        set corners [list [$box xMin] [expr {max([$box yMin], [$macro yMin] - $pin_keepout)}] [$box xMax] [$box yMax]]
+        set outline [list [$box xMin] [expr {max([$box yMin], [$macro yMin] - $pin_keepout)}] [$box xMax] [$box yMax]]
     } else {
-        set corners [list [$box xMin] [$box yMin] [$box xMax] [expr {min([$box yMax], [$macro yMax] + $pin_keepout)}]]
+        set outline [list [$box xMin] [$box yMin] [$box xMax] [expr {min([$box yMax], [$macro yMax] + $pin_keepout)}]]
     }
     odb::dbBlockage_destroy $blockage
-    odb::dbBlockage_create $block {*}$corners $inst
+    odb::dbBlockage_create $block {*}$outline $inst
 }
 puts "repair: pin keep-outs narrowed to 20 um"
 
