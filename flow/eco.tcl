@@ -172,42 +172,76 @@ proc check_frozen {} {
     }
 }
 
-# Legalize new and resized cells with every unchanged cell locked. A new diode that finds no site is
-# removed, and the rest are legalized again.
+# Global routing capacity as at the base's global route
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Hold the clock tree out of a repair, or release it
+proc hold_clock_nets {held} {
+    foreach net [sta::find_all_clk_nets] {
+        $net setDoNotTouch $held
+    }
+}
+
+# Repair setup by sizing and pin swaps first. Buffering is let in only for what sizing leaves,
+# because a new buffer on a routed net is sized on a wire estimate and the reroute can double its load.
+# The setup repair leaves the resizer on the incremental router's routes, and a repair_design after
+# it stops on a net whose route does not reach every pin (RSZ-0074). Every net is therefore estimated
+# again and the extraction read back over the estimates, which also drops the estimates of any nets
+# repaired before, so this repair comes first.
+proc repair_setup {margin parasitics} {
+    if {[sta::worst_slack -max] >= $margin} return
+    puts [format "eco: setup slack %.3f ns, sizing for a %.2f ns margin" [sta::worst_slack -max] $margin]
+    repair_timing -setup -sequence "sizeup,swap" -setup_margin $margin -repair_tns 100 -max_utilization 70
+    if {[sta::worst_slack -max] < 0.0} {
+        puts [format "eco: setup slack %.3f ns after sizing, repairing with every move" [sta::worst_slack -max]]
+        repair_timing -setup -setup_margin $margin -repair_tns 100 -max_utilization 70
+    }
+    estimate_parasitics -placement
+    read_parasitics $parasitics
+}
+
+proc timing_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# Legalize new and resized cells with every unchanged cell locked, and note how far the legalizer
+# took each new cell from where the repair put it
+set farthest 0
+set farthest_cell none
 proc legalize_changed {before} {
     set block [ord::get_db_block]
     set held {}
+    set spots {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {![dict exists $before $name]} {
+            lappend spots $inst [$inst getLocation]
+            continue
+        }
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
         if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
     }
-    utl::teeStringBegin
     set code [catch {detailed_placement} message]
-    set text [utl::teeStringEnd]
-    if {$code} {
-        set removed 0
-        foreach {match name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)} $text] {
-            set inst [$block findInst $name]
-            if {$inst eq "NULL" || [dict exists $before $name] || [[$inst getMaster] getName] ne "sg13g2_antennanp"} {
-                fail "legalization failed on $name: $message"
-            }
-            odb::dbInst_destroy $inst
-            incr removed
-        }
-        if {$removed == 0} {
-            fail "legalization failed: $message"
-        }
-        puts "eco: $removed new diodes found no site and were removed"
-        detailed_placement
-    }
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
+    if {$code} {
+        fail "legalization failed: $message"
+    }
     check_placement -verbose
+    foreach {inst spot} $spots {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - [lindex $spot 0]) + abs($y - [lindex $spot 1])}]
+        if {$distance > $::farthest} {
+            set ::farthest $distance
+            set ::farthest_cell [$inst getName]
+        }
+    }
 }
 
 # Remove the wires of the named nets
@@ -224,88 +258,314 @@ proc unroute {names} {
     return $count
 }
 
-# Put diodes on the new routes and legalize them with every other cell locked. On global routes
-# the repair draws the unrouted nets from their routes to check them and leaves those wires in place,
-# so they are unrouted again after it, with the nets of the new diodes. A repair that stops in its
-# own legalization routes none of the nets that it changed, so the incremental router runs around
-# it and routes them once the diodes are legal.
-proc repair_diodes {iterations unrouted} {
-    set block [ord::get_db_block]
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName]]
-    }
-    global_route -start_incremental
-    if {[catch {repair_antennas sg13g2_antennanp -diode_only -iterations $iterations -ratio_margin 30} message]} {
-        puts "eco: antenna repair stopped: $message"
-        release_cells
-    }
-
-    # Remove any new diode on an SRAM, where the legalizer finds no site
-    set macros {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend macros [$inst getBBox]
-        }
-    }
-    set diodes 0
-    set removed 0
-    foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]]} continue
-        set box [$inst getBBox]
-        set over 0
-        foreach macro $macros {
-            if {[$box xMax] > [$macro xMin] && [$box xMin] < [$macro xMax] &&
-                [$box yMax] > [$macro yMin] && [$box yMin] < [$macro yMax]} {
-                set over 1
-            }
-        }
-        if {$over} {
-            odb::dbInst_destroy $inst
-            incr removed
-            continue
-        }
-        incr diodes
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-                lappend unrouted [[$iterm getNet] getName]
-            }
-        }
-    }
+# Legalize what a pass changed, unroute every net whose pins changed or whose cells moved, and the
+# named extra nets, and close the incremental global route that the pass opened. The rows are then
+# filled again and the block is routed in detail. Routing violations and unrouted nets stop the
+# stage here. The number of nets over the antenna rule is returned, for the next pass to repair.
+set rerouted 0
+proc route_changes {label before pins_before extra} {
+    global block flow_dir
     legalize_changed $before
-    global_route -end_incremental
-    set count [unroute [lsort -unique $unrouted]]
-    puts "eco: $diodes diodes added, $removed on SRAMs removed, $count nets unrouted for routing"
-}
+    check_frozen
 
-# Route what the diode repair changed, after filling the rows again
-proc fill_and_route {label} {
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            dict set changed $name 1
+        }
+    }
+    set nets {}
+    foreach name $extra {
+        dict set nets $name 1
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set cell [[$iterm getInst] getName]
+            lappend pins $cell/[[$iterm getMTerm] getName]
+            if {[dict exists $changed $cell]} {
+                dict set nets $name 1
+            }
+        }
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
+            dict set nets $name 1
+        }
+    }
+    set count [unroute [dict keys $nets]]
+    incr ::rerouted $count
+    puts "eco: $label: [dict size $changed] new, resized or moved cells, $count routed nets unrouted"
+    global_route -end_incremental -congestion_report_file $flow_dir/reports/15_eco_${label}_congestion.rpt
+
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     check_placement -verbose
     global_connect
     check_supplies
-    detailed_route -output_drc $::flow_dir/reports/15_eco_${label}_drc.rpt -verbose 1
-    set antenna_nets [check_antennas -report_file $::flow_dir/reports/15_eco_${label}_antenna.rpt]
-    puts "eco: route $label: [detailed_route_num_drvs] routing violations, $antenna_nets antenna nets"
+
+    step "$label detailed route"
+    detailed_route -output_drc $flow_dir/reports/15_eco_${label}_drc.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+
+    # Count signal nets that have pins but no wires
+    set opens 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            puts "eco: net [$net getName] is not routed"
+            incr opens
+        }
+    }
+    set antenna_nets [check_antennas -report_file $flow_dir/reports/15_eco_${label}_antenna.rpt]
+    puts "eco: $label: $violations routing violations, $opens unrouted nets, $antenna_nets antenna nets"
+    if {$violations || $opens} {
+        fail "$label: $violations routing violations and $opens unrouted nets after detailed routing"
+    }
     return $antenna_nets
+}
+
+# Read the violating gate pins from an antenna report
+proc violating_pins {report} {
+    set pins {}
+    set pin ""
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s+Pin:\s+(\S+)/(\S+) \((\S+)\)} $line -> inst name master]} {
+            set pin [list $inst $name $master]
+        } elseif {$pin ne "" && [string match *VIOLATED* $line]} {
+            lappend pins $pin
+        }
+    }
+    close $file
+    return [lsort -unique $pins]
+}
+
+proc find_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $name]]
+    }
+    return $inst
+}
+
+# A point 25 um off the macro edge that is nearest to a pin, in the outer part of the pin keep-out
+# that the base narrowed to 20 um
+proc outside {inst box} {
+    set macro [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set step [ord::microns_to_dbu 25.0]
+    set edges [list \
+        [list [expr {$y - [$macro yMin]}] $x [expr {[$macro yMin] - $step}]] \
+        [list [expr {[$macro yMax] - $y}] $x [expr {[$macro yMax] + $step}]] \
+        [list [expr {$x - [$macro xMin]}] [expr {[$macro xMin] - $step}] $y] \
+        [list [expr {[$macro xMax] - $x}] [expr {[$macro xMax] + $step}] $y]]
+    return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+}
+
+set antenna_cells 0
+proc add_cell {master prefix x y} {
+    set name ${prefix}_$::antenna_cells
+    incr ::antenna_cells
+    set cell [odb::dbInst_create [ord::get_db_block] $master $name]
+    if {$cell eq "NULL"} {
+        fail "cannot create $name"
+    }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    return $cell
+}
+
+# Give every violating gate of the report a diode of its own beside it. A violating SRAM input is
+# cut from its net and driven from a buffer past the pin keep-out, with the diode beside the
+# buffer, since a diode at the pin cannot be legalized inside the keep-out. A constant SRAM input
+# gets a tie cell of its own there instead.
+proc add_antenna_cells {report} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set buffer_master [$db findMaster sg13g2_buf_4]
+    set diode_master [$db findMaster sg13g2_antennanp]
+    set diodes 0
+    set split 0
+    foreach entry [violating_pins $report] {
+        lassign $entry inst_name pin_name
+        # Skip a gate that the closing pass removed, since its net is routed again anyway
+        set inst [find_inst $inst_name]
+        if {$inst eq "NULL"} {
+            puts "eco: $inst_name of the antenna report is gone, no diode"
+            continue
+        }
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL"} {
+            fail "pin $inst_name/$pin_name of the antenna report not found"
+        }
+        set net [$iterm getNet]
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        set tie ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal] && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]} {
+                set tie $pin
+            }
+        }
+        if {[[$inst getMaster] isBlock]} {
+            lassign [outside $inst [$iterm getBBox]] x y
+            set pin_net [odb::dbNet_create $block eco_antenna_net_$::antenna_cells]
+            $iterm disconnect
+            if {$tie ne ""} {
+                set cell [add_cell [[$tie getInst] getMaster] eco_antenna_tie $x $y]
+                [$cell findITerm [[$tie getMTerm] getName]] connect $pin_net
+                $iterm connect $pin_net
+                $pin_net setDoNotTouch 1
+                $net setDoNotTouch $held
+                puts "eco: $inst_name/$pin_name tied by [$cell getName]"
+                incr split
+                continue
+            }
+            set buffer [add_cell $buffer_master eco_antenna_buffer $x $y]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $pin_net
+            $iterm connect $pin_net
+            puts "eco: $inst_name/$pin_name driven by [$buffer getName]"
+            incr split
+        } else {
+            lassign [$inst getLocation] x y
+        }
+        set diode [add_cell $diode_master eco_antenna_diode $x $y]
+        [$diode findITerm A] connect $net
+        $net setDoNotTouch $held
+        incr diodes
+    }
+    puts "eco: $diodes antenna diodes added, $split SRAM inputs driven from past the keep-out"
+}
+
+# Repair the antennas of the last detailed route on their own. The diodes and SRAM pin cells go in
+# with every other cell locked, and their nets are routed again from scratch inside one incremental
+# global route, so that the router reaches each diode from its gate on the lowest layers.
+proc antenna_pass {label report} {
+    step "$label antennas"
+    set before [cell_states]
+    set pins_before [net_pins]
+    remove_fillers
+    global_route -start_incremental
+    add_antenna_cells $report
+    set antenna_nets [route_changes $label $before $pins_before {}]
+    if {$antenna_nets} {
+        fail "$label: $antenna_nets antenna nets after the antenna pass"
+    }
+}
+
+# Write the candidate, extract it and stop on any net that the wires do not reach in full
+proc extract_candidate {label} {
+    global block flow_dir
+    step "$label extraction"
+    check_frozen
+    global_connect
+    check_supplies
+    check_macros
+    check_placement -verbose
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            fail "net [$net getName] has the name of an instance"
+        }
+    }
+    write_db $flow_dir/15_eco_unchecked.odb
+    extract $flow_dir/15_eco_unchecked.odb 15_eco
+    set still_open [open_nets]
+    if {[llength $still_open]} {
+        fail "$label: [llength $still_open] signal nets open or unrouted, first [lindex $still_open 0]"
+    }
+    report_state $label
+}
+
+# Closing pass on the extracted parasitics. Every net first gets a placement estimate, and the
+# extraction is read over it, so that only the nets that the pass changes are estimated. Setup is
+# sized to a margin, since the changed nets are routed again. Antennas left by the last detailed
+# route are repaired in the same reroute, which saves one detailed route.
+proc closing_pass {label antenna_nets} {
+    global flow_dir
+    step "$label closing"
+    set before [cell_states]
+    set pins_before [net_pins]
+    hold_clock_nets 1
+    remove_fillers
+    global_route -start_incremental
+    estimate_parasitics -placement
+    read_parasitics 15_eco
+
+    repair_setup 0.1 15_eco
+    if {[timing_misses]} {
+        repair_design -slew_margin 20 -cap_margin 20
+    }
+    foreach corner $::corners {
+        if {[sta::worst_slack -min -corner $corner] < 0.0} {
+            repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2 -max_utilization 70
+            break
+        }
+    }
+    report_state "$label closing repaired"
+    check_frozen
+    hold_clock_nets 0
+
+    if {$antenna_nets} {
+        add_antenna_cells $flow_dir/reports/15_eco_${label}_antenna.rpt
+    }
+    set antenna_nets [route_changes ${label}_closing $before $pins_before {}]
+    if {$antenna_nets} {
+        antenna_pass ${label}_antenna $flow_dir/reports/15_eco_${label}_closing_antenna.rpt
+    }
+    extract_candidate "round $label closed"
+    if {[sta::worst_slack -max -corner slow] < 0.0} {
+        fail [format "round %s: setup %.3f ns at slow after the closing pass" $label [sta::worst_slack -max -corner slow]]
+    }
+}
+
+# Print what a round changed against its start
+proc report_round {round start} {
+    set added 0
+    set resized 0
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_fill_* $master]} continue
+        set name [$inst getName]
+        if {![dict exists $start $name]} {
+            incr added
+            continue
+        }
+        lassign [dict get $start $name] master_before location orient
+        if {$master ne $master_before} {
+            incr resized
+        }
+        if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+            incr moved
+        }
+    }
+    puts "eco: round $round: $added cells added, $resized resized, $moved moved, $::rerouted nets rerouted"
+    puts "eco: round $round: [sta::max_slew_violation_count] slew misses, [sta::max_capacitance_violation_count] capacitance misses"
+    foreach corner $::corners {
+        puts [format "eco: round %d: %s setup WNS %.3f ns, hold WNS %.3f ns" $round $corner \
+            [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+    }
+    puts "eco: round $round: farthest new cell [ord::dbu_to_microns $::farthest] um from where the repair put it ($::farthest_cell)"
 }
 
 # One round: repair on extracted parasitics, legalize, route the changed nets and extract the result.
 # Cells and nets that the repair makes get placement estimates, every other net keeps its extracted
 # parasitics. Any open net is routed again from scratch: one of its loads is taken off before the
 # incremental router starts and connected again after, so that the router sees a changed net.
-set eco_diodes 0
 proc eco_round {round parasitics open} {
     global block flow_dir
     step "round $round repair"
-    set before [cell_states]
+    set ::rerouted 0
+    set ::farthest 0
+    set ::farthest_cell none
+    set start [cell_states]
     set pins_before [net_pins]
-
-    # Hold the clock tree out of the repair
-    set clock_nets [sta::find_all_clk_nets]
-    foreach net $clock_nets {
-        $net setDoNotTouch 1
-    }
+    hold_clock_nets 1
 
     # Take the fillers out so that new and larger cells find room
     remove_fillers
@@ -322,9 +582,6 @@ proc eco_round {round parasitics open} {
             }
         }
     }
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.5
-    set_global_routing_layer_adjustment Metal4-Metal5 0.15
     global_route -start_incremental
     foreach {iterm net} $detached {
         $iterm connect $net
@@ -334,154 +591,41 @@ proc eco_round {round parasitics open} {
     estimate_parasitics -placement
     read_parasitics $parasitics
 
-    # Repair transitions to the ECO's limit with a wide margin, since new nets are only estimated
+    # Size for setup, then repair transitions to the ECO's limit with a wide margin, since new nets
+    # are only estimated
+    repair_setup 0.1 $parasitics
     repair_design -slew_margin 20 -cap_margin 20
     report_state "round $round transitions repaired"
 
-    # Keep setup met, then repair hold at the ECO's uncertainty with a small margin on top
-    set setup_slack [sta::worst_slack -max]
-    if {$setup_slack < 0.0} {
-        puts [format "eco: setup slack %.3f ns, repairing setup first" $setup_slack]
-        repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
-    }
+    # Repair hold at the ECO's uncertainty with a small margin on top
     repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2 -max_utilization 70
     report_state "round $round hold repaired"
     check_frozen
-
-    # Release the clock nets, since a diode cannot be connected to a dont_touch net
-    foreach net $clock_nets {
-        $net setDoNotTouch 0
-    }
-
-    # Put a diode beside every load of a signal net of 200 um or more that has a new cell on it. The
-    # router joins a diode that is placed before it routes the net on the lowest layers, while one added
-    # after routing can be joined through Metal3 and leave the Metal2 below over the rule.
-    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-    set span_limit [ord::microns_to_dbu 200.0]
-    set spots {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "SIGNAL"} continue
-        set new 0
-        set xs {}
-        set ys {}
-        set loads {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lassign [$inst getLocation] x y
-            lappend xs $x
-            lappend ys $y
-            if {![dict exists $before [$inst getName]]} {
-                set new 1
-            }
-            if {[$iterm isInputSignal] && ![[$inst getMaster] isBlock] && [$inst getMaster] ne $diode_master} {
-                lappend loads $inst
-            }
-        }
-        if {!$new || [llength $xs] < 2} continue
-        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {$span < $span_limit} continue
-        foreach load $loads {
-            set diode [odb::dbInst_create $block $diode_master eco_diode_$::eco_diodes]
-            [$diode findITerm A] connect $net
-            $diode setLocation {*}[$load getLocation]
-            $diode setPlacementStatus PLACED
-            lappend spots eco_diode_$::eco_diodes [$load getLocation]
-            incr ::eco_diodes
-        }
-    }
-    legalize_changed $before
-    check_frozen
-
-    # Remove every such diode that the legalizer took more than 10 um from its load, where it would
-    # protect nothing and only lengthen the net
-    set kept 0
-    set distance_limit [ord::microns_to_dbu 10.0]
-    foreach {name spot} $spots {
-        set diode [$block findInst $name]
-        if {$diode eq "NULL"} continue
-        lassign [$diode getLocation] x y
-        if {abs($x - [lindex $spot 0]) + abs($y - [lindex $spot 1]) > $distance_limit} {
-            odb::dbInst_destroy $diode
-        } else {
-            incr kept
-        }
-    }
-    puts "eco: round $round: $kept of [expr {[llength $spots] / 2}] diodes kept beside the loads of long nets"
-
-    # Unroute every net whose pins changed or whose cells moved, and every open net
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [dict get $before $name] ne
-            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-            dict set changed $name 1
-        }
-    }
-    set unrouted {}
-    foreach name $open {
-        dict set unrouted $name 1
-    }
-    foreach net [$block getNets] {
-        set name [$net getName]
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set cell [[$iterm getInst] getName]
-            lappend pins $cell/[[$iterm getMTerm] getName]
-            if {[dict exists $changed $cell]} {
-                dict set unrouted $name 1
-            }
-        }
-        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
-            dict set unrouted $name 1
-        }
-    }
-    set count [unroute [dict keys $unrouted]]
-    puts "eco: round $round: [dict size $changed] new, resized or moved cells, $count routed nets unrouted"
-    global_route -end_incremental -congestion_report_file $flow_dir/reports/15_eco_${round}_congestion.rpt
+    hold_clock_nets 0
 
     step "round $round route"
-    repair_diodes 3 [dict keys $unrouted]
-    set antenna_nets [fill_and_route $round]
+    set antenna_nets [route_changes $round $start $pins_before $open]
+    extract_candidate "round $round routed"
 
-    # Repair what the new wires break in one more pass, with diodes only and the other cells locked
-    if {$antenna_nets > 0} {
-        step "round $round antenna pass"
-        remove_fillers
-        repair_diodes 1 {}
-        set antenna_nets [fill_and_route ${round}_diodes]
-    }
-
-    # Stop on any antenna net or routing violation rather than write a partial database
-    set violations [detailed_route_num_drvs]
-    if {$antenna_nets > 0 || $violations > 0} {
-        fail "round $round: $antenna_nets antenna nets and $violations routing violations remain"
-    }
-    check_frozen
-    global_connect
-    check_supplies
-    check_macros
-    check_placement -verbose
-    foreach net [$block getNets] {
-        if {[$block findInst [$net getName]] ne "NULL"} {
-            fail "net [$net getName] has the name of an instance"
+    # Close setup, slew and load on the extracted result, or repair the antennas alone
+    set closing 0
+    foreach corner $::corners {
+        if {[sta::worst_slack -max -corner $corner] < 0.0} {
+            set closing 1
         }
     }
-
-    # Extract the candidate and stop on any net that the wires do not reach in full
-    step "round $round extraction"
-    write_db $flow_dir/15_eco_unchecked.odb
-    extract $flow_dir/15_eco_unchecked.odb 15_eco
-    set still_open [open_nets]
-    if {[llength $still_open]} {
-        fail "round $round: [llength $still_open] signal nets open or unrouted, first [lindex $still_open 0]"
+    if {$closing || [timing_misses]} {
+        closing_pass $round $antenna_nets
+    } elseif {$antenna_nets} {
+        antenna_pass ${round}_antenna $flow_dir/reports/15_eco_${round}_antenna.rpt
+        extract_candidate "round $round antennas repaired"
     }
-    report_state "round $round routed"
+    report_round $round $start
 }
 
-# Repair the routed base, then once more on the ECO's own parasitics if anything is left over. New
-# nets come out of routing longer than their estimates, and the base's open nets longer than their
-# partial parasitics, so one round leaves some slew and hold misses.
+# Repair the routed base, then once more on the ECO's own parasitics if hold, slew or load misses
+# are left over. New nets come out of routing longer than their estimates, and the closing pass
+# repairs only setup, slew and load.
 eco_round 1 15_eco_base $base_open
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 foreach corner $corners {
@@ -491,6 +635,9 @@ foreach corner $corners {
 }
 if {$misses > 0} {
     eco_round 2 15_eco {}
+}
+if {[sta::worst_slack -max -corner slow] < 0.0} {
+    fail [format "setup %.3f ns at slow after the last round" [sta::worst_slack -max -corner slow]]
 }
 
 # Write the views that sign-off and the stream read
