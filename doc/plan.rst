@@ -566,6 +566,7 @@ Pins over 0.6 ns, run 06                    1,774
 Hold endpoints failing at 60 ps, run 06     5 at slow, 20 at fast
 Budget at 70,092 instances (run 07)         2,102 added and 2,102 moved
 Trial on run 07's base                      1,115 new, resized or moved cells
+Trial on run 09's base                      705 added, 564 resized, 269 moved
 Pins over 0.6 ns, run 09                    645 at slow, 46 at typical, 6 at fast
 Hold endpoints failing at 60 ps, run 09     1 at slow, 0 at fast
 ==========================================  ====================================
@@ -579,10 +580,24 @@ pilot channel, and left the routed repair no site near its nets. So the base
 keeps its own 0.9 ns, and the ECO takes the whole repair, within its budget.
 
 The ECO is the scripted stage ``15_eco`` on the base's routed database. It
-extracts the base, repairs transitions to 0.6 ns and hold at 60 ps with setup
-kept, with every sequential master barred and the clock nets untouched,
-legalizes only the new and resized cells, routes the changed nets again,
-puts diodes on the new routes, and stops on any antenna net or routing
-violation. An own check then holds every macro's place and orientation and
-every flop's master and place to the base, and a budget check counts the
-added and moved instances, the hold-buffer share and setup at every corner.
+extracts the base and repairs setup first by sizing and pin swaps alone,
+since a new buffer on a routed net is sized on a wire estimate and its
+reroute can double the load. It then repairs transitions to 0.6 ns and hold
+at 60 ps, with every sequential master barred and the clock nets untouched,
+legalizes only the new and resized cells, and routes the changed nets
+again. If the extracted result still misses setup, slew or load, a closing
+pass repeats the repair on the extracted parasitics. Antennas are repaired
+after routing, as in the base's antenna stage: a diode beside each violating
+gate, a buffer past the keep-out for an SRAM input, and the changed nets
+routed again. The stage stops, writing no database, on any antenna net,
+routing violation, unrouted net or setup miss at the slow corner. An own
+check then holds every macro's place and orientation and every flop's
+master and place to the base, and a budget check counts the added and moved
+instances, the hold-buffer share and setup at every corner.
+
+On run 09's base (which itself missed setup by 0.383 ns) the stage closed in
+one round with its closing pass, in its own timing: setup +0.104 ns at slow,
+hold at 60 ps +0.028 ns at slow and +0.025 ns at fast, no slew or load miss,
+705 cells added (1.0%), 269 moved (0.38%) and hold cells at 0.66% of cell
+area. Sizing alone took the base's worst path from -0.555 to +0.105 ns with
+nine upsized cells.
