@@ -172,6 +172,10 @@ proc check_frozen {} {
     }
 }
 
+# Hold margin over the ECO's uncertainty. On run 09's base the sign-off command read an input port's
+# hold 29 ps worse than this stage did (-0.004 against +0.025 ns at the fast corner), so 30 ps left a miss.
+set hold_margin 0.05
+
 # Global routing capacity as at the base's global route
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -501,8 +505,8 @@ proc closing_pass {label antenna_nets} {
         repair_design -slew_margin 20 -cap_margin 20
     }
     foreach corner $::corners {
-        if {[sta::worst_slack -min -corner $corner] < 0.0} {
-            repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2 -max_utilization 70
+        if {[sta::worst_slack -min -corner $corner] < $::hold_margin} {
+            repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 2 -max_utilization 70
             break
         }
     }
@@ -597,8 +601,8 @@ proc eco_round {round parasitics open} {
     repair_design -slew_margin 20 -cap_margin 20
     report_state "round $round transitions repaired"
 
-    # Repair hold at the ECO's uncertainty with a small margin on top
-    repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2 -max_utilization 70
+    # Repair hold at the ECO's uncertainty with a margin on top
+    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 2 -max_utilization 70
     report_state "round $round hold repaired"
     check_frozen
     hold_clock_nets 0
