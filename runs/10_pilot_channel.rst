@@ -129,3 +129,34 @@ out, and the routes loaded from a routed database need not meet at the
 buffer's pin. The routed repair therefore runs ``repair_timing`` with
 ``-skip_buffer_removal``. The first clean run of ``e287dff`` was stopped in
 placement for this and started again from a clean clone of ``d8a2492``.
+
+The clean run of ``d8a2492`` then stopped at the clock tree: a diode that
+global placement had fixed on an SRAM clock pin crashed the tree builder's
+latency balancing (``Signal 11`` in ``cts::LatencyBalancer::buildGraph``,
+after ``[WARNING ODB-0047] instance sram_diode_218 has no output pin``). The
+clock pins now get no diode (``547734d``). That commit also made the routed
+repair narrow the pin keep-outs to 20 µm before its first round, as the
+antenna stage had done after it, and keep the first round when the second
+leaves setup or the misses worse. Its first trial stopped at once on
+``STA-0107``, since the narrowing overwrote the corner list, which
+``4d5558b`` fixed; the clean run started from ``547734d`` was stopped in
+placement for it.
+
+The repair stage of ``4d5558b`` on run 09's routed database (3 threads,
+91 minutes):
+
+===============================  ==============  ==============  ==============
+Figure                           Run 09          Round 1         Round 2
+===============================  ==============  ==============  ==============
+new cells legalized > 50 µm      not counted     2, up to 90 µm  0, up to 20 µm
+cells changed, nets rerouted     344, 521        348, 520        12, 23
+misses after reroute             81              0               0
+setup, slow (extracted)          -0.556 ns       -0.083 ns       +0.106 ns
+hold                             -0.019 ns       +0.041 ns       +0.051 ns
+===============================  ==============  ==============  ==============
+
+Run 10 proper is a clean clone of ``4d5558b`` running ``make signoff
+SIGNOFF_RECORD=--record`` at 8 threads. A second trial continues this
+repaired database of run 09 through the antenna stage, the final stage, the
+stream and the sign-off run at 4 threads, as a check of the later stages
+ahead of the clean run.
