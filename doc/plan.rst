@@ -530,7 +530,10 @@ SRAM input hold at 60 ps         +0.020 ns   no less than the routed lead
 
 So the tree stage keeps its 0.8 ns target, and a routed lead of 0.3 to 0.6 ns
 is accepted. A longer routed lead would add read setup and input hold margin
-and take write margin, of which 0.6 ns is left.
+and take write margin, of which 0.6 ns is left. In run 10 the routed lead is
+0.44 to 0.79 ns (mean 0.68 ns) at the slow corner, with read setup +0.360 ns,
+write setup +1.014 ns and SRAM input hold at 60 ps +0.039 ns, so the longer
+lead is within what both paths need.
 
 The register skew of 0.56 ns at the slow corner (7.6% of the period) is not
 between branches. The leaves behind clock gates and the free leaves have mean

@@ -160,3 +160,70 @@ SIGNOFF_RECORD=--record`` at 8 threads. A second trial continues this
 repaired database of run 09 through the antenna stage, the final stage, the
 stream and the sign-off run at 4 threads, as a check of the later stages
 ahead of the clean run.
+
+Clean run
+---------
+
+A clean clone of ``4d5558b`` ran ``make signoff SIGNOFF_RECORD=--record``
+at 8 threads from 22:26. Before its sign-off run started, ``cd9234b`` was
+pulled into the clone: it removes run 09's setup and slew/load rows from
+``signoff/pending`` (the trial above had shown nothing failing under them,
+and the sign-off command fails a row with nothing under it) and changes only
+the ECO stage, documents and records besides. No base stage's script or
+input changed, so the database is that of ``4d5558b``.
+
+==================  ===========  ==================================================
+Stage               Time         Result
+==================  ===========  ==================================================
+global place        1.5 min      750 SRAM input diodes fixed, 1,391 channel spacers
+place               21.6 min     WNS -0.102 ns, TNS -0.441 ns (run 09: -0.074 ns)
+stitch, tree, cts   12.8 min     WNS -0.197 ns, hold +0.017 ns after the tree
+groute              13.6 min     154 antenna violations to 0 with 255 diodes;
+                                 setup -0.267 ns (run 09: -0.405 ns), hold -0.007 ns
+droute              50.4 min     0 violations; 15 antenna nets (run 09: 13)
+repair              37.3 min     routed: setup +0.008 ns, hold -0.058 ns, 79 misses;
+                                 round 1: 186 cells changed, 392 nets rerouted,
+                                 3 new cells legalized over 50 µm (up to 117 µm),
+                                 setup +0.088 ns, hold +0.040 ns, 0 misses;
+                                 round 2: 8 cells changed, setup +0.117 ns, hold
+                                 +0.050 ns, 0 misses
+antenna             15.6 min     20 nets over the rule; 22 diodes (at most 6.2 µm
+                                 from their gates) and 2 SRAM inputs driven from
+                                 past the keep-out; 0 antenna nets, 0 routing
+                                 violations after one round
+final               1.8 min
+==================  ===========  ==================================================
+
+The repair's second round reported ``0 routed nets unrouted`` for its eight
+changed cells, although four of them are resized cells and four hold
+buffers, whose nets changed. Its detailed route ended with 0 violations and
+the sign-off run's routing and LVS checks pass, so the nets were routed
+through the incremental router's dirty list; why the wires were not found
+by the stage's own count was not found.
+
+Sign-off of run 10::
+
+    SIGNOFF PASS mesa_bpd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+===========================  ==========================  ==========================
+Figure                       Run 09                      Run 10
+===========================  ==========================  ==========================
+setup, func slow/typ/fast    -0.383 / +1.582 / +2.213    +0.293 / +1.611 / +2.239
+hold, func slow/typ/fast     +0.019 / +0.064 / +0.040    +0.105 / +0.109 / +0.080
+setup, shift slow/typ/fast   +18.23 / +18.90 / +19.28    +17.90 / +18.66 / +19.10
+hold, shift slow/typ/fast    +0.019 / +0.064 / +0.084    +0.105 / +0.109 / +0.080
+slew and load misses         69 slew, 13 load            0
+antenna, DRC, LVS            0, 0, clean                 0, 0, clean
+cells placed, cell area      70,158, 1,295,863 µm²       69,941, 1,297,909 µm²
+utilization                  53.7%                       53.8%
+clock skew, insertion, slew  0.533 ns, 2.07 ns, 70.3 ps  0.512 ns, 2.06 ns, 68.3 ps
+power, static drop           78.7 mW, 0.059%             78.1 mW, 0.058%
+===========================  ==========================  ==========================
+
+All slack figures are in ns. The project's own checks in the same
+invocation: the floorplan and scan check on the final layout passes
+(utilization 53.8% in the 50 to 54% band), the scan flush passes on all 8
+chains, and the four-state check passes. The clock report gives a routed SRAM
+lead of 0.440 to 0.794 ns at the slow corner (mean 0.680 ns), read setup
++0.360 ns, write setup +1.014 ns, SRAM input hold at 60 ps +0.039 ns, clock
+skew 0.543 ns and a hold-buffer share of 0.86%.

@@ -8,3 +8,5 @@ run,commit,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (
 07,f60d6fc,GDS and whole sign-off,+0.179,0,+0.021 (func); +0.079 (shift),0,0,70092,1295420,clean clone; resumed at 9a7c607 from the antenna stage; sign-off FAIL on 29 opens at antenna diodes (routing lvs parasitics electrical) and 28 antenna nets
 08,42a01ec,antenna stage (stopped),-14.193,-137.146,+0.047 (routed repair; both corners),0,0 routing; 1 antenna net,74240,1346279,clean clone at 8 threads; pulled 5ea0e64 (antenna stage only) during the repair stage; 0.6 ns repair from placement on filled the input strip (55.1% after the routed repair) and the routed repair legalized its new cells far away; antenna stage 33 nets to 1 then stopped
 09,6cf28ab,GDS and whole sign-off,-0.383,-6.376,+0.019 (func slow); +0.040 (func fast); +0.019 (shift),0,0,70158,1295863,clean clone at 8 threads; one make signoff with no pull; sign-off FAIL on setup (func slow) and open slew and load at pilot 0 and 2 pins; antenna 21 nets to 0 in one round; 0 opens; DRC 0; LVS clean
+10,4d5558b,GDS and whole sign-off,+0.293,0,+0.080 (func fast); +0.080 (shift fast),0,0,69941,1297909,clean clone at 8 threads; cd9234b (pending rows and ECO stage only) pulled before the sign-off run; SIGNOFF PASS mesa_bpd; SRAM input diodes fixed before placement; pilot channel spacers; routed repair in two rounds with estimates and narrowed keep-outs; antenna 20 nets to 0 in one round
+11,e315154,ECO stage and ECO sign-off on run 09's base,+0.254,0,-0.004 (func fast at 60 ps),0,0,,,trial at 4 threads on a base that is not signed off; 697 added 564 resized 269 moved; SIGNOFF FAIL mesa_bpd_eco on one input-port hold miss only; hold margin raised to 50 ps after it
