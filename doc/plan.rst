@@ -572,6 +572,8 @@ Trial on run 07's base                      1,115 new, resized or moved cells
 Trial on run 09's base                      705 added, 564 resized, 269 moved
 Pins over 0.6 ns, run 09                    645 at slow, 46 at typical, 6 at fast
 Hold endpoints failing at 60 ps, run 09     1 at slow, 0 at fast
+Pins over 0.6 ns, run 10                    503 at slow (worst 0.761 ns)
+Hold endpoints failing at 60 ps, run 10     0 at slow and fast
 ==========================================  ====================================
 
 Fillers are left out of the instance counts, since every legalization takes
