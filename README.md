@@ -82,13 +82,17 @@ pending file, unless named):
 | Power and static drop | drop at most 3% | 78.1 mW on the workload, static drop 0.058% | run 10, `power`, `ir` | met |
 | DRC, main rules | no marker | 0 markers (the extra rules were not run) | run 10, `drc` | met |
 
+The base at the ECO's margins (run 10, `make eco-figures`): 503 pins over
+0.6 ns at the slow corner (worst 0.761 ns) and no hold endpoint failing at
+60 ps at the slow or fast corner.
+
 ECO revision targets: not measured on a signed-off base. On run 09's base
 (run 11): setup +0.254 / +1.594 / +2.221 ns, hold at 60 ps +0.069 / +0.069 /
 -0.004 ns (slow / typ / fast, functional mode), no pin over 0.6 ns, 697 cells
 added, 564 resized, 269 moved, hold cells 0.66% of cell area; frozen and
 equivalence pass.
 
-CI (`.ci/run`, empty HOME) passed at commit `85de0aa` in 15 min 56 s with
+CI (`.ci/run`, empty HOME) passed at commit `085cb97` in 14 min 17 s with
 OpenROAD at 4 threads and the sign-off command at 4 jobs, on a machine shared
 with flow runs. It runs the vectors check, the sign-off command's lock,
 design, bench, coverage and mutant checks, the flow through global placement,
