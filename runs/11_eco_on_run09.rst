@@ -62,7 +62,7 @@ The one miss is the hold of a sample input at the fast corner. The stage
 read +0.025 ns there and the sign-off command -0.004 ns, because the input
 delay is taken from the clock's mean arrival, which the sign-off command
 computes on its own extraction. The stage's hold margin was 30 ps; it is
-50 ps from commit ``e315154``'s successor, and the closing pass now repairs
+50 ps from commit ``f303005`` on, and the closing pass now repairs
 hold whenever a corner reads under that margin.
 
 Not done: the trial ran on a base that is not signed off, its views were not
