@@ -227,3 +227,30 @@ chains, and the four-state check passes. The clock report gives a routed SRAM
 lead of 0.440 to 0.794 ns at the slow corner (mean 0.680 ns), read setup
 +0.360 ns, write setup +1.014 ns, SRAM input hold at 60 ps +0.039 ns, clock
 skew 0.543 ns and a hold-buffer share of 0.86%.
+
+Hand-off views of the base
+--------------------------
+
+``make views-base`` ran in the same invocation (531 s) and wrote under
+``build/views/base/`` the GDS, database, netlist, abstract LEF, the SDC of
+both modes, the sign-off command's SPEF and a Liberty model for each corner
+(each corner in a session of its own), and setup and hold reports. Their
+worst slacks, read by OpenSTA in the views' own sessions with the sign-off
+SPEF:
+
+=============================  ==========  ==========  ==========
+Mode, check                    slow        typ         fast
+=============================  ==========  ==========  ==========
+func setup                     +0.117 ns   +1.524 ns   +2.164 ns
+func hold                      +0.059 ns   +0.073 ns   +0.046 ns
+shift setup                    +17.891 ns  +18.657 ns  +19.096 ns
+shift hold                     +0.059 ns   +0.073 ns   +0.051 ns
+=============================  ==========  ==========  ==========
+
+Every report lists 0 failing endpoints. The views read setup 0.18 ns lower
+and hold 0.03 to 0.05 ns lower than the sign-off command on the same layout
+and parasitics (func slow +0.117 against +0.293 ns); the cause was not
+looked into, and the sign-off command's figures are the ones in the README.
+
+The invocation was then stopped as its ECO stage began, since the ECO on
+this base was already running outside it (see the README).
