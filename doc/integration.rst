@@ -273,11 +273,10 @@ functional mode holds them low.
 
 The timing reports use the kit's Liberty, which is slower than the copy that
 the sign-off command times with, so their slack differs from sign-off's. On
-run 07's base layout they read +0.049 ns of setup (functional, slow) where
-sign-off read +0.179 ns, and -0.017 ns of hold at ``u_input.word[18]`` from
-``in_i1[6]`` (functional, fast) where sign-off read +0.021 ns for the worst
-hold path. Every other mode and corner met. Those views took 11 to 13
-minutes at 2 threads. The views of the ECO revision were not built with them.
+run 10's base they read +0.117 ns of setup (functional, slow) where sign-off
+read +0.293 ns, and +0.046 ns of hold (functional, fast) where sign-off read
++0.080 ns. Every mode and corner met. Those views took 531 s at 8 threads.
+The views of the ECO revision have not been built on a signed-off base.
 
 Revisions
 ---------

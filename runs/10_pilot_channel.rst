@@ -249,8 +249,9 @@ shift hold                     +0.059 ns   +0.073 ns   +0.051 ns
 
 Every report lists 0 failing endpoints. The views read setup 0.18 ns lower
 and hold 0.03 to 0.05 ns lower than the sign-off command on the same layout
-and parasitics (func slow +0.117 against +0.293 ns); the cause was not
-looked into, and the sign-off command's figures are the ones in the README.
+and parasitics (func slow +0.117 against +0.293 ns), since they time with the
+kit's Liberty, which is slower than the sign-off command's copy. The sign-off
+command's figures are the ones in the README.
 
 The invocation was then stopped as its ECO stage began, since the ECO on
 this base was already running outside it (see the README).
