@@ -10,3 +10,4 @@ run,commit,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (
 09,6cf28ab,GDS and whole sign-off,-0.383,-6.376,+0.019 (func slow); +0.040 (func fast); +0.019 (shift),0,0,70158,1295863,clean clone at 8 threads; one make signoff with no pull; sign-off FAIL on setup (func slow) and open slew and load at pilot 0 and 2 pins; antenna 21 nets to 0 in one round; 0 opens; DRC 0; LVS clean
 10,4d5558b,GDS and whole sign-off,+0.293,0,+0.080 (func fast); +0.080 (shift fast),0,0,69941,1297909,clean clone at 8 threads; cd9234b (pending rows and ECO stage only) pulled before the sign-off run; SIGNOFF PASS mesa_bpd; SRAM input diodes fixed before placement; pilot channel spacers; routed repair in two rounds with estimates and narrowed keep-outs; antenna 20 nets to 0 in one round
 11,e315154,ECO stage and ECO sign-off on run 09's base,+0.254,0,-0.004 (func fast at 60 ps),0,0,,,trial at 4 threads on a base that is not signed off; 697 added 564 resized 269 moved; SIGNOFF FAIL mesa_bpd_eco on one input-port hold miss only; hold margin raised to 50 ps after it
+12,f303005,ECO stage and ECO sign-off on run 10's base,+0.354,0,+0.073 (func fast at 60 ps),0,0,,1310964,clean clone of cd9234b with run 10's final files; ECO at 6 threads (5022 s) outside run 10's invocation; SIGNOFF PASS mesa_bpd_eco; 857 added (1.225%) 242 moved (0.346%) hold cells 1.109%

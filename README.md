@@ -21,26 +21,29 @@ are hidden. The global-route congestion map is `doc/congestion_groute.png`.
 
 ## Status
 
-**The base revision is signed off; the ECO revision is not, and nothing is
-released.** Run 10 gave `SIGNOFF PASS mesa_bpd` from a clean clone of
-`4d5558b` in one `make signoff SIGNOFF_RECORD=--record` at 8 threads, with
-one pull into the clone before its sign-off run started (`cd9234b`, which
-removes run 09's rows from `signoff/pending` and changes the ECO stage and
-documents only; no base stage or its inputs changed). `runs/signoff.csv` is
-from that run. See `runs/10_pilot_channel.rst`.
+**Both revisions are signed off, but not from one invocation, and nothing is
+released.** The base gave `SIGNOFF PASS mesa_bpd` in run 10 and the ECO
+revision `SIGNOFF PASS mesa_bpd_eco` in run 12, on run 10's base, run
+outside run 10's `make signoff`. `signoff run --release` was not run.
 
-- Base revision, run 10: SIGNOFF PASS, 29 checks passed (frozen, rebuilt,
+- Base revision, run 10: a clean clone of `4d5558b` in one
+  `make signoff SIGNOFF_RECORD=--record` at 8 threads, with one pull into the
+  clone before its sign-off run started (`cd9234b`, which removes run 09's
+  rows from `signoff/pending` and changes the ECO stage and documents only;
+  no base stage or its inputs changed). 29 checks passed (frozen, rebuilt,
   levels, faults and record not applicable). Setup and hold are met in both
   modes at every corner, with no slew, load, antenna, DRC or LVS fault. The
   project's own checks on the same layout (floorplan and scan targets, scan
-  flush, four-state check) pass.
-- ECO revision: the stage (`flow/eco.tcl`), its sign-off configuration
-  (`signoff/mesa_bpd_eco.toml`) and its own frozen and budget checks are in
-  place. On run 09's base (not signed off) the stage closed setup, hold at
-  60 ps and every 0.6 ns slew in its own timing, and the ECO sign-off failed
-  on one 3.7 ps hold miss only (`runs/11_eco_on_run09.rst`); the hold margin
-  was raised from 30 to 50 ps for it. The ECO on run 10's base runs outside
-  run 10's invocation and has no verdict yet.
+  flush, four-state check, clock report) pass, and the base views were
+  built in the same invocation. See `runs/10_pilot_channel.rst`.
+- ECO revision, run 12: `flow/eco.tcl` of `f303005` on copies of run 10's
+  final files in a clean clone of `cd9234b` at 6 threads, then the ECO's
+  sign-off run with `--record` and `make views-eco`. 29 checks passed (lock,
+  rebuilt, levels, faults and record not applicable; the lock was not
+  compared because the clone stood outside the project's folder tree). The
+  own budget and frozen checks pass. Run 10's invocation was stopped as its
+  own ECO stage began, so that the ECO did not run twice. See
+  `runs/12_eco_on_run10.rst`.
 - Run 09 (clean clone of `6cf28ab`) failed on setup (-0.383 ns) and on
   slew and load at pilot 0's and pilot 2's pins. Its causes (a full pilot
   channel, SRAM diodes legalized far from their pins, a routed repair that
@@ -86,11 +89,22 @@ The base at the ECO's margins (run 10, `make eco-figures`): 503 pins over
 0.6 ns at the slow corner (worst 0.761 ns) and no hold endpoint failing at
 60 ps at the slow or fast corner.
 
-ECO revision targets: not measured on a signed-off base. On run 09's base
-(run 11): setup +0.254 / +1.594 / +2.221 ns, hold at 60 ps +0.069 / +0.069 /
--0.004 ns (slow / typ / fast, functional mode), no pin over 0.6 ns, 697 cells
-added, 564 resized, 269 moved, hold cells 0.66% of cell area; frozen and
-equivalence pass.
+ECO revision targets (run 12, the ECO of `f303005` on run 10's base):
+
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| Setup, every mode and corner, extracted | no negative slack | func +0.354 / +1.615 / +2.242 ns (slow / typ / fast); shift +17.92 / +18.69 / +19.12 ns | run 12, `slack` | met |
+| Hold at 60 ps, every mode and corner | no negative slack | func +0.099 / +0.099 / +0.073 ns; shift +0.099 / +0.099 / +0.073 ns | run 12, `slack` | met |
+| Slew and load | 0.6 ns and Liberty's | no pin over | run 12, `electrical` | met |
+| Frozen logic, ports, pins, order, outline, clock tree | unchanged | pass (847 added, 462 resized, 242 moved, 3,817 nets rerouted) | run 12, `frozen` | met |
+| Macros and flops | place, orientation and master of the base | pass | run 12, `scripts/eco_frozen.tcl` | met |
+| Instances added | at most 3% | 857 (1.225% of 69,951) | run 12, `scripts/eco_budget.tcl` | met |
+| Instances moved | at most 3% | 242 (0.346%) | run 12, `scripts/eco_budget.tcl` | met |
+| Hold-buffer share | under 8% of cell area | 1.109% (890 cells, the base's included) | run 12, `scripts/eco_budget.tcl` | met |
+| Equivalence with the base's final netlist | pass | pass | run 12, `equiv` | met |
+| Antennas, routing, LVS, DRC | clean | 0 antenna nets, no open, LVS clean, 0 DRC markers | run 12 | met |
+| Utilization | 52 ± 2% (base's band) | 54.1% | run 12, `placement` | 0.1 point over the base's band, which the ECO's limits do not bind |
+| Power and static drop | drop at most 3% | 78.3 mW, 0.056% | run 12, `power`, `ir` | met |
 
 CI (`.ci/run`, empty HOME) passed at commit `085cb97` in 14 min 17 s with
 OpenROAD at 4 threads and the sign-off command at 4 jobs, on a machine shared
@@ -123,9 +137,10 @@ from the committed files.
 
 ## Release
 
-Not released. The base passes, but the specification ships both revisions
-together and the ECO revision has no passing sign-off, so `signoff run
---release` has not been run.
+Not released. Both levels pass, but the ECO revision was built outside the
+base's `make signoff`, so the release's premise (one `make signoff` from a
+clean checkout for both levels) is not met, and `signoff run --release` was
+not run on either level.
 
 ## Tools
 
