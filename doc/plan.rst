@@ -570,6 +570,7 @@ Hold endpoints failing at 60 ps, run 06     5 at slow, 20 at fast
 Budget at 70,092 instances (run 07)         2,102 added and 2,102 moved
 Trial on run 07's base                      1,115 new, resized or moved cells
 Trial on run 09's base                      705 added, 564 resized, 269 moved
+ECO on run 10's base (run 12)               857 added, 462 resized, 242 moved
 Pins over 0.6 ns, run 09                    645 at slow, 46 at typical, 6 at fast
 Hold endpoints failing at 60 ps, run 09     1 at slow, 0 at fast
 Pins over 0.6 ns, run 10                    503 at slow (worst 0.761 ns)
@@ -600,8 +601,11 @@ check then holds every macro's place and orientation and every flop's
 master and place to the base, and a budget check counts the added and moved
 instances, the hold-buffer share and setup at every corner.
 
-On run 09's base (which itself missed setup by 0.383 ns) the stage closed in
-one round with its closing pass, in its own timing: setup +0.104 ns at slow,
+On run 10's signed-off base (run 12) the stage closed in one round with its
+closing pass and one antenna pass: 857 instances added (1.2%), 242 moved
+(0.35%), hold cells at 1.1% of cell area, and the ECO's sign-off passed with
++0.354 ns of setup and +0.073 ns of hold at 60 ps. On run 09's base (which
+itself missed setup by 0.383 ns) it closed in one round, in its own timing: setup +0.104 ns at slow,
 hold at 60 ps +0.028 ns at slow and +0.025 ns at fast, no slew or load miss,
 705 cells added (1.0%), 269 moved (0.38%) and hold cells at 0.66% of cell
 area. Sizing alone took the base's worst path from -0.555 to +0.105 ns with
