@@ -276,7 +276,9 @@ the sign-off command times with, so their slack differs from sign-off's. On
 run 10's base they read +0.117 ns of setup (functional, slow) where sign-off
 read +0.293 ns, and +0.046 ns of hold (functional, fast) where sign-off read
 +0.080 ns. Every mode and corner met. Those views took 531 s at 8 threads.
-The views of the ECO revision have not been built on a signed-off base.
+On run 12's ECO revision they read +0.121 ns of setup (functional, slow)
+and +0.041 ns of hold at 60 ps (functional, fast), against +0.354 and
++0.073 ns at sign-off, and took 504 s.
 
 Revisions
 ---------

@@ -81,3 +81,21 @@ gatesim, crossings
 The figures are in ``runs/signoff.csv`` under ``mesa_bpd_eco``. Not done: the
 ECO was not built in the same invocation as the base, and neither level was
 run with ``--release``.
+
+Hand-off views of the ECO revision
+----------------------------------
+
+``make views-eco`` (504 s at 8 threads) wrote under ``build/views/eco/`` the
+GDS, database, netlist, abstract LEF, the SDC of both modes, the sign-off
+command's SPEF and a Liberty model for each corner, and setup and hold
+reports. Their worst slacks on the kit's Liberty, with 0 failing endpoints
+in every report:
+
+=============================  ==========  ==========  ==========
+Mode, check                    slow        typ         fast
+=============================  ==========  ==========  ==========
+func setup                     +0.121 ns   +1.532 ns   +2.163 ns
+func hold (60 ps)              +0.053 ns   +0.065 ns   +0.041 ns
+shift setup                    +17.916 ns  +18.679 ns  +19.114 ns
+shift hold (60 ps)             +0.053 ns   +0.065 ns   +0.049 ns
+=============================  ==========  ==========  ==========
