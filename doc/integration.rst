@@ -278,7 +278,9 @@ read +0.293 ns, and +0.046 ns of hold (functional, fast) where sign-off read
 +0.080 ns. Every mode and corner met. Those views took 531 s at 8 threads.
 On run 12's ECO revision they read +0.121 ns of setup (functional, slow)
 and +0.041 ns of hold at 60 ps (functional, fast), against +0.354 and
-+0.073 ns at sign-off, and took 504 s.
++0.073 ns at sign-off, and took 504 s. Run 13, the release, rebuilt both revisions
+from one ``make signoff`` with the same databases and the same report
+figures.
 
 Revisions
 ---------

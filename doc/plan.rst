@@ -604,7 +604,10 @@ instances, the hold-buffer share and setup at every corner.
 On run 10's signed-off base (run 12) the stage closed in one round with its
 closing pass and one antenna pass: 857 instances added (1.2%), 242 moved
 (0.35%), hold cells at 1.1% of cell area, and the ECO's sign-off passed with
-+0.354 ns of setup and +0.073 ns of hold at 60 ps. On run 09's base (which
++0.354 ns of setup and +0.073 ns of hold at 60 ps. In run 13, one
+``make signoff`` from a clean checkout of ``c61d6c7`` rebuilt the base and
+then the ECO; both databases came out equal to runs 10 and 12, and both
+levels passed with ``--release``. On run 09's base (which
 itself missed setup by 0.383 ns) it closed in one round, in its own timing: setup +0.104 ns at slow,
 hold at 60 ps +0.028 ns at slow and +0.025 ns at fast, no slew or load miss,
 705 cells added (1.0%), 269 moved (0.38%) and hold cells at 0.66% of cell

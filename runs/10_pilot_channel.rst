@@ -198,8 +198,9 @@ The repair's second round reported ``0 routed nets unrouted`` for its eight
 changed cells, although four of them are resized cells and four hold
 buffers, whose nets changed. Its detailed route ended with 0 violations and
 the sign-off run's routing and LVS checks pass, so the nets were routed
-through the incremental router's dirty list; why the wires were not found
-by the stage's own count was not found.
+through the incremental router's dirty list. Why the stage's own count
+missed them was found in run 13: the resizer drops the wires of the nets
+that it edits before the count runs (``runs/13_release.rst``).
 
 Sign-off of run 10::
 
