@@ -148,3 +148,8 @@ affected: ``global_route -end_incremental`` and ``detailed_route`` route
 every net without a wire, and routing and LVS pass in both runs. The
 message is unchanged in the flow, because the base stages are held as they
 are for the release.
+
+The invocation ended with exit status 0 after 5 h 42 min (03:18 to 09:01,
+8 threads). ``make views-eco`` took 546 s, and its timing reports equal run
+12's (func setup +0.121 / +1.532 / +2.163 ns, hold at 60 ps +0.053 / +0.065
+/ +0.041 ns on the kit's Liberty, 0 failing endpoints in every report).
