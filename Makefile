@@ -60,6 +60,11 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp
 	RTL_FILES="$(RTL_FILES)" RTL_INC="$(RTL_INC)" $(YOSYS) -q -c flow/synth.tcl -l $(FLOW_DIR)/logs/1_synth.log
 	@grep -E "Chip area|cells$$" $(FLOW_DIR)/reports/1_synth_stat.txt | head -3
 
+# Cells of each unit from a synthesis that keeps the hierarchy, on one thread
+.PHONY: unit-cells
+unit-cells: | $(FLOW_DIR)/logs
+	RTL_FILES="$(RTL_FILES)" RTL_INC="$(RTL_INC)" YOSYS_MAX_THREADS=1 $(YOSYS) -q -c scripts/unit_cells.tcl -l $(FLOW_DIR)/logs/unit_cells.log
+
 define openroad_stage
 $(FLOW_DIR)/$(1).stamp: $(FLOW_DIR)/$(2) FORCE
 	@scripts/stage_hash.sh $$@ flow/$(3).tcl $(4) $(FLOW_COMMON) $(FLOW_DIR)/$(2)
@@ -80,7 +85,7 @@ $(eval $(call openroad_stage,11_cts,10_tree.odb,cts))
 $(eval $(call openroad_stage,12_groute,11_cts.odb,groute))
 $(eval $(call openroad_stage,13_route,12_groute.odb,droute))
 $(eval $(call openroad_stage,13_repair,13_route.odb,repair,flow/extract.tcl))
-$(eval $(call openroad_stage,13_antenna,13_repair.odb,antenna))
+$(eval $(call openroad_stage,13_antenna,13_repair.odb,antenna,flow/antenna_pins.tcl))
 $(eval $(call openroad_stage,14_final,13_antenna.odb,final))
 
 # Stream the routed block with the kit's layouts
@@ -167,10 +172,22 @@ clock-final: $(FLOW_DIR)/14_final.odb
 	done
 
 # The routed base at the ECO's margins: the sign-off command's timing from a scratch configuration,
-# and the cells that a repair would add
+# and the cells that a repair would add. The measurement's verdict goes to its log only, since the
+# base is expected to miss the ECO's bars and its SIGNOFF FAIL line read as a failed sign-off.
+ECO_FIGURES_CONFIG ?= signoff/eco_figures.toml
+ECO_FIGURES_OUT ?= build/signoff-eco
 eco-figures: $(FLOW_DIR)/14_final.odb
-	signoff run signoff/eco_figures.toml --only timing -j $(SIGNOFF_JOBS) --out build/signoff-eco \
-		| tee $(FLOW_DIR)/logs/eco_signoff.log
+	@echo "eco-figures: the routed base timed at the ECO's bars from the scratch configuration $(ECO_FIGURES_CONFIG)"
+	@echo "eco-figures: a measurement that sizes the ECO, expected to fail on the base and not a sign-off of either revision"
+	@echo "signoff run $(ECO_FIGURES_CONFIG) --only timing -j $(SIGNOFF_JOBS) --out $(ECO_FIGURES_OUT) > $(FLOW_DIR)/logs/eco_signoff.log"
+	@signoff run $(ECO_FIGURES_CONFIG) --only timing -j $(SIGNOFF_JOBS) --out $(ECO_FIGURES_OUT) \
+		> $(FLOW_DIR)/logs/eco_signoff.log 2>&1; status=$$?; \
+		verdict=$$(tail -1 $(FLOW_DIR)/logs/eco_signoff.log); \
+		if [ $$status -gt 1 ] || [ ! -s $(ECO_FIGURES_OUT)/report.json ] || [[ "$$verdict" != SIGNOFF\ * ]]; then \
+			tail -5 $(FLOW_DIR)/logs/eco_signoff.log; \
+			echo "eco-figures: the measurement did not complete (exit $$status)"; exit 1; \
+		fi; \
+		echo "eco-figures: measured (exit $$status), figures in $(ECO_FIGURES_OUT)/report.json, log in $(FLOW_DIR)/logs/eco_signoff.log"
 	DB=$(FLOW_DIR)/14_final.odb SPEF_DIR=$(SPEF_DIR) $(call RUN_OPENROAD,eco_estimate) scripts/eco_estimate.tcl
 
 # Constraints and taps by the sign-off command, on the globally placed design that CI reaches
@@ -191,7 +208,7 @@ eco: $(FLOW_DIR)/15_eco.odb
 eco-gds: $(FLOW_DIR)/15_eco.gds
 
 # Re-close the routed base at the ECO's hold uncertainty and transition limit
-$(eval $(call openroad_stage,15_eco,14_final.odb,eco,flow/extract.tcl $(ECO_SDC_FILES)))
+$(eval $(call openroad_stage,15_eco,14_final.odb,eco,flow/extract.tcl flow/antenna_pins.tcl $(ECO_SDC_FILES)))
 
 # Stream the ECO's layout
 $(FLOW_DIR)/15_eco.gds: $(FLOW_DIR)/15_eco.odb scripts/stream_gds.py

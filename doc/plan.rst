@@ -403,6 +403,47 @@ Report latency
     after the first block's last sample, within the two block periods (8,704
     cycles) of the specification.
 
+Size
+----
+
+The block was first estimated at about 32,000 cells. The first synthesis of
+the full RTL at ``LANES`` = 2 gave 52,633 cells without synthesis buffers
+(55,442 with them) and 9,007 flip-flops (run 01). That count is the planned
+size, and the outline in the floorplan below is derived from it.
+
+The table gives the cells of each unit in the current RTL, counted by
+``make unit-cells`` (run 14). Every instance under ``mesa_bpd`` is counted
+once, with the hierarchy below it, and the ten SRAMs are not counted. The
+count comes from a synthesis that keeps the hierarchy, so no logic is
+optimized across a unit's boundary. Its totals of 57,297 cells and 9,082
+flip-flops are therefore somewhat above the flat synthesis of the same RTL
+(55,436 cells and 9,007 flip-flops, run 14). Both counts include the
+synthesis buffers.
+
+======================  ==============  ======  ==========  ==========
+Instance                Module          Cells   Flip-flops  Area (µm²)
+======================  ==============  ======  ==========  ==========
+``u_input``             ``bpd_input``   7,036   1,486       135,343
+``u_ring``              ``bpd_ring``    234     100         7,265
+``u_seq``               ``bpd_seq``     1,402   323         26,752
+``g_lane[0].u_lane``    ``bpd_lane``    7,074   650         101,871
+``g_lane[1].u_lane``    ``bpd_lane``    7,074   650         101,871
+``u_xbar``              ``bpd_xbar``    2,864   842         61,884
+``u_pilot``             ``bpd_pilot``   376     262         16,037
+``u_detect``            ``bpd_detect``  16,613  2,097       258,653
+``u_peak``              ``bpd_peak``    5,906   942         99,778
+``u_pair``              ``bpd_pair``    5,207   975         93,571
+``u_report``            ``bpd_report``  3,027   587         53,841
+``u_time``              ``bpd_time``    467     164         11,732
+``u_core_reset``        ``reset_sync``  4       2           123
+``u_tref_reset``        ``reset_sync``  4       2           123
+Top level's own cells   ``mesa_bpd``    9       0           65
+Total                                   57,297  9,082       968,910
+======================  ==============  ======  ==========  ==========
+
+The detection unit contains the two metric units (4,351 cells each) and the
+two reciprocal units (1,230 each).
+
 Floorplan
 ---------
 

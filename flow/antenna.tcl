@@ -1,6 +1,7 @@
 # Antenna repair on the routed wires
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] antenna_pins.tcl]
 stage_begin antenna
 set ::clock_tree_built 1
 load_checkpoint $flow_dir/13_repair.odb
@@ -11,46 +12,6 @@ set block [ord::get_db_block]
 remove_fillers
 set violations [check_antennas -report_file $flow_dir/reports/13_antenna_0.rpt]
 puts "antenna: $violations nets over the rule after the routed repair"
-
-# Read the violating gate pins from the checker's report
-proc violating_pins {report} {
-    set pins {}
-    set file [open $report]
-    set pin ""
-    while {[gets $file line] >= 0} {
-        if {[regexp {^\s+Pin:\s+(\S+)/(\S+) \((\S+)\)} $line -> inst name master]} {
-            set pin [list $inst $name $master]
-        } elseif {$pin ne "" && [string match *VIOLATED* $line]} {
-            lappend pins $pin
-        }
-    }
-    close $file
-    return [lsort -unique $pins]
-}
-proc find_inst {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-        set inst [[ord::get_db_block] findInst [string map {\\ ""} $name]]
-    }
-    if {$inst eq "NULL"} {
-        fail "instance $name of the antenna report not found"
-    }
-    return $inst
-}
-
-# A point just past the narrowed pin keep-out, off the macro edge that is nearest to a pin
-proc outside {inst box} {
-    set macro [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set step [ord::microns_to_dbu 25.0]
-    set edges [list \
-        [list [expr {$y - [$macro yMin]}] $x [expr {[$macro yMin] - $step}]] \
-        [list [expr {[$macro yMax] - $y}] $x [expr {[$macro yMax] + $step}]] \
-        [list [expr {$x - [$macro xMin]}] [expr {[$macro xMin] - $step}] $y] \
-        [list [expr {[$macro xMax] - $x}] [expr {[$macro xMax] + $step}] $y]]
-    return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
-}
 
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -77,6 +38,9 @@ set diodes 0
 foreach entry [violating_pins $flow_dir/reports/13_antenna_0.rpt] {
     lassign $entry inst_name pin_name master
     set inst [find_inst $inst_name]
+    if {$inst eq "NULL"} {
+        fail "instance $inst_name of the antenna report not found"
+    }
     set iterm [$inst findITerm $pin_name]
     if {$iterm eq "NULL"} {
         fail "pin $inst_name/$pin_name of the antenna report not found"

@@ -108,6 +108,14 @@ proc repair_round {round source} {
     }
     report_worst_slack -max -digits 3
 
+    # Note the routed nets
+    set wired {}
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            dict set wired [$net getName] 1
+        }
+    }
+
     # Repair with wide margins, since the nets that it changes are routed again around the others.
     # Buffer removal stays off, because merging two routed nets stopped the global router on a second
     # round (GRT-0703).
@@ -170,6 +178,14 @@ proc repair_round {round source} {
             incr changed_cells
         }
     }
+    # The resizer drops the wires of the nets that it edits, so count those apart
+    set dropped 0
+    foreach name [dict keys $wired] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            incr dropped
+        }
+    }
     set rerouted 0
     foreach net [$block getNets] {
         set wire [$net getWire]
@@ -189,7 +205,7 @@ proc repair_round {round source} {
             incr rerouted
         }
     }
-    puts "repair: round $round: $changed_cells new, resized or moved cells, $rerouted routed nets unrouted"
+    puts "repair: round $round: $changed_cells new, resized or moved cells, [expr {$dropped + $rerouted}] routed nets to route again ($dropped unrouted by the resizer, $rerouted here)"
     global_route -end_incremental -congestion_report_file $flow_dir/reports/13_repair_${round}_congestion.rpt
 
     # Fill the rows again and route the changed nets

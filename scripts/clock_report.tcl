@@ -267,6 +267,7 @@ foreach clock {clk_core clk_tref} {
     lappend pending [port_net $clock]
 }
 set clock_nets 0
+set tree_cells {}
 set worst_fanout 0
 set worst_slew 0.0
 set sinks 0
@@ -291,6 +292,7 @@ while {[llength $pending]} {
         }
         if {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter] ||
             ($clock_pin && ![get_property $pin is_register_clock])} {
+            dict set tree_cells [get_full_name $cell] [get_property $cell ref_name]
             foreach output [get_pins -of_objects $cell -filter "direction == output"] {
                 set next [get_nets -quiet -of_objects $output]
                 if {$next ni {"" NULL}} {
@@ -313,6 +315,20 @@ figure clock_pin_slew_max [expr {$worst_slew * 1000.0}] ps %.1f
 note "slowest clock pin: $worst_slew_pin"
 figure clock_net_fanout_max $worst_fanout loads %d
 note "widest clock net: $worst_fanout_net"
+
+# Count the tree's cells by master
+set masters {}
+foreach master [dict values $tree_cells] {
+    dict incr masters $master
+}
+if {![dict size $masters]} {
+    fail "clock report: the clock nets pass through no buffer, inverter or clock gate"
+}
+foreach master [lsort [dict keys $masters]] {
+    figure clock_cells/$master [dict get $masters $master] cells %d
+}
+figure clock_cells [dict size $tree_cells] cells %d
+note "clock cells are the buffers, inverters and clock gates on the clock nets, delay cells ahead of the SRAM branch included"
 
 # Measure the hold buffers against the standard cells.
 # Fill and decap cells are left out, since routing adds them after every repair.
