@@ -28,12 +28,17 @@ if {[llength $sram_clock_pins] != 14} {
 
 step "register tree"
 
-# Build both trees with leaf clusters of eight, the kit's fanout limit.
+# Build both trees with leaf clusters of eight, the kit's fanout limit on clock nets too.
 # Buffers 250 um apart gave 2.3 ns of insertion at the slow corner, against 3.1 ns at 100 um.
+# Size the masters to the 150 ps clock-pin slew at the typical corner. Left to pick from buf_8 and
+# buf_16, the builder put a buf_16 at nearly every node. Leaves on buf_2 came within 20 ps of the
+# limit before routing, so the leaf clusters get buf_4. The nodes above them keep buf_8, because
+# buf_4 there added 0.19 ns of skew at the slow corner. Dummy loads made no skew difference.
 set_wire_rc -clock -layer Metal4
-set buffers {sg13g2_buf_8 sg13g2_buf_16}
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $buffers \
+set buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list $buffers -tree_buf sg13g2_buf_8 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load \
     -distance_between_buffers 250 -balance_levels -repair_clock_nets
 
 # Leave the SRAM clock pins unconnected for the next stage, which builds their branch.
