@@ -225,3 +225,62 @@ Faults found while specifying
      - low
      - The detection registers are sampled when a peak pass starts.
      - ``test=config``.
+
+Review of release 1.0
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - The plan still sized the block at the early estimate of 32,000 cells,
+       while the first synthesis gave 52,633 at ``LANES`` = 2. Only the run
+       record said so.
+     - low
+     - The plan's size section gives the corrected size with its run and the
+       cells of each unit.
+     - Run 01, and ``make unit-cells`` in run 14.
+   * - 26
+     - The README gave one all-module mutant score for two runs, though the
+       draw and its outcome vary from run to run.
+     - low
+     - Each mutant figure is given with its run and the bar.
+     - Runs 13 and 14, ``mutants``.
+   * - 27
+     - ``make signoff`` printed ``SIGNOFF FAIL mesa_bpd_eco_figures`` for the
+       measurement of the base at the ECO's bars, inside a passing release log.
+     - low
+     - The measurement's verdict goes to its own log, and ``make`` says that it
+       is a measurement expected to fail on the base and where its figures go.
+       A measurement that does not complete still stops ``make``.
+     - ``make eco-figures`` in run 14, and once on a missing configuration.
+   * - 28
+     - The ECO stage and the base's antenna stage carried the same antenna
+       report procedures twice, so a fix to one could miss the other.
+     - low
+     - One file of procedures, read by both stages and hashed as an input of
+       each.
+     - Antenna stage of run 14, and its ECO stage.
+   * - 29
+     - The routed repair's count of rerouted nets left out the nets whose
+       wires the resizer had already dropped.
+     - low
+     - The repair counts both and prints each.
+     - Routed repair of run 14.
+   * - 30
+     - The east edge and the north-east and south-east corners of the core
+       hold no cells, while the lane channel carries the densest horizontal
+       routing.
+     - low
+     - None. The empty area costs no wire: filling it lengthened the wire by
+       about 5%, and a denser placement saved about 6% but almost none of it in
+       the lane channel, whose wire the bank rows set, at over 90% local
+       density. The placement stays as it is.
+     - Run 14, ``scripts/cell_spread.tcl`` and ``scripts/wire_by_region.tcl``
+       on release 1.0's rebuild, and two global placement trials.

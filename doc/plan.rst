@@ -550,8 +550,11 @@ FIFO and the output FIFO, with ``scan_en`` on their test enable. Every gate
 also opens while its reset is asserted.
 
 The clock tree is built to 150 ps of slew at the typical corner at every
-clock pin, SRAMs included, with the SRAM clock pins on a branch that the tree
-stage builds about 0.8 ns earlier than the register leaves at the slow
+clock pin, SRAMs included. Its masters are sized to that slew, not to the
+largest drive: a ``sg13g2_buf_4`` drives each leaf cluster of up to eight
+clock pins and ``sg13g2_buf_8`` the nodes above, which took the clock network
+from 30.9 to 14.4 mW on the workload (run 14). The SRAM clock pins are on a
+branch that the tree stage builds about 0.8 ns earlier than the register leaves at the slow
 corner, on its own estimate. That lead gives the read path from each SRAM
 (5.3 ns clock to output) its margin and covers most of the SRAM input hold
 (about 1.0 ns at the slow corner).
@@ -576,11 +579,12 @@ and take write margin, of which 0.6 ns is left. In run 10 the routed lead is
 write setup +1.014 ns and SRAM input hold at 60 ps +0.039 ns, so the longer
 lead is within what both paths need.
 
-The register skew of 0.56 ns at the slow corner (7.6% of the period) is not
-between branches. The leaves behind clock gates and the free leaves have mean
-arrivals 38 ps apart (2.212 and 2.174 ns), and the four quarters of the core
-width have means within 92 ps of each other (2.157 to 2.249 ns). It is the
-spread of the leaves within each branch, 0.47 ns behind the gates and 0.56 ns
+The register skew of 0.73 ns at the slow corner (10% of the period, run 14's
+clock report; 0.56 ns in run 10 with the larger buffers) is not between
+branches. The leaves behind clock gates and the free leaves have mean
+arrivals 39 ps apart (2.365 and 2.404 ns), and the four quarters of the core
+width have means within 180 ps of each other (2.318 to 2.498 ns). It is the
+spread of the leaves within each branch, 0.68 ns behind the gates and 0.67 ns
 on the free leaves, that the worst paths pay for. Balancing it would take a
 tree of its own at the last levels, which this revision does not have.
 

@@ -15,86 +15,95 @@ Each run that decided something has a record in `runs/`.
 
 ![Routed layout](doc/layout_routed.png)
 
-The routed block of run 10: SRAM rows on the west side, the lane channel
+The routed block of run 14: SRAM rows on the west side, the lane channel
 between the bank rows, detection and pairing logic in the east. Power straps
 are hidden. The global-route congestion map is `doc/congestion_groute.png`.
 
 ## Status
 
-**Release 1.0 is run 13, commit `c61d6c7`.** One clean
-`make signoff SIGNOFF_RECORD=--record THREADS=8` built and signed off both
-levels, and `signoff run --release` then passed on each: `SIGNOFF PASS mesa_bpd`
-(30 passed) and `SIGNOFF PASS mesa_bpd_eco` (31 passed). Nothing is open in `signoff/pending` but the early run's
-`tool:` row, which covers only `signoff run --early` (see CI below). See
-`runs/13_release.rst` and the release section.
+**Release 1.0 is run 13, commit `c61d6c7`,** signed off at both levels
+(`SIGNOFF PASS mesa_bpd` and `SIGNOFF PASS mesa_bpd_eco`, also with
+`--release`). See `runs/13_release.rst` and the release section.
 
-- Base revision: `SIGNOFF PASS mesa_bpd` (29 passed; frozen, rebuilt,
-  levels, faults and record not applicable) in the invocation, then
-  `SIGNOFF PASS mesa_bpd` in the release run (30 passed, record included).
-  Setup and hold are met in both modes at every corner, with no slew, load,
-  antenna, DRC or LVS fault. The base stages have not changed since
-  `4d5558b`, and at 8 threads run 13 repeated run 10 exactly (the same
-  final database, byte for byte), so its figures are run 10's. The
-  project's own checks (floorplan and scan targets, scan flush, four-state
-  check, clock report) pass on the same layout.
-- ECO revision: `SIGNOFF PASS mesa_bpd_eco` (30 passed; rebuilt, levels,
-  faults and record not applicable; the lock compared) in the invocation,
-  then in the release run (31 passed). The ECO stage's database equals run
-  12's byte for byte, so its figures are run 12's. The own frozen and budget
-  checks pass.
-- Known weaknesses: the ECO's utilization is 54.1%, 0.1 point over the
-  base's 52 ± 2% band (which the ECO's limits do not bind); the ECO stage and
-  the base's antenna stage share about 15 lines written twice; the routed
-  repair's count of rerouted nets understates, since the resizer already
-  drops the wires of the nets it edits (found by a probe in run 13, routing
-  unaffected); the early run's exception match is a `tool:` row.
-- Earlier: run 10 signed off the base and run 12 the ECO on it, but in two
-  invocations (`runs/10_pilot_channel.rst`, `runs/12_eco_on_run10.rst`); run
-  09 failed on setup and on slew and load at the pilot SRAMs, for causes
-  fixed in run 10's flow.
+**Release 1.1 (power recovery) is in progress.** Run 14 sized the register
+clock tree to the specification's 150 ps clock-pin slew instead of to the
+largest buffer, and fixed the review findings on 1.0 (`runs/14_clock_power.rst`).
+Its base signs off: `SIGNOFF PASS mesa_bpd` (29 passed) at 61.5 mW on the
+workload against 1.0's 78.1 mW, with every base target of 1.0 still met.
+Not yet done for 1.1: the ECO revision on the new base and its sign-off
+(see run 14 for its state), the hand-off views, and the release itself, which
+is one clean `make signoff` from a clean clone followed by
+`signoff run --release` on each level.
+
+| Workload power | 1.0 (runs 10 and 13) | Run 14 |
+|---|---|---|
+| Clock network | 30.9 mW | 14.4 mW |
+| Sequential cells | 26.5 mW | 26.3 mW |
+| Combinational cells | 9.5 mW | 9.5 mW |
+| SRAMs | 11.3 mW | 11.3 mW |
+| Total | 78.1 mW | 61.5 mW (-21%) |
+
+1.0's split is from its rebuild in run 14, which gave the same final
+database as runs 10 and 13.
+
+- Open: `signoff/pending` holds only the early run's `tool:` row, which covers
+  `signoff run --early` alone (see CI below).
+- Known weaknesses: the antenna stage now needs up to three rounds, each an
+  incremental route of the whole block (37 min in run 14); the fast corner's
+  hold margin fell from +0.080 ns in 1.0 to +0.016 ns, with no cause traced yet;
+  the 2,974 flops on no clock gate take the clock every cycle, and only an RTL
+  change would gate them.
 
 RTL freeze: the RTL is frozen at commit `73732c6`, its last change. Later RTL
 changes need a reason from a report, a review or a failing test. Coverage and
 both mutant bars are met on that RTL with the tests of commit `6de5b46`.
 
-Base revision targets (run 13 at `c61d6c7`, which repeated run 10's layout
-of `4d5558b` exactly; every figure below is the same in both runs):
+Base revision targets, run 14 (the release 1.1 candidate, working tree at
+`a6c60fb`; 1.0's figures are in `runs/13_release.rst`):
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Testbench, twelve runs and the scan-reset bench | all pass | 16 of 16 items pass | runs 10 and 13, `bench` | met |
-| Longest block | at most 4,352 cycles | 4,129 cycles (`bench_max_block_cycles`) | runs 10 and 13 | met |
-| Report latency | at most 8,704 cycles | 8,524 cycles (`bench_max_report_latency_cycles`) | runs 10 and 13 | met |
-| Coverage, lines and branches | 90% | 99.9% and 99.8% | runs 10 and 13, `coverage` | met |
-| Mutants, all modules | 26 of 30 (85%) | 86.7% | runs 10 and 13, `mutants` | met |
-| Mutants, control logic | 14 of 20 (70%) | 80% | runs 10 and 13, `mutants` | met |
-| Gate simulation, synthesis and final netlists | all runs pass | 24 of 24 runs pass | runs 10 and 13, `gatesim` | met |
-| Equivalence, RTL match, structure, crossings | pass | pass | runs 10 and 13 | met |
-| Outline | at most 3,856,000 µm² | 2,475.84 x 1,557.36 µm (3,855,774 µm²) | runs 10 and 13, `goals` | met |
-| Cells at first synthesis | about 32,000 (estimate) | 52,633 without ABC buffers, `LANES` = 2 | run 01 | over the estimate, under the 64,000 ceiling |
-| Scan chains | 7 on `clk_core`, 1 on `clk_tref`, balanced | 1,277 to 1,278 flops and 65 flops | runs 10 and 13, `make check-final` | met |
-| Clock tree | 150 ps typical slew at every clock pin, fanout 8 | 68.3 ps worst clock-pin slew, skew 0.512 ns, insertion 2.06 ns | runs 10 and 13, `clocks` | met |
-| SRAM clock lead | about 0.8 ns at the slow corner, with read and write setup and SRAM input hold met | 0.440 to 0.794 ns routed (mean 0.680 ns), read setup +0.360 ns, write setup +1.014 ns | runs 10 and 13, `make clock-final` | met |
-| Hold-buffer share | under 8% of cell area | 0.86% | runs 10 and 13, `make clock-final` | met |
-| Scan flush at 25 MHz, final netlist | every chain | 8 of 8 chains pass (Icarus) | runs 10 and 13, `make scan-flush` | met |
-| Four-state check after reset | no control output unknown | no unknown output on the RTL or the final netlist | runs 10 and 13, `make xcheck` | met |
-| Setup, every mode and corner, extracted | no negative slack | func +0.293 / +1.611 / +2.239 ns (slow / typ / fast); shift +17.90 / +18.66 / +19.10 ns | runs 10 and 13, `slack` | met |
-| Hold, every mode and corner, extracted | no negative slack | func +0.105 / +0.109 / +0.080 ns; shift +0.105 / +0.109 / +0.080 ns | runs 10 and 13, `slack` | met |
-| Port budgets and exceptions | the specification's | scan ports bounded, every exception with a reason | runs 10 and 13, `sdc`, `exceptions`, `constrained` | met |
-| Slew and load | Liberty's and 0.9 ns | no pin over | runs 10 and 13, `electrical` | met |
-| Routing and LVS | no open, no short | no open net, LVS clean | runs 10 and 13, `routing`, `lvs` | met |
-| Antennas | the kit's rule | 0 nets (20 to 0 in the antenna stage's one round) | runs 10 and 13, `antenna` | met |
-| Grid, placement, macros | clean | clean | runs 10 and 13 | met |
-| Utilization, cells and macros | 52 ± 2% | 53.8% (cells 1,297,909 µm²) | runs 10 and 13, `placement`, `make check-final` | met |
-| Power and static drop | drop at most 3% | 78.1 mW on the workload, static drop 0.058% | runs 10 and 13, `power`, `ir` | met |
-| DRC, main rules | no marker | 0 markers (the extra rules were not run) | runs 10 and 13, `drc` | met |
+| Testbench, twelve runs and the scan-reset bench | all pass | 16 of 16 items pass | run 14, `bench` | met |
+| Longest block | at most 4,352 cycles | 4,129 cycles (`bench_max_block_cycles`) | run 14 | met |
+| Report latency | at most 8,704 cycles | 8,524 cycles (`bench_max_report_latency_cycles`) | run 14 | met |
+| Coverage, lines and branches | 90% | 99.9% and 99.8% | run 14, `coverage` | met |
+| Mutants, all modules | 26 of 30 (85%) | 86.7% in run 14; 86.7% in runs 10 and 13 | each run's `mutants` | met |
+| Mutants, control logic | 14 of 20 (70%) | 80% in run 14; 80% in runs 10 and 13 | each run's `mutants` | met |
+| Gate simulation, synthesis and final netlists | all runs pass | 24 of 24 runs pass | run 14, `gatesim` | met |
+| Equivalence, RTL match, structure, crossings | pass | pass | run 14 | met |
+| Outline | at most 3,856,000 µm² | 2,475.84 x 1,557.36 µm (3,855,774 µm²) | run 14, `goals` | met |
+| Cells at first synthesis | about 32,000 (estimate) | 52,633 without ABC buffers, `LANES` = 2 | run 01 | over the estimate, under the 64,000 ceiling; the plan's size section |
+| Scan chains | 7 on `clk_core`, 1 on `clk_tref`, balanced | 1,277 to 1,278 flops and 65 flops | run 14, `make check-final` | met |
+| Clock tree | 150 ps typical slew at every clock pin, fanout 8 | 80.5 ps worst clock-pin slew, skew 0.694 ns, insertion 2.25 ns | run 14, `clocks` | met |
+| SRAM clock lead | about 0.8 ns at the slow corner, with read and write setup and SRAM input hold met | 0.442 to 0.893 ns routed (mean 0.717 ns), read setup +0.257 ns, write setup +1.020 ns | run 14, `make clock-final` | met |
+| Hold-buffer share | under 8% of cell area | 1.04% | run 14, `make clock-final` | met |
+| Scan flush at 25 MHz, final netlist | every chain | 8 of 8 chains pass (Icarus) | run 14, `make scan-flush` | met |
+| Four-state check after reset | no control output unknown | no unknown output on the RTL or the final netlist | run 14, `make xcheck` | met |
+| Setup, every mode and corner, extracted | no negative slack | func +0.243 / +1.593 / +2.227 ns (slow / typ / fast); shift +17.82 / +18.64 / +19.09 ns | run 14, `slack` | met |
+| Hold, every mode and corner, extracted | no negative slack | func +0.104 / +0.080 / +0.016 ns; shift +0.104 / +0.106 / +0.062 ns | run 14, `slack` | met |
+| Port budgets and exceptions | the specification's | scan ports bounded, every exception with a reason | run 14, `sdc`, `exceptions`, `constrained` | met |
+| Slew and load | Liberty's and 0.9 ns | no pin over | run 14, `electrical` | met |
+| Routing and LVS | no open, no short | no open net, LVS clean | run 14, `routing`, `lvs` | met |
+| Antennas | the kit's rule | 0 nets (25 to 0 in the antenna stage's three rounds) | run 14, `antenna` | met |
+| Grid, placement, macros | clean | clean | run 14 | met |
+| Utilization, cells and macros | 52 ± 2% | 52.1% (cells 1,233,591 µm²) | run 14, `placement` | met |
+| Power and static drop | drop at most 3% | 61.5 mW on the workload (1.0: 78.1 mW), static drop 0.056% | run 14, `power`, `ir` | met |
+| DRC, main rules | no marker | 0 markers (the extra rules were not run) | run 14, `drc` | met |
 
-The base at the ECO's margins (runs 10 and 13, `make eco-figures`): 503 pins over
-0.6 ns at the slow corner (worst 0.761 ns) and no hold endpoint failing at
-60 ps at the slow or fast corner.
+The mutant score is that of one draw. The check sets aside and redraws
+mutants that change only idle SRAM pins or scan mode (22 in run 14), and a
+proof that does not finish in time counts as a survivor, so the score can
+move between runs of the same RTL and bench. Each figure is given with its
+run against the bar.
 
-ECO revision targets (run 13 at `c61d6c7`, whose ECO database equals run 12's,
-the ECO of `f303005` on run 10's base; every figure is the same in both runs):
+The base at the ECO's margins (`make eco-figures`, a measurement and not a
+sign-off): run 14, 541 pins over 0.6 ns at the slow corner (worst 0.873 ns)
+and one hold endpoint failing at 60 ps at the fast corner (-0.004 ns); runs 10
+and 13, 503 pins (worst 0.761 ns) and no hold endpoint failing.
+
+ECO revision targets on release 1.0's base (run 13 at `c61d6c7`, whose ECO
+database equals run 12's, the ECO of `f303005` on run 10's base; every figure
+is the same in both runs). The ECO on run 14's base is not yet signed off:
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -113,7 +122,8 @@ the ECO of `f303005` on run 10's base; every figure is the same in both runs):
 
 CI (`.ci/run`, empty HOME) passed at commit `085cb97` in 14 min 17 s with
 OpenROAD at 4 threads and the sign-off command at 4 jobs, on a machine shared
-with flow runs. It runs the vectors check, the sign-off command's lock,
+with flow runs, and again from a clean clone of `0e09f36` in 15 min 34 s
+(run 14, beside the flow). It runs the vectors check, the sign-off command's lock,
 design, bench, coverage and mutant checks, the flow through global placement,
 the early sign-off run and the floorplan check on `7_global.odb`. The early
 run's exception match on the unstitched database is a `tool:` row in
@@ -148,6 +158,10 @@ clean clone of that commit:
     make signoff SIGNOFF_RECORD=--record THREADS=8
     signoff run signoff/mesa_bpd.toml --release -j 6 --out <folder>
     signoff run signoff/mesa_bpd_eco.toml --release -j 6 --out <folder>
+
+A checkout of `c61d6c7` was built again to GDS on another machine in run 14,
+at 6 threads, and gave the same final database as runs 10 and 13 (SHA-256
+`9fe92693…`), so release 1.0 stays buildable from its commit.
 
 | Level | `make signoff` | `--release` |
 |---|---|---|
