@@ -258,7 +258,13 @@ uncertainty failing at the fast corner (-0.004 ns; 1.0: none), from
 unchanged but for the shared antenna procedures. At the time of this record
 its first pass had repaired setup to +0.122 ns and hold at 60 ps to +0.094 /
 +0.050 ns (slow / fast) on its own extraction, with 1,256 new, resized or
-moved cells and 8 diodes, and its route was running.
+moved cells and 8 diodes. A second pass changed 16 more cells (setup +0.111 ns,
+hold at 60 ps +0.100 / +0.050 ns), and its route was running when this
+record was written, 72 min into the stage.
+
+The early run's ``tool:`` row in ``signoff/pending`` was tried again in CI's
+run from the clean clone of ``0e09f36``: the same 8 of 24 exceptions match no
+path on ``7_global.odb``, so the row stays.
 
 Not done in this run
 --------------------
