@@ -6,14 +6,11 @@ stage_begin eco
 set ::clock_tree_built 1
 set sdc_eco [file normalize constraints/eco/mesa_bpd_func_eco.sdc]
 
-# Load the routed base with the ECO's constraints
+# Load the routed base. Its constraints are read once its extraction is in (below).
 read_libraries
 read_db $flow_dir/14_final.odb
 set_parasitics
 set_routing_layers -signal $signal_layers -clock Metal4-Metal5
-read_constraints $sdc_eco
-flow_mode
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
 foreach cell $dont_use_cells {
     set_dont_use [get_lib_cells */$cell]
 }
@@ -138,8 +135,21 @@ proc net_pins {} {
     return $pins
 }
 
-# Extract the base and find its open nets
+# Extract the base, then read the ECO's constraints over the extraction. The SDC references the port
+# delays to the register clock pin nearest the mean clock arrival and picks that pin when it is read,
+# as the sign-off command does after its own extraction. Read before any extraction, on the base of
+# run 14 it picked a pin whose fast-corner arrival lies about 0.09 ns after the extracted mean, and this
+# stage read an input port's hold at +0.077 ns where a pick on the extraction gives -0.017 ns
+# (scripts/port_reference.tcl). The clock tree is frozen, so the pin stays valid for every round.
 extract $flow_dir/14_final.odb 15_eco_base
+read_constraints $sdc_eco
+flow_mode
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
+set picked [array get ::clock_arrival::chosen clk_core,*]
+if {[llength $picked] != 2} {
+    fail "the constraints picked [expr {[llength $picked] / 2}] reference pins for clk_core's port delays, not one"
+}
+puts "eco: port delays referenced to [lindex [split [lindex $picked 0] ,] 1]"
 report_state "base"
 set base_open [open_nets]
 puts "eco: base: [llength $base_open] open signal nets"
