@@ -284,3 +284,28 @@ Review of release 1.0
        density. The placement stays as it is.
      - Run 14, ``scripts/cell_spread.tcl`` and ``scripts/wire_by_region.tcl``
        on release 1.0's rebuild, and two global placement trials.
+   * - 31
+     - The flow's stages pick the port delays' reference pin when they read
+       the SDC, before their extracted parasitics. On the tree of release 1.1
+       the pin picked lies about 0.1 ns after the extracted mean at the fast
+       corner, so the ECO stage saw an input port's hold at 60 ps as
+       +0.077 ns where sign-off reads below zero, and the routed repair left
+       the base at +0.016 ns.
+     - medium
+     - The ECO stage reads its constraints after the base's extraction and
+       prints the pin. The routed repair still reads them first: open, the
+       base meets hold without it.
+     - ``scripts/port_reference.tcl`` on release 1.0's and run 14's routed
+       repair; the ECO stage on run 14's base in run 15 (hold at 60 ps
+       +0.062 ns at the fast corner).
+   * - 32
+     - The SRAM clock branch hangs seven SRAMs on each of two buffers, and its
+       root buffer is moved away from the delay cells at the port. Routed, a
+       leaf net reaches 0.65 ns of slew at the slow corner, over the ECO's
+       0.6 ns on a tree that the ECO may not change. The placement estimate
+       gave 0.15 ns.
+     - high
+     - The branch is built with a fanout of 3, and its root is put back
+       beside the port.
+     - The ECO's timing check in run 15 (the miss); the branch trials and the
+       global route of run 15 (the fix). Not yet routed or signed off.

@@ -559,6 +559,13 @@ corner, on its own estimate. That lead gives the read path from each SRAM
 (5.3 ns clock to output) its margin and covers most of the SRAM input hold
 (about 1.0 ns at the slow corner).
 
+The branch is built with a fanout of three, so that none of its nets is much
+longer than 800 µm and each stays well under the ECO's 0.6 ns at the slow
+corner, since the ECO may not change the tree. With the SDC's fanout of eight
+the builder hung seven SRAMs on each of two buffers, and those routed nets of
+about 4 mm reached 0.65 ns (run 15). The branch's root buffer and the delay
+cells that set the lead stay beside the clock port.
+
 Routing takes about 0.3 ns of the lead: on the extracted layout of run 07 it
 is 0.31 to 0.62 ns (mean 0.49 ns). The lead trades read setup against write
 setup and input hold, and run 07's layout shows what each needs at the slow

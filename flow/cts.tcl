@@ -36,8 +36,19 @@ foreach iterm $sram_clock_pins {
     $iterm connect $sram_net
 }
 set_wire_rc -clock -layer Metal4
+
+# Build the branch with a fanout of 3. The builder stops splitting at the fanout limit, and at the
+# SDC's 8 it hung seven SRAMs on each of two buffers, whose routed nets of about 4 mm reached 0.65 ns
+# of slew at the slow corner, over the ECO's 0.6 ns on a tree that the ECO may not change.
+set_max_fanout 3 [current_design]
 clock_tree_synthesis -clk_nets sram_clock -root_buf sg13g2_buf_16 -buf_list $buffers \
     -distance_between_buffers 250 -repair_clock_nets
+set_max_fanout 8 [current_design]
+
+# Put the root back beside the port. The builder moves it to the branch's centre, so the delay cells
+# below, placed at the port, would drive 0.8 mm to it.
+$root setLocation [expr {[$port_box xMax] + 4000}] [$port_box yMin]
+$root setPlacementStatus PLACED
 
 # Put a cell ahead of one pin on its net, at a location
 proc buffer_ahead {iterm master name x y} {

@@ -25,15 +25,18 @@ are hidden. The global-route congestion map is `doc/congestion_groute.png`.
 (`SIGNOFF PASS mesa_bpd` and `SIGNOFF PASS mesa_bpd_eco`, also with
 `--release`). See `runs/13_release.rst` and the release section.
 
-**Release 1.1 (power recovery) is in progress.** Run 14 sized the register
-clock tree to the specification's 150 ps clock-pin slew instead of to the
-largest buffer, and fixed the review findings on 1.0 (`runs/14_clock_power.rst`).
-Its base signs off: `SIGNOFF PASS mesa_bpd` (29 passed) at 61.5 mW on the
-workload against 1.0's 78.1 mW, with every base target of 1.0 still met.
-Not yet done for 1.1: the ECO revision on the new base and its sign-off
-(see run 14 for its state), the hand-off views, and the release itself, which
-is one clean `make signoff` from a clean clone followed by
-`signoff run --release` on each level.
+**Release 1.1 (power recovery) is in progress and not released.** Run 14
+sized the register clock tree to the specification's 150 ps clock-pin slew
+instead of to the largest buffer, and fixed the review findings on 1.0
+(`runs/14_clock_power.rst`). Its base signs off: `SIGNOFF PASS mesa_bpd`
+(29 passed) at 61.5 mW on the workload against 1.0's 78.1 mW, with every
+base target of 1.0 still met. The release invocation of run 15 signed off
+the same base again, but the ECO revision cannot sign off on it: one net of
+the SRAM clock branch has 0.649 ns of slew at the slow corner (pin
+`sram_clock_leaf_5/A`), over the ECO's 0.6 ns, on a tree that the ECO may not
+change (`runs/15_release_attempt.rst`). The clock tree stage now builds that
+branch with shorter nets, so the base must be built, signed off and released
+again, followed by the ECO and `signoff run --release` on each level.
 
 | Workload power | 1.0 (runs 10 and 13) | Run 14 |
 |---|---|---|
@@ -46,13 +49,25 @@ is one clean `make signoff` from a clean clone followed by
 1.0's split is from its rebuild in run 14, which gave the same final
 database as runs 10 and 13.
 
-- Open: `signoff/pending` holds only the early run's `tool:` row, which covers
-  `signoff run --early` alone (see CI below).
-- Known weaknesses: the antenna stage now needs up to three rounds, each an
-  incremental route of the whole block (37 min in run 14); the fast corner's
-  hold margin fell from +0.080 ns in 1.0 to +0.016 ns, with no cause traced yet;
-  the 2,974 flops on no clock gate take the clock every cycle, and only an RTL
-  change would gate them.
+- Open: `signoff/pending` holds the early run's `tool:` row, which covers
+  `signoff run --early` alone (see CI below), and the ECO revision's slew miss
+  at `sram_clock_leaf_5/A` (0.649 ns against 0.6 ns, run 15).
+- Known weaknesses: the antenna stage needs up to three rounds, each an
+  incremental route of the whole block (26 to 37 min); the fast corner's
+  hold margin fell from +0.080 ns in 1.0 to +0.016 ns (run 14), because the
+  routed repair picks the port delays' reference pin before reading its
+  extraction, about 0.1 ns late on the new tree, so it buffered none of the
+  input registers (the ECO stage was fixed for the same cause, the routed
+  repair was not); the 2,974 flops on no clock gate take the clock every
+  cycle, and only an RTL change would gate them; global route does not repeat
+  exactly at 8 threads (run 15 differed from run 14 by 4 vias), so a
+  rebuilt base matches its run's figures only closely.
+- The SRAM clock branch, in 1.0 and in run 14 alike, hangs seven SRAMs on
+  each of two buffers. In run 14 its routed nets of up to about 4 mm gave
+  0.18 to 0.68 ns of slew at the leaf buffers at the slow corner, where the
+  placement estimate showed 0.15 ns. The fix (a fanout of 3 while the branch
+  is built, and its root back beside the port) has been run only to global
+  route.
 
 RTL freeze: the RTL is frozen at commit `73732c6`, its last change. Later RTL
 changes need a reason from a report, a review or a failing test. Coverage and
@@ -103,7 +118,10 @@ and 13, 503 pins (worst 0.761 ns) and no hold endpoint failing.
 
 ECO revision targets on release 1.0's base (run 13 at `c61d6c7`, whose ECO
 database equals run 12's, the ECO of `f303005` on run 10's base; every figure
-is the same in both runs). The ECO on run 14's base is not yet signed off:
+is the same in both runs). On run 14's base the ECO stage (run 15, a test in
+the working tree) met setup and hold at 60 ps at every corner (func +0.301 /
++1.603 / +2.235 ns and +0.136 / +0.124 / +0.062 ns) but left
+`sram_clock_leaf_5/A` at 0.649 ns against 0.6 ns, so it is not signed off:
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
