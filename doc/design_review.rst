@@ -308,4 +308,5 @@ Review of release 1.0
      - The branch is built with a fanout of 3, and its root is put back
        beside the port.
      - The ECO's timing check in run 15 (the miss); the branch trials and the
-       global route of run 15 (the fix). Not yet routed or signed off.
+       routed base of run 15 (the fix: 0.302 ns on the flow's slow extraction,
+       against 0.670 ns). Not yet signed off.

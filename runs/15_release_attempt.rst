@@ -188,13 +188,19 @@ Delay cell to root                   about 930 µm, ``buf_2``       about 70 µm
 Root to the branch's first buffer    about 80 µm                   about 900 µm, ``buf_16``
 ===================================  ============================  ============================
 
-The detailed route of this base was started at the time of this record and
-has not been read.
+The detailed route of this base then ended with no routing violation (18
+antenna nets, left to the antenna stage). On the
+flow's own slow-corner extraction of the detailed route (before the routed
+repair), the worst pin of the SRAM branch is ``sram_clock_leaf_5/A`` at
+0.302 ns; on the same stage and extraction of the release invocation's base
+it was 0.670 ns (``sram_clock_leaf_4/A`` 0.571 ns, the root's input
+0.513 ns). The routed repair and the later stages were running at the time
+of this record, and the sign-off command has not read this base.
 
 Not done in this run
 --------------------
 
-- The base with the new SRAM branch past global route, its sign-off, and
+- The base with the new SRAM branch past detailed route, its sign-off, and
   the SRAM lead, read setup, write setup and SRAM input hold on it. The lead
   on the estimate is 0.711 ns against run 14's 0.885 ns, so the read setup
   margin (+0.257 ns in run 14) may shrink.

@@ -66,8 +66,9 @@ database as runs 10 and 13.
   each of two buffers. In run 14 its routed nets of up to about 4 mm gave
   0.18 to 0.68 ns of slew at the leaf buffers at the slow corner, where the
   placement estimate showed 0.15 ns. The fix (a fanout of 3 while the branch
-  is built, and its root back beside the port) has been run only to global
-  route.
+  is built, and its root back beside the port) has been run through detailed
+  route: on the flow's slow extraction the branch's worst pin fell from
+  0.670 to 0.302 ns. It has not been signed off.
 
 RTL freeze: the RTL is frozen at commit `73732c6`, its last change. Later RTL
 changes need a reason from a report, a review or a failing test. Coverage and
