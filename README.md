@@ -15,7 +15,7 @@ Each run that decided something has a record in `runs/`.
 
 ![Routed layout](doc/layout_routed.png)
 
-The routed block of run 14: SRAM rows on the west side, the lane channel
+The routed block of run 16 (release 1.1's base): SRAM rows on the west side, the lane channel
 between the bank rows, detection and pairing logic in the east. Power straps
 are hidden. The global-route congestion map is `doc/congestion_groute.png`.
 
@@ -25,86 +25,86 @@ are hidden. The global-route congestion map is `doc/congestion_groute.png`.
 (`SIGNOFF PASS mesa_bpd` and `SIGNOFF PASS mesa_bpd_eco`, also with
 `--release`). See `runs/13_release.rst` and the release section.
 
-**Release 1.1 (power recovery) is in progress and not released.** Run 14
-sized the register clock tree to the specification's 150 ps clock-pin slew
-instead of to the largest buffer, and fixed the review findings on 1.0
-(`runs/14_clock_power.rst`). Its base signs off: `SIGNOFF PASS mesa_bpd`
-(29 passed) at 61.5 mW on the workload against 1.0's 78.1 mW, with every
-base target of 1.0 still met. The release invocation of run 15 signed off
-the same base again, but the ECO revision cannot sign off on it: one net of
-the SRAM clock branch has 0.649 ns of slew at the slow corner (pin
-`sram_clock_leaf_5/A`), over the ECO's 0.6 ns, on a tree that the ECO may not
-change (`runs/15_release_attempt.rst`). The clock tree stage now builds that
-branch with shorter nets, so the base must be built, signed off and released
-again, followed by the ECO and `signoff run --release` on each level.
+**Release 1.1 (power recovery) is being released in run 16**
+(`runs/16_release.rst`), one `make signoff SIGNOFF_RECORD=--record
+THREADS=8` from a clean clone of `6b78a19`, with the SRAM clock branch built
+at a fanout of 3. Its base is signed off: `SIGNOFF PASS mesa_bpd` (29 passed)
+in the invocation and `SIGNOFF PASS mesa_bpd` (30 passed) with `--release`,
+at 61.8 mW on the workload against 1.0's 78.1 mW. The ECO revision on this
+base was still running when this was written. Run 14 first sized the
+register clock tree to the specification's 150 ps clock-pin slew
+(`runs/14_clock_power.rst`); run 15's release attempt stopped on the ECO's
+slew at one SRAM branch net (`runs/15_release_attempt.rst`).
 
-| Workload power | 1.0 (runs 10 and 13) | Run 14 |
-|---|---|---|
-| Clock network | 30.9 mW | 14.4 mW |
-| Sequential cells | 26.5 mW | 26.3 mW |
-| Combinational cells | 9.5 mW | 9.5 mW |
-| SRAMs | 11.3 mW | 11.3 mW |
-| Total | 78.1 mW | 61.5 mW (-21%) |
+| Workload power | 1.0 (runs 10 and 13) | Run 14 | 1.1 (run 16) |
+|---|---|---|---|
+| Clock network | 30.9 mW | 14.4 mW | 14.8 mW |
+| Sequential cells | 26.5 mW | 26.3 mW | 26.3 mW |
+| Combinational cells | 9.5 mW | 9.5 mW | 9.5 mW |
+| SRAMs | 11.3 mW | 11.3 mW | 11.3 mW |
+| Total | 78.1 mW | 61.5 mW (-21%) | 61.8 mW (-21%), target at most 70.0 mW |
 
 1.0's split is from its rebuild in run 14, which gave the same final
 database as runs 10 and 13.
 
 - Open: `signoff/pending` holds the early run's `tool:` row, which covers
-  `signoff run --early` alone (see CI below), and the ECO revision's slew miss
-  at `sram_clock_leaf_5/A` (0.649 ns against 0.6 ns, run 15).
+  `signoff run --early` alone (see CI below; tried again in run 16,
+  unchanged).
 - Known weaknesses: the antenna stage needs up to three rounds, each an
-  incremental route of the whole block (26 to 37 min); the fast corner's
-  hold margin fell from +0.080 ns in 1.0 to +0.016 ns (run 14), because the
-  routed repair picks the port delays' reference pin before reading its
-  extraction, about 0.1 ns late on the new tree, so it buffered none of the
-  input registers (the ECO stage was fixed for the same cause, the routed
-  repair was not); the 2,974 flops on no clock gate take the clock every
-  cycle, and only an RTL change would gate them; global route does not repeat
-  exactly at 8 threads (run 15 differed from run 14 by 4 vias), so a
-  rebuilt base matches its run's figures only closely.
-- The SRAM clock branch, in 1.0 and in run 14 alike, hangs seven SRAMs on
-  each of two buffers. In run 14 its routed nets of up to about 4 mm gave
-  0.18 to 0.68 ns of slew at the leaf buffers at the slow corner, where the
-  placement estimate showed 0.15 ns. The fix (a fanout of 3 while the branch
-  is built, and its root back beside the port) has been run through detailed
-  route: on the flow's slow extraction the branch's worst pin fell from
-  0.670 to 0.302 ns. It has not been signed off.
+  incremental route of the whole block (run 16: two rounds, 26 min); the
+  fast corner's hold margin fell from +0.080 ns in 1.0 to +0.016 ns (run 14)
+  and +0.002 ns (run 16) on the input path `in_i1[3]` to
+  `u_input.word[15]_reg`, because the routed repair picks the port delays'
+  reference pin before reading its extraction, about 0.1 ns late on the new
+  tree, so it buffers none of the input registers (the ECO stage was fixed
+  for the same cause, the routed repair was not); the 2,974 flops on no
+  clock gate take the clock every cycle, and only an RTL change would gate
+  them; global route does not repeat exactly at 8 threads (run 15 differed
+  from run 14 by 4 vias), so a rebuilt base matches its run's figures only
+  closely; in run 16 one register tree net took a 0.7 mm detour on Metal5,
+  which raised the register skew at the slow corner from 0.729 to 0.876 ns
+  (no bar on skew; setup and hold met).
+- The SRAM clock branch of 1.0 and run 14 hung seven SRAMs on each of two
+  buffers, whose routed nets of about 4 mm reached 0.65 ns of slew at the
+  slow corner, over the ECO's 0.6 ns (run 15). The tree stage now builds the
+  branch with a fanout of 3 and its root beside the port: in run 16 no clock
+  pin is among the base's 493 pins over 0.6 ns at the ECO's bars.
 
 RTL freeze: the RTL is frozen at commit `73732c6`, its last change. Later RTL
 changes need a reason from a report, a review or a failing test. Coverage and
 both mutant bars are met on that RTL with the tests of commit `6de5b46`.
 
-Base revision targets, run 14 (the release 1.1 candidate, working tree at
-`a6c60fb`; 1.0's figures are in `runs/13_release.rst`):
+Base revision targets, release 1.1 (run 16 at `6b78a19`; 1.0's figures are
+in `runs/13_release.rst`, run 14's in `runs/14_clock_power.rst`):
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Testbench, twelve runs and the scan-reset bench | all pass | 16 of 16 items pass | run 14, `bench` | met |
-| Longest block | at most 4,352 cycles | 4,129 cycles (`bench_max_block_cycles`) | run 14 | met |
-| Report latency | at most 8,704 cycles | 8,524 cycles (`bench_max_report_latency_cycles`) | run 14 | met |
-| Coverage, lines and branches | 90% | 99.9% and 99.8% | run 14, `coverage` | met |
-| Mutants, all modules | 26 of 30 (85%) | 86.7% in run 14; 86.7% in runs 10 and 13 | each run's `mutants` | met |
-| Mutants, control logic | 14 of 20 (70%) | 80% in run 14; 80% in runs 10 and 13 | each run's `mutants` | met |
-| Gate simulation, synthesis and final netlists | all runs pass | 24 of 24 runs pass | run 14, `gatesim` | met |
-| Equivalence, RTL match, structure, crossings | pass | pass | run 14 | met |
-| Outline | at most 3,856,000 µm² | 2,475.84 x 1,557.36 µm (3,855,774 µm²) | run 14, `goals` | met |
+| Testbench, twelve runs and the scan-reset bench | all pass | 16 of 16 items pass | run 16, `bench` | met |
+| Longest block | at most 4,352 cycles | 4,129 cycles (`bench_max_block_cycles`) | run 16 | met |
+| Report latency | at most 8,704 cycles | 8,524 cycles (`bench_max_report_latency_cycles`) | run 16 | met |
+| Coverage, lines and branches | 90% | 99.9% and 99.8% (99.9% and 99.6% by the design's own bench, which binds at a release) | run 16, `coverage` | met |
+| Mutants, all modules | 26 of 30 (85%) | 86.7% in run 16; 86.7% in runs 10, 13 and 14 | each run's `mutants` | met |
+| Mutants, control logic | 14 of 20 (70%) | 80% in run 16; 80% in runs 10, 13 and 14 | each run's `mutants` | met |
+| Gate simulation, synthesis and final netlists | all runs pass | 24 of 24 runs pass | run 16, `gatesim` | met |
+| Equivalence, RTL match, structure, crossings | pass | pass | run 16 | met |
+| Outline | at most 3,856,000 µm² | 2,475.84 x 1,557.36 µm (3,855,774 µm²) | run 16, `goals` | met |
 | Cells at first synthesis | about 32,000 (estimate) | 52,633 without ABC buffers, `LANES` = 2 | run 01 | over the estimate, under the 64,000 ceiling; the plan's size section |
-| Scan chains | 7 on `clk_core`, 1 on `clk_tref`, balanced | 1,277 to 1,278 flops and 65 flops | run 14, `make check-final` | met |
-| Clock tree | 150 ps typical slew at every clock pin, fanout 8 | 80.5 ps worst clock-pin slew, skew 0.694 ns, insertion 2.25 ns | run 14, `clocks` | met |
-| SRAM clock lead | about 0.8 ns at the slow corner, with read and write setup and SRAM input hold met | 0.442 to 0.893 ns routed (mean 0.717 ns), read setup +0.257 ns, write setup +1.020 ns | run 14, `make clock-final` | met |
-| Hold-buffer share | under 8% of cell area | 1.04% | run 14, `make clock-final` | met |
-| Scan flush at 25 MHz, final netlist | every chain | 8 of 8 chains pass (Icarus) | run 14, `make scan-flush` | met |
-| Four-state check after reset | no control output unknown | no unknown output on the RTL or the final netlist | run 14, `make xcheck` | met |
-| Setup, every mode and corner, extracted | no negative slack | func +0.243 / +1.593 / +2.227 ns (slow / typ / fast); shift +17.82 / +18.64 / +19.09 ns | run 14, `slack` | met |
-| Hold, every mode and corner, extracted | no negative slack | func +0.104 / +0.080 / +0.016 ns; shift +0.104 / +0.106 / +0.062 ns | run 14, `slack` | met |
-| Port budgets and exceptions | the specification's | scan ports bounded, every exception with a reason | run 14, `sdc`, `exceptions`, `constrained` | met |
-| Slew and load | Liberty's and 0.9 ns | no pin over | run 14, `electrical` | met |
-| Routing and LVS | no open, no short | no open net, LVS clean | run 14, `routing`, `lvs` | met |
-| Antennas | the kit's rule | 0 nets (25 to 0 in the antenna stage's three rounds) | run 14, `antenna` | met |
-| Grid, placement, macros | clean | clean | run 14 | met |
-| Utilization, cells and macros | 52 ± 2% | 52.1% (cells 1,233,591 µm²) | run 14, `placement` | met |
-| Power and static drop | drop at most 3% | 61.5 mW on the workload (1.0: 78.1 mW), static drop 0.056% | run 14, `power`, `ir` | met |
-| DRC, main rules | no marker | 0 markers (the extra rules were not run) | run 14, `drc` | met |
+| Scan chains | 7 on `clk_core`, 1 on `clk_tref`, balanced | 1,277 to 1,278 flops and 65 flops | run 16, `make check-final` | met |
+| Clock tree | 150 ps typical slew at every clock pin, fanout 8 | 81.1 ps worst clock-pin slew, skew 0.835 ns, insertion 2.24 ns | run 16, `clocks` | met |
+| SRAM clock lead | about 0.8 ns at the slow corner, with read and write setup and SRAM input hold met | 0.651 to 0.921 ns routed (mean 0.809 ns), read setup +0.553 ns, write setup +1.110 ns, SRAM input hold at 60 ps +0.035 ns (fast) | run 16, `make clock-final` | met |
+| Hold-buffer share | under 8% of cell area | 1.07% | run 16, `make clock-final` | met |
+| Scan flush at 25 MHz, final netlist | every chain | 8 of 8 chains pass (Icarus) | run 16, `make scan-flush` | met |
+| Four-state check after reset | no control output unknown | no unknown output on the RTL or the final netlist | run 16, `make xcheck` | met |
+| Setup, every mode and corner, extracted | no negative slack | func +0.257 / +1.588 / +2.211 ns (slow / typ / fast); shift +17.85 / +18.63 / +19.08 ns | run 16, `slack` | met |
+| Hold, every mode and corner, extracted | no negative slack | func +0.161 / +0.058 / +0.002 ns; shift +0.176 / +0.117 / +0.065 ns | run 16, `slack` | met, fast func margin thin (known weaknesses) |
+| Port budgets and exceptions | the specification's | scan ports bounded, every exception with a reason | run 16, `sdc`, `exceptions`, `constrained` | met |
+| Slew and load | Liberty's and 0.9 ns | no pin over (worst data slew 0.817 ns, slow) | run 16, `electrical` | met |
+| Routing and LVS | no open, no short | no open net, LVS clean | run 16, `routing`, `lvs` | met |
+| Antennas | the kit's rule | 0 nets (25 to 4 to 0 in the antenna stage's two rounds) | run 16, `antenna` | met |
+| Grid, placement, macros | clean | clean | run 16 | met |
+| Utilization, cells and macros | 52 ± 2% | 52.1% (cells 1,234,405 µm²) | run 16, `placement` | met |
+| Power and static drop | drop at most 3% | 61.8 mW on the workload (1.0: 78.1 mW), static drop 0.044% | run 16, `power`, `ir` | met |
+| DRC, main rules | no marker | 0 markers (the extra rules were not run) | run 16, `drc` | met |
 
 The mutant score is that of one draw. The check sets aside and redraws
 mutants that change only idle SRAM pins or scan mode (22 in run 14), and a
@@ -113,9 +113,11 @@ move between runs of the same RTL and bench. Each figure is given with its
 run against the bar.
 
 The base at the ECO's margins (`make eco-figures`, a measurement and not a
-sign-off): run 14, 541 pins over 0.6 ns at the slow corner (worst 0.873 ns)
-and one hold endpoint failing at 60 ps at the fast corner (-0.004 ns); runs 10
-and 13, 503 pins (worst 0.761 ns) and no hold endpoint failing.
+sign-off): run 16, 493 pins over 0.6 ns at the slow corner (worst 0.817 ns,
+no clock pin among them) and one hold endpoint failing at 60 ps at the fast
+corner (-0.018 ns); run 14, 541 pins (worst 0.873 ns) and one hold endpoint
+(-0.004 ns); runs 10 and 13, 503 pins (worst 0.761 ns) and no hold endpoint
+failing.
 
 ECO revision targets on release 1.0's base (run 13 at `c61d6c7`, whose ECO
 database equals run 12's, the ECO of `f303005` on run 10's base; every figure
