@@ -160,6 +160,75 @@ The 17 ``sg13g2_buf_16`` are the SRAM branch's root and its 15 nodes at a
 fanout of 3, and the buffer at the ``clk_core`` port; with the deeper branch
 the clock network draws 0.36 mW more than in run 14.
 
+ECO revision
+------------
+
+The ECO stage (``flow/eco.tcl``, with the port reference fix of
+``0bd4798``) ran on the base's routed database at 8 threads in 3,981 s (66
+min), in one round with its closing pass and one antenna pass. It referenced
+the port delays to ``g_lane[0].u_lane.weight_re_digits[20]_reg/CLK``, picked
+over the base's extraction. Figures on the stage's own extraction, with the
+ECO's constraints (60 ps hold uncertainty, 0.6 ns transition):
+
+=================================  ====================  ====================  ====================
+Step                               Misses (slew, load)   Slow setup, hold      Fast setup, hold
+=================================  ====================  ====================  ====================
+base at the ECO's margins          591                   +0.132, +0.101 ns     +2.156, -0.043 ns
+transitions repaired               0                     +0.112, -0.062 ns     +2.151, -0.073 ns
+hold repaired                      0                     +0.112, +0.169 ns     +2.151, +0.050 ns
+first route (1,551 nets)           2                     +0.163, +0.176 ns     +2.156, +0.039 ns
+closing pass (156 nets)            0                     +0.163, +0.176 ns     +2.156, +0.051 ns
+antenna pass (2 nets, 3 diodes)    0                     +0.162, +0.178 ns     +2.156, +0.034 ns
+=================================  ====================  ====================  ====================
+
+806 cells added (165 hold buffers, 12 diodes), 443 resized, 223 moved, 1,709
+nets rerouted; 0 routing violations, 0 antenna nets, 0 open signal nets.
+The first route left 9 antenna nets, which the closing pass's 9 diodes
+cleared but for 2.
+
+Own checks in the invocation: ``scripts/eco_frozen.tcl`` passes (die,
+core, 10 macros and 9,014 flops, latches and clock gates equal the base's),
+and ``scripts/eco_budget.tcl`` passes::
+
+    cells_added        806 (1.162%)                         at most 3%     PASS
+    cells_moved        223 (0.321%)                         at most 3%     PASS
+    hold_area          1.278% (976 cells, 15937.7 um2)      at most 8%     PASS
+    setup_wns_slow     0.162 ns                             at least 0     PASS
+    setup_wns_typ      1.519 ns                             at least 0     PASS
+    setup_wns_fast     2.155 ns                             at least 0     PASS
+
+Sign-off of the ECO in the invocation::
+
+    SIGNOFF PASS mesa_bpd_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup func +0.287 / +1.585 / +2.209 ns (slow / typ / fast), shift +17.85 /
++18.63 / +19.07 ns; hold at 60 ps func +0.218 / +0.126 / +0.057 ns, shift
++0.218 / +0.126 / +0.057 ns; no pin over 0.6 ns (worst data slew 0.538 ns
+at the slow corner, where the base had 493 pins over); the SRAM branch's
+slew, 0.649 ns at ``sram_clock_leaf_5/A`` on run 14's base, no longer
+appears; frozen passes with 794 added, 443 resized, 223 moved and 3,565 nets
+rerouted (the command's own counts, which leave out the ECO's 12 diodes);
+equiv passes against the base's final netlist; utilization 52.4%, inside
+the base's 52 +/- 2% (1.0's ECO: 54.1%); power 62.04 mW, static drop
+0.044%. ``--record`` wrote the ECO's rows of ``runs/signoff.csv``.
+
+Before and after, ECO revision (1.0's from runs 12 and 13):
+
+=====================================  ==========================  ==========================
+Figure                                 1.0 ECO (runs 12, 13)       1.1 ECO (run 16)
+=====================================  ==========================  ==========================
+Workload power                         78.34 mW                    62.04 mW (-20.8%)
+Setup, func, slow / typ / fast         +0.354 / +1.615 / +2.242    +0.287 / +1.585 / +2.209 ns
+Hold 60 ps, func, slow / typ / fast    +0.099 / +0.099 / +0.073    +0.218 / +0.126 / +0.057 ns
+Worst slew, slow (at most 0.6 ns)      under 0.6 ns                0.538 ns
+Cells added (hold buffers, diodes)     857 (206, 10)               806 (165, 12)
+Cells resized / moved                  462 / 242                   443 / 223
+Added / moved, share of base cells     1.225% / 0.346%             1.162% / 0.321%
+Hold-buffer share of cell area         1.109% (890 cells)          1.278% (976 cells)
+Utilization, cells and macros          54.1%                       52.4%
+Static drop                            0.056%                      0.044%
+=====================================  ==========================  ==========================
+
 The early run's ``tool:`` row
 -----------------------------
 

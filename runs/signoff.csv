@@ -18,16 +18,16 @@ mesa_bpd,wire_length_um,4.69221e+06
 mesa_bpd_eco,bench_block_cycles,4097
 mesa_bpd_eco,bench_cycles,92986
 mesa_bpd_eco,bench_report_latency_cycles,8524
-mesa_bpd_eco,cell_area_um2,1.31096e+06
+mesa_bpd_eco,cell_area_um2,1.2467e+06
 mesa_bpd_eco,core_area_um2,3.76868e+06
 mesa_bpd_eco,die_area_um2,3.85577e+06
 mesa_bpd_eco,excepted_endpoints,10984
 mesa_bpd_eco,exceptions,24
-mesa_bpd_eco,hold_slack_ns,0.072643
+mesa_bpd_eco,hold_slack_ns,0.057139
 mesa_bpd_eco,max_delays_ns,67.35
 mesa_bpd_eco,period_ns,7.35
-mesa_bpd_eco,power_mw,78.3416
-mesa_bpd_eco,setup_slack_ns,0.35417
-mesa_bpd_eco,synth_cells,68914
+mesa_bpd_eco,power_mw,62.0363
+mesa_bpd_eco,setup_slack_ns,0.287209
+mesa_bpd_eco,synth_cells,68288
 mesa_bpd_eco,timed_endpoints,47960
-mesa_bpd_eco,wire_length_um,4.70184e+06
+mesa_bpd_eco,wire_length_um,4.69666e+06

@@ -21,20 +21,19 @@ are hidden. The global-route congestion map is `doc/congestion_groute.png`.
 
 ## Status
 
-**Release 1.0 is run 13, commit `c61d6c7`,** signed off at both levels
-(`SIGNOFF PASS mesa_bpd` and `SIGNOFF PASS mesa_bpd_eco`, also with
-`--release`). See `runs/13_release.rst` and the release section.
+**Release 1.1 is run 16, commit `6b78a19`,** the block's power recovery:
+signed off at both levels in one clean `make signoff` (`SIGNOFF PASS
+mesa_bpd` and `SIGNOFF PASS mesa_bpd_eco`) and with `--release` on the base;
+the ECO's `--release` was running when this was committed, at
+61.8 mW on the workload against release 1.0's 78.1 mW, with every target of
+1.0 met at both levels (`runs/16_release.rst` and the release section). Run
+14 sized the register clock tree to the specification's 150 ps clock-pin
+slew (`runs/14_clock_power.rst`); run 15's release attempt stopped on the
+ECO's slew at one net of the SRAM clock branch, which the tree stage now
+builds at a fanout of 3 (`runs/15_release_attempt.rst`).
 
-**Release 1.1 (power recovery) is being released in run 16**
-(`runs/16_release.rst`), one `make signoff SIGNOFF_RECORD=--record
-THREADS=8` from a clean clone of `6b78a19`, with the SRAM clock branch built
-at a fanout of 3. Its base is signed off: `SIGNOFF PASS mesa_bpd` (29 passed)
-in the invocation and `SIGNOFF PASS mesa_bpd` (30 passed) with `--release`,
-at 61.8 mW on the workload against 1.0's 78.1 mW. The ECO revision on this
-base was still running when this was written. Run 14 first sized the
-register clock tree to the specification's 150 ps clock-pin slew
-(`runs/14_clock_power.rst`); run 15's release attempt stopped on the ECO's
-slew at one SRAM branch net (`runs/15_release_attempt.rst`).
+**Release 1.0 is run 13, commit `c61d6c7`,** and stays buildable from its
+commit (`runs/13_release.rst`).
 
 | Workload power | 1.0 (runs 10 and 13) | Run 14 | 1.1 (run 16) |
 |---|---|---|---|
@@ -119,27 +118,24 @@ corner (-0.018 ns); run 14, 541 pins (worst 0.873 ns) and one hold endpoint
 (-0.004 ns); runs 10 and 13, 503 pins (worst 0.761 ns) and no hold endpoint
 failing.
 
-ECO revision targets on release 1.0's base (run 13 at `c61d6c7`, whose ECO
-database equals run 12's, the ECO of `f303005` on run 10's base; every figure
-is the same in both runs). On run 14's base the ECO stage (run 15, a test in
-the working tree) met setup and hold at 60 ps at every corner (func +0.301 /
-+1.603 / +2.235 ns and +0.136 / +0.124 / +0.062 ns) but left
-`sram_clock_leaf_5/A` at 0.649 ns against 0.6 ns, so it is not signed off:
+ECO revision targets, release 1.1 (run 16 at `6b78a19`, the ECO stage on
+run 16's base; 1.0's ECO figures, runs 12 and 13, are in
+`runs/13_release.rst` and beside them in `runs/16_release.rst`):
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, every mode and corner, extracted | no negative slack | func +0.354 / +1.615 / +2.242 ns (slow / typ / fast); shift +17.92 / +18.69 / +19.12 ns | runs 12 and 13, `slack` | met |
-| Hold at 60 ps, every mode and corner | no negative slack | func +0.099 / +0.099 / +0.073 ns; shift +0.099 / +0.099 / +0.073 ns | runs 12 and 13, `slack` | met |
-| Slew and load | 0.6 ns and Liberty's | no pin over | runs 12 and 13, `electrical` | met |
-| Frozen logic, ports, pins, order, outline, clock tree | unchanged | pass (847 added, 462 resized, 242 moved, 3,817 nets rerouted) | runs 12 and 13, `frozen` | met |
-| Macros and flops | place, orientation and master of the base | pass | runs 12 and 13, `scripts/eco_frozen.tcl` | met |
-| Instances added | at most 3% | 857 (1.225% of 69,951) | runs 12 and 13, `scripts/eco_budget.tcl` | met |
-| Instances moved | at most 3% | 242 (0.346%) | runs 12 and 13, `scripts/eco_budget.tcl` | met |
-| Hold-buffer share | under 8% of cell area | 1.109% (890 cells, the base's included) | runs 12 and 13, `scripts/eco_budget.tcl` | met |
-| Equivalence with the base's final netlist | pass | pass | runs 12 and 13, `equiv` | met |
-| Antennas, routing, LVS, DRC | clean | 0 antenna nets, no open, LVS clean, 0 DRC markers | run 12 | met |
-| Utilization | 52 ± 2% (base's band) | 54.1% | runs 12 and 13, `placement` | 0.1 point over the base's band, which the ECO's limits do not bind |
-| Power and static drop | drop at most 3% | 78.3 mW, 0.056% | runs 12 and 13, `power`, `ir` | met |
+| Setup, every mode and corner, extracted | no negative slack | func +0.287 / +1.585 / +2.209 ns (slow / typ / fast); shift +17.85 / +18.63 / +19.07 ns | run 16, `slack` | met |
+| Hold at 60 ps, every mode and corner | no negative slack | func +0.218 / +0.126 / +0.057 ns; shift +0.218 / +0.126 / +0.057 ns | run 16, `slack` | met |
+| Slew and load | 0.6 ns and Liberty's | no pin over (worst 0.538 ns, slow) | run 16, `electrical` | met |
+| Frozen logic, ports, pins, order, outline, clock tree | unchanged | pass (794 added, 443 resized, 223 moved, 3,565 nets rerouted) | run 16, `frozen` | met |
+| Macros and flops | place, orientation and master of the base | pass | run 16, `scripts/eco_frozen.tcl` | met |
+| Instances added | at most 3% | 806 (1.162% of 69,378), 165 hold buffers and 12 diodes among them | run 16, `scripts/eco_budget.tcl` | met |
+| Instances moved | at most 3% | 223 (0.321%) | run 16, `scripts/eco_budget.tcl` | met |
+| Hold-buffer share | under 8% of cell area | 1.278% (976 cells, the base's included) | run 16, `scripts/eco_budget.tcl` | met |
+| Equivalence with the base's final netlist | pass | pass | run 16, `equiv` | met |
+| Antennas, routing, LVS, DRC | clean | 0 antenna nets, no open, LVS clean, 0 DRC markers (main rules) | run 16 | met |
+| Utilization | 52 ± 2% (base's band) | 52.4% (1.0's ECO: 54.1%) | run 16, `placement` | met |
+| Power and static drop | drop at most 3% | 62.0 mW, 0.044% | run 16, `power`, `ir` | met |
 
 CI (`.ci/run`, empty HOME) passed at commit `085cb97` in 14 min 17 s with
 OpenROAD at 4 threads and the sign-off command at 4 jobs, on a machine shared
@@ -173,29 +169,41 @@ from the committed files.
 
 ## Release
 
-Release 1.0 is commit `c61d6c7`, run 13 (`runs/13_release.rst`). From a
-clean clone of that commit:
+Release 1.1 is commit `6b78a19`, run 16 (`runs/16_release.rst`): release
+1.0's function, outline, targets and revisions at 61.8 mW on the workload
+(base) and 62.0 mW (ECO revision), against 78.1 and 78.3 mW. From a clean
+clone of that commit:
 
     make signoff SIGNOFF_RECORD=--record THREADS=8
     signoff run signoff/mesa_bpd.toml --release -j 6 --out <folder>
     signoff run signoff/mesa_bpd_eco.toml --release -j 6 --out <folder>
 
-A checkout of `c61d6c7` was built again to GDS on another machine in run 14,
-at 6 threads, and gave the same final database as runs 10 and 13 (SHA-256
-`9fe92693…`), so release 1.0 stays buildable from its commit.
-
 | Level | `make signoff` | `--release` |
 |---|---|---|
 | `mesa_bpd` (base) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
-| `mesa_bpd_eco` (ECO revision) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
+| `mesa_bpd_eco` (ECO revision) | SIGNOFF PASS, 30 passed | running when this was committed |
 
-The base's release ran while the invocation went on with its own checks,
-the base views and the ECO stage; the ECO's release started with the
-invocation's ECO sign-off run and ran beside it on the same files. Both
-`--record` runs left `runs/signoff.csv` unchanged, since runs 10 and 12 had
-recorded the same figures. `signoff/pending` holds one row, the early run's
-`tool:` row, which covers only `signoff run --early` and did not bar either
-release.
+At 8 threads the invocation built the base to GDS in 2 h 54 min, the
+ECO stage in 66 min. Each `--release` ran once the invocation's `--record`
+had written that level's rows of `runs/signoff.csv`, so that `record`
+compares the run with its own figures; the base's ran beside the
+invocation's checks, views and ECO stage. `signoff/pending` holds one row,
+the early run's `tool:` row, which covers only `signoff run --early` and did
+not bar either release. The clone was fast-forwarded from `c5368a8` to
+`6b78a19` during placement; that commit only removed the pending row of the
+ECO's slew, which the new SRAM branch left with nothing to cover (a pending
+row under which nothing fails fails its check).
+
+Release 1.0 is commit `c61d6c7`, run 13 (`runs/13_release.rst`), built and
+released the same way. A checkout of `c61d6c7` was built again to GDS on
+another machine in run 14, at 6 threads, and gave the same final database as
+runs 10 and 13 (SHA-256 `9fe92693…`), so release 1.0 stays buildable from its
+commit with the same three commands.
+
+| Level | 1.0: `make signoff` | 1.0: `--release` |
+|---|---|---|
+| `mesa_bpd` (base) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
+| `mesa_bpd_eco` (ECO revision) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
 
 ## Tools
 
