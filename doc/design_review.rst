@@ -293,8 +293,10 @@ Review of release 1.0
        the base at +0.016 ns.
      - medium
      - The ECO stage reads its constraints after the base's extraction and
-       prints the pin. The routed repair still reads them first: open, the
-       base meets hold without it.
+       prints the pin. The routed repair still reads them first: open. In
+       release 1.1 (run 16) the base meets hold at sign-off by +0.002 ns on
+       that input path, and its hand-off report on the kit's Liberty reads
+       -0.022 ns; the ECO revision meets hold at 60 ps on both.
      - ``scripts/port_reference.tcl`` on release 1.0's and run 14's routed
        repair; the ECO stage on run 14's base in run 15 (hold at 60 ps
        +0.062 ns at the fast corner).
@@ -309,4 +311,6 @@ Review of release 1.0
        beside the port.
      - The ECO's timing check in run 15 (the miss); the branch trials and the
        routed base of run 15 (the fix: 0.302 ns on the flow's slow extraction,
-       against 0.670 ns). Not yet signed off.
+       against 0.670 ns); the release of run 16, where the ECO revision signs
+       off with no pin over 0.6 ns (worst 0.538 ns, a data pin) and no clock
+       pin is among the base's pins over 0.6 ns.

@@ -282,6 +282,16 @@ and +0.041 ns of hold at 60 ps (functional, fast), against +0.354 and
 from one ``make signoff`` with the same databases and the same report
 figures.
 
+On release 1.1's base (run 16) the reports read +0.132 ns of setup
+(functional, slow) where sign-off read +0.257 ns, and one failing hold
+endpoint: -0.022 ns (functional, fast) from the input ``in_i1[3]`` to
+``u_input.word[15]_reg``, where sign-off read +0.002 ns on the same path
+with the same reference pin for the port delays. Every other mode and
+corner met. A chip that times the base on the kit's Liberty sees that miss
+at the block's input budget; the ECO revision of 1.1 meets hold at 60 ps on
+both (+0.034 ns on the kit's Liberty, +0.057 ns at sign-off). The base's views
+took 798 s and the ECO's 609 s at 8 threads.
+
 Revisions
 ---------
 

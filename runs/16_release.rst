@@ -57,7 +57,7 @@ ECO stage::
     signoff run signoff/mesa_bpd.toml --release -j 6 --out <own folder>
     SIGNOFF PASS mesa_bpd: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-It took 32 min. All 18 main figures lie within 2% of the recorded rows.
+It took 31 min. All 18 main figures lie within 2% of the recorded rows.
 In a release coverage binds by the design's own bench alone: 99.9% of lines
 and 99.6% of branches.
 
@@ -160,6 +160,21 @@ The 17 ``sg13g2_buf_16`` are the SRAM branch's root and its 15 nodes at a
 fanout of 3, and the buffer at the ``clk_core`` port; with the deeper branch
 the clock network draws 0.36 mW more than in run 14.
 
+Hand-off views of the base (``make views-base``, 798 s): the timing
+reports, on the kit's Liberty, read setup func +0.132 / +1.519 / +2.159 ns
+and hold func +0.121 / +0.026 / -0.022 ns, shift hold +0.134 / +0.085 /
++0.050 ns. The fast functional hold report has one failing endpoint,
+-0.022 ns from ``in_i1[3]`` to ``u_input.word[15]_reg``, the path that the
+sign-off command reads at +0.002 ns with the same reference pin
+(``u_pilot.read_data[1][58]_reg/CLK``). The difference is the library: the
+flow and the views time with the kit's Liberty, the sign-off command with
+its own copy, which differs from the kit's and is faster on this path (the
+reference arrives 13 ps later and the capturing flop's clock 11 ps
+earlier). The base is signed off, but a chip that times it on the kit's
+Liberty sees this miss; it is listed in the README's known weaknesses. The
+ECO revision's views meet every report (hold at 60 ps +0.178 / +0.095 /
++0.034 ns, 609 s).
+
 ECO revision
 ------------
 
@@ -212,6 +227,16 @@ equiv passes against the base's final netlist; utilization 52.4%, inside
 the base's 52 +/- 2% (1.0's ECO: 54.1%); power 62.04 mW, static drop
 0.044%. ``--record`` wrote the ECO's rows of ``runs/signoff.csv``.
 
+Release of the ECO revision, started when the invocation's ECO sign-off
+run had ended and recorded, with its own ``--out`` and 6 jobs beside the
+ECO views::
+
+    signoff run signoff/mesa_bpd_eco.toml --release -j 6 --out <own folder>
+    SIGNOFF PASS mesa_bpd_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+It took 30 min; all 18 main figures lie within 2% of the recorded rows. The
+whole invocation took 5 h 42 min.
+
 Before and after, ECO revision (1.0's from runs 12 and 13):
 
 =====================================  ==========================  ==========================
@@ -238,3 +263,17 @@ build/flow/7_global.odb`` still finds 8 of 24 exceptions matching no path
 (the ``scan_in`` and ``scan_out`` bounds of both SDCs) and ends with
 ``SIGNOFF PARTIAL``, open: exceptions. The row stays; it covers only the
 early run, and the whole run on the stitched layout matches all 24.
+
+Result
+------
+
+Release 1.1 is commit ``6b78a19``, run 16: ``SIGNOFF PASS`` at both levels
+in one clean ``make signoff`` and with ``--release`` on each, at 61.83 mW
+(base) and 62.04 mW (ECO revision) on the workload against 1.0's 78.14 and
+78.34 mW, every target of 1.0 met, the ECO revision's utilization inside the
+base's band. Open or weak, and listed in the README: the early run's
+``tool:`` row; the base's fast hold margin on the input path from
+``in_i1[3]`` (+0.002 ns at sign-off, -0.022 ns in the hand-off report on
+the kit's Liberty), whose cause, the routed repair's port reference pick,
+is not fixed; the register skew raised by one detoured clock net; global
+route's non-repeatability at 8 threads; the flops on no clock gate.

@@ -22,9 +22,8 @@ are hidden. The global-route congestion map is `doc/congestion_groute.png`.
 ## Status
 
 **Release 1.1 is run 16, commit `6b78a19`,** the block's power recovery:
-signed off at both levels in one clean `make signoff` (`SIGNOFF PASS
-mesa_bpd` and `SIGNOFF PASS mesa_bpd_eco`) and with `--release` on the base;
-the ECO's `--release` was running when this was committed, at
+signed off at both levels (`SIGNOFF PASS mesa_bpd` and `SIGNOFF PASS
+mesa_bpd_eco`, also with `--release`) from one clean `make signoff`, at
 61.8 mW on the workload against release 1.0's 78.1 mW, with every target of
 1.0 met at both levels (`runs/16_release.rst` and the release section). Run
 14 sized the register clock tree to the specification's 150 ps clock-pin
@@ -53,7 +52,10 @@ database as runs 10 and 13.
   incremental route of the whole block (run 16: two rounds, 26 min); the
   fast corner's hold margin fell from +0.080 ns in 1.0 to +0.016 ns (run 14)
   and +0.002 ns (run 16) on the input path `in_i1[3]` to
-  `u_input.word[15]_reg`, because the routed repair picks the port delays'
+  `u_input.word[15]_reg`, and the base's hand-off timing report, on the
+  kit's Liberty, reads -0.022 ns there (one failing endpoint; the ECO
+  revision meets it at 60 ps on both libraries, `doc/integration.rst`),
+  because the routed repair picks the port delays'
   reference pin before reading its extraction, about 0.1 ns late on the new
   tree, so it buffers none of the input registers (the ECO stage was fixed
   for the same cause, the routed repair was not); the 2,974 flops on no
@@ -181,10 +183,11 @@ clone of that commit:
 | Level | `make signoff` | `--release` |
 |---|---|---|
 | `mesa_bpd` (base) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
-| `mesa_bpd_eco` (ECO revision) | SIGNOFF PASS, 30 passed | running when this was committed |
+| `mesa_bpd_eco` (ECO revision) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
 
-At 8 threads the invocation built the base to GDS in 2 h 54 min, the
-ECO stage in 66 min. Each `--release` ran once the invocation's `--record`
+The invocation took 5 h 42 min at 8 threads: the base to GDS in
+2 h 54 min, the ECO stage in 66 min. The base's `--release` took 31 min and
+the ECO's 30 min. Each `--release` ran once the invocation's `--record`
 had written that level's rows of `runs/signoff.csv`, so that `record`
 compares the run with its own figures; the base's ran beside the
 invocation's checks, views and ECO stage. `signoff/pending` holds one row,
