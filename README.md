@@ -141,8 +141,9 @@ run 16's base; 1.0's ECO figures, runs 12 and 13, are in
 
 CI (`.ci/run`, empty HOME) passed at commit `085cb97` in 14 min 17 s with
 OpenROAD at 4 threads and the sign-off command at 4 jobs, on a machine shared
-with flow runs, and again from a clean clone of `0e09f36` in 15 min 34 s
-(run 14, beside the flow). It runs the vectors check, the sign-off command's lock,
+with flow runs, again from a clean clone of `0e09f36` in 15 min 34 s
+(run 14, beside the flow), and from a clean clone of `97e4c12` with an empty
+HOME in 15 min 27 s (run 16, after the release, 5 of 5 test steps). It runs the vectors check, the sign-off command's lock,
 design, bench, coverage and mutant checks, the flow through global placement,
 the early sign-off run and the floorplan check on `7_global.odb`. The early
 run's exception match on the unstitched database is a `tool:` row in
