@@ -54,8 +54,8 @@ database as runs 10 and 13.
   and +0.002 ns (run 16) on the input path `in_i1[3]` to
   `u_input.word[15]_reg`, and the base's hand-off timing report, on the
   kit's Liberty, reads -0.022 ns there (one failing endpoint; the ECO
-  revision meets it at 60 ps on both libraries, `doc/integration.rst`),
-  because the routed repair picks the port delays'
+  revision meets it at 60 ps on both libraries, `doc/integration.rst`).
+  The margin is thin because the routed repair picks the port delays'
   reference pin before reading its extraction, about 0.1 ns late on the new
   tree, so it buffers none of the input registers (the ECO stage was fixed
   for the same cause, the routed repair was not); the 2,974 flops on no
