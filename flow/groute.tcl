@@ -25,11 +25,13 @@ set slow_sinks {}
 foreach pin [concat [all_registers -clock_pins] [get_pins -quiet */CLK]] {
     if {[get_property $pin slew_max_rise] > 0.13} {
         set iterm [sta::sta_to_db_pin $pin]
-        dict lappend slow_sinks [[$iterm getNet] getName] $iterm
+        dict lappend slow_sinks [[$iterm getNet] getName] [list [get_full_name $pin] $iterm]
     }
 }
 foreach name [dict keys $slow_sinks] {
-    set sinks [lsort -unique [dict get $slow_sinks $name]]
+    # Sort the sinks by pin name. A handle holds the pin's heap address, which changes from run to
+    # run, and sorted by handle the sinks joined the new net in a different order each time.
+    set sinks [lmap sink [lsort -unique -index 0 [dict get $slow_sinks $name]] {lindex $sink 1}]
     set x 0
     set y 0
     foreach iterm $sinks {
