@@ -3,9 +3,15 @@
 source [file join [file dirname [info script]] setup.tcl]
 stage_begin repair
 set ::clock_tree_built 1
-load_checkpoint $flow_dir/13_route.odb
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
+
+# Load the routed block. Its constraints are read once its extraction is in (below).
+read_libraries
+read_db $flow_dir/13_route.odb
+set_parasitics
 set_routing_layers -signal $signal_layers -clock Metal4-Metal5
+foreach cell $dont_use_cells {
+    set_dont_use [get_lib_cells */$cell]
+}
 set block [ord::get_db_block]
 
 # Extract a routed database in a session of its own, since the extractor rewrites the wires that it reads,
@@ -52,7 +58,20 @@ proc report_state {label} {
     return [list [regexp -all {VIOLATED} $text] [sta::worst_slack -max]]
 }
 
+# Extract, then read the constraints over the extraction. The SDC references the port delays to the
+# register clock pin nearest the mean clock arrival and picks that pin when it is read, as the sign-off
+# command does after its own extraction. Read before it, on run 16 the pin came from placement
+# estimates, the repair saw in_i1[3]'s fast hold with margin and added no buffer, and sign-off read
+# +0.002 ns there. The tree is built, so the pin stays valid for both rounds.
 extract $flow_dir/13_route.odb 13_route
+read_constraints $sdc_func
+flow_mode
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
+set picked [array get ::clock_arrival::chosen clk_core,*]
+if {[llength $picked] != 2} {
+    fail "the constraints picked [expr {[llength $picked] / 2}] reference pins for clk_core's port delays, not one"
+}
+puts "repair: port delays referenced to [lindex [split [lindex $picked 0] ,] 1]"
 report_state "routed"
 
 # Narrow every pin keep-out from 40 to 20 um, since the routes to the pins are in place. The repair's
