@@ -27,7 +27,7 @@ SDC_FILES := constraints/mesa_bpd_func.sdc constraints/mesa_bpd_shift.sdc
 FLOW_COMMON := flow/setup.tcl constraints/mesa_bpd_func.sdc
 RUN_OPENROAD = $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(FLOW_DIR)/logs/$(1).log
 
-.PHONY: synth floorplan macros pins scan pdn global-place place stitch tree cts groute route repair antenna final gds report check-floorplan check-floorplan-global early flow clean-flow
+.PHONY: synth floorplan macros pins scan pdn global-place place stitch spares tree cts groute route repair antenna final gds report check-floorplan check-floorplan-global early flow clean-flow
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 macros: $(FLOW_DIR)/3_macros.odb
@@ -37,6 +37,7 @@ pdn: $(FLOW_DIR)/6_pdn.odb
 global-place: $(FLOW_DIR)/7_global.odb
 place: $(FLOW_DIR)/8_place.odb
 stitch: $(FLOW_DIR)/9_stitch.odb
+spares: $(FLOW_DIR)/9_spares.odb
 tree: $(FLOW_DIR)/10_tree.odb
 cts: $(FLOW_DIR)/11_cts.odb
 groute: $(FLOW_DIR)/12_groute.odb
@@ -80,7 +81,17 @@ $(eval $(call openroad_stage,6_pdn,5_scan.odb,pdn))
 $(eval $(call openroad_stage,7_global,6_pdn.odb,global_place))
 $(eval $(call openroad_stage,8_place,7_global.odb,place))
 $(eval $(call openroad_stage,9_stitch,8_place.odb,stitch))
-$(eval $(call openroad_stage,10_tree,9_stitch.odb,tree))
+$(eval $(call openroad_stage,9_spares,9_stitch.odb,spares,$(FLOW_DIR)/reports/9_congestion.csv))
+$(eval $(call openroad_stage,10_tree,9_spares.odb,tree))
+
+# Congestion map of the stitched placement, which places the spare clusters
+$(FLOW_DIR)/9_congestion.stamp: $(FLOW_DIR)/9_stitch.odb FORCE
+	@scripts/stage_hash.sh $@ flow/congestion.tcl $(FLOW_COMMON) $(FLOW_DIR)/9_stitch.odb
+
+$(FLOW_DIR)/reports/9_congestion.csv: $(FLOW_DIR)/9_congestion.stamp
+	$(call RUN_OPENROAD,9_congestion) flow/congestion.tcl
+
+$(FLOW_DIR)/9_spares.stamp: $(FLOW_DIR)/reports/9_congestion.csv
 $(eval $(call openroad_stage,11_cts,10_tree.odb,cts))
 $(eval $(call openroad_stage,12_groute,11_cts.odb,groute))
 $(eval $(call openroad_stage,13_route,12_groute.odb,droute))
@@ -113,6 +124,23 @@ check-floorplan-global: $(FLOW_DIR)/7_global.odb
 
 check-final: $(FLOW_DIR)/14_final.odb
 	FLOORPLAN_ODB=$(FLOW_DIR)/14_final.odb $(call RUN_OPENROAD,check_final) scripts/check_floorplan.tcl
+	$(MAKE) check-spare-faults
+
+# The spare check must fail on the final database with one planted fault of each kind
+.PHONY: check-spare-faults
+check-spare-faults:
+	@test -s $(FLOW_DIR)/14_final.odb || { echo "check-spare-faults: no $(FLOW_DIR)/14_final.odb"; exit 1; }
+	FAULT_SOURCE=$(FLOW_DIR)/14_final.odb FAULT_ODB=$(FLOW_DIR)/faults/14_final.odb \
+		$(call RUN_OPENROAD,spare_faults) scripts/spare_faults.tcl
+	@FLOORPLAN_ODB=$(FLOW_DIR)/faults/14_final.odb $(call RUN_OPENROAD,check_spare_faults) scripts/check_floorplan.tcl \
+		> $(FLOW_DIR)/logs/check_spare_faults.out 2>&1; status=$$?; \
+		failed=$$(grep -c -E "FAIL  (spare count|every spare held|every spare gate|every spare input|every spare output|every flop within)" \
+			$(FLOW_DIR)/logs/check_spare_faults.out); \
+		grep -E "FAIL" $(FLOW_DIR)/logs/check_spare_faults.out; \
+		if [ $$status -ne 1 ] || [ "$$failed" -ne 6 ]; then \
+			echo "check-spare-faults: the check found $$failed of 6 planted faults (exit $$status)"; exit 1; \
+		fi; \
+		echo "check-spare-faults: the check failed on all 6 planted faults, as it must"
 
 # Clock tree and SRAM hold figures, one session per corner because several loaded corners mix them
 DB ?= $(FLOW_DIR)/11_cts.odb

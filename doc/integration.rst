@@ -271,26 +271,69 @@ delay to every arc (about 0.2 ns on the ``clk_core`` tree path at the slow
 corner). ``scan_en`` and ``scan_mode`` have no arcs in the models, since the
 functional mode holds them low.
 
-The timing reports use the kit's Liberty, which is slower than the copy that
-the sign-off command times with, so their slack differs from sign-off's. On
-run 10's base they read +0.117 ns of setup (functional, slow) where sign-off
-read +0.293 ns, and +0.046 ns of hold (functional, fast) where sign-off read
-+0.080 ns. Every mode and corner met. Those views took 531 s at 8 threads.
-On run 12's ECO revision they read +0.121 ns of setup (functional, slow)
-and +0.041 ns of hold at 60 ps (functional, fast), against +0.354 and
-+0.073 ns at sign-off, and took 504 s. Run 13, the release, rebuilt both revisions
-from one ``make signoff`` with the same databases and the same report
-figures.
+The flow's stages and the hand-off views time with the kit's standard-cell
+Liberty (revision 0.1.4). The sign-off command reads its own copy of the IHP
+standard-cell Liberty from the installed OpenROAD flow scripts (revision
+0.1.3). Both read the kit's SRAM views. For the cells of this block the two
+standard-cell files have the same delay, transition and constraint tables.
+They differ in input capacitance: the kit's file gives 392 input pins a
+capacitance range (about -13% to +12% around the nominal value), and OpenSTA
+times early paths at the low end and late paths at the high end. The copy
+gives every range as the nominal value. The kit's Liberty is therefore more
+pessimistic than sign-off for both setup and hold, not faster or slower
+throughout. If you time the block with the kit's Liberty, expect a little
+less slack than sign-off in every mode and corner.
+
+The views' SPEF files are the sign-off command's own extraction of the final
+database, copied unchanged, with capacitance scaled to 0.88 at the fast
+corner, 1.0 at typical and 1.12 at slow. The flow's routed repair and the ECO
+stage extract their own databases with the same rules, cut resistances and
+scaling. Each timing report reads the mode's SDC after its parasitics, so
+the port delays' reference pin is the one that the sign-off command picks
+for that corner. The SDC that the views write out is read with all three
+corners loaded and names one reference pin for every corner.
+
+On run 10's base the reports read +0.117 ns of setup (functional, slow)
+where sign-off read +0.293 ns, and +0.046 ns of hold (functional, fast) where
+sign-off read +0.080 ns. Every mode and corner met. Those views took 531 s
+at 8 threads. On run 12's ECO revision they read +0.121 ns of setup
+(functional, slow) and +0.041 ns of hold at 60 ps (functional, fast),
+against +0.354 and +0.073 ns at sign-off, and took 504 s. Run 13, the
+release, rebuilt both revisions from one ``make signoff`` with the same
+databases and the same report figures.
 
 On release 1.1's base (run 16) the reports read +0.132 ns of setup
 (functional, slow) where sign-off read +0.257 ns, and one failing hold
 endpoint: -0.022 ns (functional, fast) from the input ``in_i1[3]`` to
 ``u_input.word[15]_reg``, where sign-off read +0.002 ns on the same path
-with the same reference pin for the port delays. Every other mode and
-corner met. A chip that times the base on the kit's Liberty sees that miss
+with the same reference pin for the port delays. Re-timed with the same
+netlist, parasitics and reference pin, the path reads -0.0220 ns on the
+kit's Liberty and +0.0024 ns on the sign-off copy, so the capacitance ranges
+account for the whole difference. Every other mode and corner met. A chip that times the base on the kit's Liberty sees that miss
 at the block's input budget; the ECO revision of 1.1 meets hold at 60 ps on
 both (+0.034 ns on the kit's Liberty, +0.057 ns at sign-off). The base's views
 took 798 s and the ECO's 609 s at 8 threads.
+
+Spare cells
+-----------
+
+The block carries clusters of spare cells for metal-only changes after the
+base layers are committed (Mesa-BPD plan, section Spare cells). Each cluster
+holds a scan flip-flop with reset, an inverter, a buffer, a NAND, a NOR, an
+AND-OR-invert, an OR-AND-invert, an XNOR and a 2:1 mux, with their inputs on
+tie cells of their own and their outputs open. In run 17a there are 82
+clusters (1,066 cells with the ties, 14,283 µm²), and every flip-flop lies
+within 200 µm of route length from one. Their instances are named
+``spare_N_KIND`` in the netlist, the DEF and the GDS.
+
+You see them in three places. The netlist holds 82 flip-flops that no RTL
+register matches and that drive nothing. Each is a leaf of the ``clk_core``
+tree, so it adds one clock pin's load to the tree that the Liberty views
+already include. No spare is on a scan chain, so the chains and their lengths
+are as the Scan section gives them. A later revision that uses spares keeps
+the outline, the pins, the grid and every cell's place, and changes only the
+signal wiring on Metal1 to Metal5, so the abstract and the chip's floorplan
+stay valid.
 
 Revisions
 ---------

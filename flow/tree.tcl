@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 stage_begin tree
-load_checkpoint $flow_dir/9_stitch.odb
+load_checkpoint $flow_dir/9_spares.odb
 estimate_parasitics -placement
 set block [ord::get_db_block]
 

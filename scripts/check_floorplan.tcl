@@ -15,10 +15,11 @@ puts "check_floorplan: $odb"
 # after stitching (runs 06 and 07), so the earlier bands are the final one moved down by that growth
 # and rounded to the nearest half point.
 set stages {
-    7_global {band {43.5 48.0} legal 0 stitched 0}
-    8_place  {band {46.5 51.0} legal 1 stitched 0}
-    9_stitch {band {46.5 51.0} legal 1 stitched 1}
-    14_final {band {50.0 54.0} legal 1 stitched 1}
+    7_global {band {43.5 48.0} legal 0 stitched 0 spares 0}
+    8_place  {band {46.5 51.0} legal 1 stitched 0 spares 0}
+    9_stitch {band {46.5 51.0} legal 1 stitched 1 spares 0}
+    9_spares {band {46.5 51.0} legal 1 stitched 1 spares 1}
+    14_final {band {50.0 54.0} legal 1 stitched 1 spares 1}
 }
 if {![dict exists $stages $stage]} {
     puts "check_floorplan: no targets for checkpoint $stage ([join [dict keys $stages] {, }])"
@@ -35,6 +36,7 @@ if {[llength $band] != 2 || ![string is double -strict [lindex $band 0]] || ![st
 }
 set legal [dict get $stages $stage legal]
 set stitched [dict get $stages $stage stitched]
+set with_spares [dict get $stages $stage spares]
 
 set block [ord::get_db_block]
 set failures 0
@@ -315,6 +317,7 @@ set loose_enables {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$master isSequential] || [string match sg13g2_*lgcp* [$master getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     if {![string match sg13g2_sdf* [$master getName]]} {
         lappend plain_flops [plain [$inst getName]]
         continue
@@ -373,6 +376,160 @@ if {!$stitched} {
     set core_lengths [lrange $lengths 0 6]
     result [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1}] \
         "clk_core chains balanced ([tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] flops)"
+}
+
+# Spare clusters: the mix, held and untouchable, inputs tied, outputs open, and in reach of every flop
+if {$with_spares} {
+    set mix {
+        flop sg13g2_sdfrbpq_1 inv sg13g2_inv_2 buf sg13g2_buf_2 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1
+        aoi21 sg13g2_a21oi_1 oai21 sg13g2_o21ai_1 xnor2 sg13g2_xnor2_1 mux2 sg13g2_mux2_1
+        tie_high sg13g2_tiehi tie_low_0 sg13g2_tielo tie_low_1 sg13g2_tielo tie_low_2 sg13g2_tielo
+    }
+    set reach 200.0
+    set clusters {}
+    set misplaced {}
+    set spare_area 0.0
+    set base_area 0.0
+    set base_count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$inst getName]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {![regexp {^spare_(\d+)_(.+)$} $name -> cluster kind]} {
+            set base_area [expr {$base_area + $area}]
+            incr base_count
+            continue
+        }
+        set spare_area [expr {$spare_area + $area}]
+        if {![dict exists $mix $kind] || [dict get $mix $kind] ne [$master getName]} {
+            lappend misplaced "$name ([$master getName])"
+            continue
+        }
+        dict set clusters $cluster $kind $inst
+    }
+    result [expr {[llength $misplaced] == 0}] "every spare of a kind and master in the mix ([llength $misplaced] not) [lrange $misplaced 0 3]"
+
+    # Count by master over whole clusters
+    set whole 0
+    set by_master {}
+    dict for {cluster members} $clusters {
+        if {[dict size $members] == [dict size $mix]} {
+            incr whole
+        }
+        dict for {kind inst} $members {
+            dict incr by_master [[$inst getMaster] getName]
+        }
+    }
+    set clusters_count [dict size $clusters]
+    set counts_ok [expr {$clusters_count > 0 && $whole == $clusters_count}]
+    set expected {}
+    foreach {kind master} $mix {
+        dict incr expected $master $clusters_count
+    }
+    foreach master [lsort -unique [concat [dict keys $expected] [dict keys $by_master]]] {
+        set have [expr {[dict exists $by_master $master] ? [dict get $by_master $master] : 0}]
+        set want [expr {[dict exists $expected $master] ? [dict get $expected $master] : 0}]
+        if {$have != $want} {
+            set counts_ok 0
+            puts "        $master: $have spares, $want planned"
+        }
+    }
+    result $counts_ok "spare count by master: $clusters_count clusters, $whole with the whole mix of [dict size $mix] cells"
+    set gates [expr {$clusters_count * ([dict size $mix] - 4)}]
+    set share [expr {$base_count ? 100.0 * $gates / $base_count : 0.0}]
+    set area_share [expr {$base_area > 0 ? 100.0 * $spare_area / $base_area : 0.0}]
+    result [expr {$share >= 0.8 && $share <= 1.3}] [format "spare gates and flops %.2f%% of %d instances (0.8 to 1.3%%)" $share $base_count]
+    result [expr {$area_share <= 1.5}] [format "spare area %.0f um2, %.2f%% of the cell area (at most 1.5%%)" $spare_area $area_share]
+
+    # Held in place, gates and ties dont_touch, inputs tied by their own cluster, outputs open
+    set loose {}
+    set touchable {}
+    set untied {}
+    set driven {}
+    set unclocked {}
+    dict for {cluster members} $clusters {
+        dict for {kind inst} $members {
+            set name [$inst getName]
+            if {[$inst getPlacementStatus] ni {LOCKED FIRM FIXED}} {
+                lappend loose $name
+            }
+            set sequential [[$inst getMaster] isSequential]
+            if {!$sequential && ![$inst isDoNotTouch]} {
+                lappend touchable $name
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                set pin [[$iterm getMTerm] getName]
+                if {[$iterm isOutputSignal]} {
+                    if {[string match tie_* $kind]} continue
+                    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                        lappend driven $name/$pin
+                    }
+                    continue
+                }
+                if {![$iterm isInputSignal]} continue
+                if {$pin eq "CLK"} {
+                    if {$net eq "NULL" || ([$net getSigType] ne "CLOCK" && [$net getName] ne "clk_core")} {
+                        lappend unclocked $name/$pin
+                    }
+                    continue
+                }
+                set want [expr {$pin eq "RESET_B" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+                set tie ""
+                if {$net ne "NULL"} {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal]} {
+                            set tie [$other getInst]
+                        }
+                    }
+                }
+                if {$tie eq "" || [[$tie getMaster] getName] ne $want || ![string match spare_${cluster}_tie_* [$tie getName]]} {
+                    lappend untied $name/$pin
+                }
+            }
+        }
+    }
+    result [expr {[llength $loose] == 0}] "every spare held in place ([llength $loose] not) [lrange $loose 0 3]"
+    result [expr {[llength $touchable] == 0}] "every spare gate and tie cell dont_touch ([llength $touchable] not) [lrange $touchable 0 3]"
+    result [expr {[llength $untied] == 0}] "every spare input tied by its cluster, reset high, the rest low ([llength $untied] not) [lrange $untied 0 3]"
+    result [expr {[llength $driven] == 0}] "every spare output open ([llength $driven] connected) [lrange $driven 0 3]"
+    result [expr {[llength $unclocked] == 0}] "every spare flop on clk_core or its tree ([llength $unclocked] not) [lrange $unclocked 0 3]"
+
+    # Reach from every flop of the design to the nearest cluster centre, route length
+    set centers {}
+    dict for {cluster members} $clusters {
+        set sum_x 0.0
+        set sum_y 0.0
+        dict for {kind inst} $members {
+            set box [$inst getBBox]
+            set sum_x [expr {$sum_x + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+            set sum_y [expr {$sum_y + [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+        }
+        lappend centers [list [expr {$sum_x / [dict size $members]}] [expr {$sum_y / [dict size $members]}]]
+    }
+    set farthest 0.0
+    set farthest_flop none
+    set reached 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [string match sg13g2_*lgcp* [$master getName]]} continue
+        if {[string match spare_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set nearest 1e9
+        foreach center $centers {
+            set nearest [expr {min($nearest, abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y))}]
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_flop [plain [$inst getName]]
+        }
+        incr reached
+    }
+    result [expr {[llength $centers] > 0 && $reached > 0 && $farthest <= $reach}] \
+        [format "every flop within %.0f um of a spare cluster (%d flops, farthest %.1f um, %s)" $reach $reached $farthest $farthest_flop]
 }
 
 if {$failures} {

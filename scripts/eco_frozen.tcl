@@ -86,6 +86,37 @@ dict for {name state} $cells_after {
     }
 }
 
+# Compare every spare cell: master, place, hold, dont_touch and the net on each pin
+proc spare_cells {block} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            lappend pins [[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "open" : [$net getName]}]
+        }
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+            [$inst getPlacementStatus] [$inst isDoNotTouch] [lsort $pins]]
+    }
+    return $cells
+}
+set spares_before [spare_cells $base]
+set spares_after [spare_cells $eco]
+dict for {name state} $spares_before {
+    if {![dict exists $spares_after $name]} {
+        differs "spare $name is missing"
+    } elseif {[dict get $spares_after $name] ne $state} {
+        differs "spare $name changed from {$state} to {[dict get $spares_after $name]}"
+    }
+}
+dict for {name state} $spares_after {
+    if {![dict exists $spares_before $name]} {
+        differs "spare $name is new"
+    }
+}
+puts "eco frozen: compared [dict size $spares_before] spare cells"
+
 # An empty list means that the database lost its sequential flags, and nothing was compared
 if {$macros == 0 || $flops == 0} {
     puts "eco frozen: FAIL, the base has $macros macros and $flops sequential cells to compare"
