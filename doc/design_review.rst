@@ -314,3 +314,141 @@ Review of release 1.0
        against 0.670 ns); the release of run 16, where the ECO revision signs
        off with no pin over 0.6 ns (worst 0.538 ns, a data pin) and no clock
        pin is among the base's pins over 0.6 ns.
+
+Spare cell review
+-----------------
+
+The plan's section on spare cells was reviewed from the requirements and that
+section alone, with the cluster report, the flip-flop places and the
+congestion map of run 17a, by working fixes through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 33
+     - A spare gate drives about 200 µm of new wire (0.04 pF) to a load at
+       the edge of its reach. At the slow corner the ``o21ai_1`` then
+       reaches 0.64 ns of transition, over the ECO revision's 0.6 ns; the
+       ``nand2_1``, ``nor2_1`` and ``xnor2_1`` stay at 0.41 to 0.56 ns.
+     - medium
+     - The plan states the reach as a placement rule and the drive limits,
+       and sends a long net through the cluster's ``buf_2``. The mix keeps
+       its single-drive gates: open as a weakness of the mix.
+     - The reviewer's estimate from the kit's slow Liberty; the sign-off of
+       any metal-only change.
+   * - 34
+     - A used spare flip-flop keeps its reset tied high, so it is unknown
+       after reset, and no spare sits on ``clk_tref`` or behind a clock gate.
+     - high
+     - The plan requires a used flop's ``RESET_B`` to move to the
+       ``clk_core`` reset net, names the mux as the load enable in a gated
+       branch, and puts ``clk_tref`` fixes out of the spares' scope.
+     - The four-state check of the change; ``make check-final`` holds every
+       unused spare's reset on its cluster's high tie (run 17a).
+   * - 35
+     - The section let a metal-only change alter Metal5 and Via4, where the
+       grid has its straps over the SRAMs, and named neither the Metal1 rails
+       nor the TopMetal1 stacks.
+     - high
+     - The plan lists the frozen shapes and requires routing, extraction,
+       DRC, LVS and antenna checks of the change as for the base.
+     - The plan; a change's sign-off with ``[frozen]`` ``base_layers``.
+   * - 36
+     - A used spare flip-flop is outside the scan chains, and the section
+       gave no figure for the coverage that costs.
+     - low
+     - The plan counts each used spare flip-flop as one unscanned flop unless
+       the change stitches it into a chain.
+     - The plan (decision); the chain check of ``make check-final`` holds
+       the chains without spares.
+   * - 37
+     - A fix that needs a 4-bit register finds the nearest four spare
+       flip-flops up to 460 µm apart for the pairing unit and 700 µm for the
+       input unit, since each cluster holds one.
+     - low
+     - The plan states the fix size that a cluster covers and the spread of
+       four flops by unit. The mix is not changed.
+     - The reviewer's figures on run 17a's clusters.
+   * - 38
+     - Spare flip-flops have no counterpart in the RTL or the synthesized
+       netlist, and their tied inputs might read as unconstrained endpoints.
+     - medium
+     - None needed: the sign-off command's ``equiv``, ``rtl`` and
+       ``structure`` pass with 82 spare clusters added to release 1.1's
+       final netlist, and the spare stage's constraint check passes.
+     - ``signoff run`` with ``--only equiv,rtl,structure`` on run 16's final
+       database with the spares added (6, 6 and 6 items passed); the
+       ``9_spares`` stage of run 17a.
+   * - 39
+     - Nothing showed that the spares survive the stages after them.
+     - medium
+     - ``make check-final`` counts the spares by master and holds their
+       place, ``dont_touch``, tied inputs, open outputs and reach;
+       ``make check-spare-faults`` plants six faults and requires the check
+       to find all six. The ECO's frozen check compares every spare with
+       the base.
+     - Run 17a's final database (every spare target met); the planted
+       faults (six failures found).
+
+Review of release 1.1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 40
+     - The base's hand-off timing report on the kit's Liberty fails hold by
+       -0.022 ns from ``in_i1[3]`` to ``u_input.word[15]_reg`` (functional,
+       fast), where sign-off reads +0.002 ns. The routed repair read the
+       SDC before its extraction, so the port delays' reference pin came
+       from placement estimates and the repair saw the path with margin.
+       The two readings differ because the kit's Liberty gives input pins a
+       capacitance range that the sign-off command's copy lacks: with the
+       same netlist, parasitics and reference pin the copy reads +0.0024 ns
+       and the kit's file -0.0220 ns.
+     - high
+     - The routed repair reads its constraints after the extraction and
+       prints the pin (closing row 31). doc/integration.rst states which
+       Liberty and parasitics each tool reads.
+     - Run 17a's routed repair: hold -0.035 ns on the routed block with the
+       pin picked on the extraction, +0.050 ns after repair; the re-timing
+       of run 16's path on both Liberty sets.
+   * - 41
+     - Register skew at the slow corner is 0.835 ns on the sign-off
+       command's ``clocks`` check and 0.876 ns on the project's clock
+       report. One register tree net, ``clknet_7_56_0_clk_core_regs``, was
+       routed 0.7 mm around the bank 2 and ring 0 macro column, because the
+       tree builder put its driver south of the column and its leaves north
+       of it, and the column blocks Metal1 to Metal4, the clock's only
+       vertical layer. Most of the rest was spread between leaf buffers of
+       one branch above the leaf stage.
+     - medium
+     - The tree stage balances the register tree after the builder: a leaf
+       buffer for clock pins on upper nets, the slow-edge buffers put in on
+       the tree's estimate, and a top-down pass that delays early branches
+       or steps buffers down. The detour's cause is not fixed.
+     - The tree trials on run 16's stitched placement (global-route skew
+       0.354 ns against 0.706 ns); run 17b on run 17a's spares.
+   * - 42
+     - Global route does not repeat between two builds of one commit at 8
+       threads. The stage sorted the slow clock pins of a net by their
+       database handles, which carry heap addresses that change from run to
+       run, so the new clock nets took their pins in a different order.
+     - medium
+     - The pins are sorted by name, here and in the tree stage's balancing
+       pass.
+     - Every stage of release 1.1 re-run at 8 threads from run 16's inputs:
+       synthesis to clock tree byte-equal, global route different from run
+       to run; with the fix two runs of the stage byte-equal.

@@ -586,19 +586,170 @@ and take write margin, of which 0.6 ns is left. In run 10 the routed lead is
 write setup +1.014 ns and SRAM input hold at 60 ps +0.039 ns, so the longer
 lead is within what both paths need.
 
-The register skew of 0.73 ns at the slow corner (10% of the period, run 14's
-clock report; 0.56 ns in run 10 with the larger buffers) is not between
-branches. The leaves behind clock gates and the free leaves have mean
-arrivals 39 ps apart (2.365 and 2.404 ns), and the four quarters of the core
-width have means within 180 ps of each other (2.318 to 2.498 ns). It is the
-spread of the leaves within each branch, 0.68 ns behind the gates and 0.67 ns
-on the free leaves, that the worst paths pay for. Balancing it would take a
-tree of its own at the last levels, which this revision does not have.
+Two figures name the register skew. The sign-off command's ``clocks``
+check gives the skew of the register clock pins at the slow corner on its
+own extraction (0.835 ns in run 16). The project's clock report
+(``make clock-final``) gives the latest rising arrival at a register clock
+pin minus the earliest, with the SDC's derates, on the same parasitics
+(0.876 ns in run 16). Both are 11 to 12% of the period.
+
+On run 16 the spread was not between branches and hardly within a leaf net
+(17 ps). It lay in the tree above the leaf buffers: leaf-buffer inputs of one
+branch arrived up to 0.55 ns apart on placement estimates. The builder's
+latency balancing misjudged the gated branches by up to 0.27 ns, 78 clock
+pins hung on upper tree nets without a leaf buffer and arrived about 0.2 ns
+early, and the buffers that global routing put ahead of slow clock pins
+added 0.15 to 0.2 ns to three branches after the tree was balanced.
+
+The tree stage therefore balances the register tree itself after the
+builder. It gives the pins on upper nets a ``buf_4`` of their own, puts in
+the slow-edge buffers on its own estimate, and then walks the tree from the
+port. Every branch whose latest clock pin arrives at least 40 ps before the
+tree's latest gets a delay cell (``dlygate4sd3_1`` to ``buf_1``, by the delay
+needed) ahead of its highest cell where the whole branch is early, or a
+buffer one size smaller where less than a cell is needed. A buffer that
+drives more than 250 µm keeps its size, because such nets often route around
+a macro column and a ``buf_4`` on one gave a 0.54 ns edge. The pass times
+the tree again after each round and stops when no branch moves. On run 16's
+stitched placement it took the skew at the slow corner from 0.706 to
+0.354 ns on global-route parasitics, with 2,165 clock cells against 1,995 and
+the worst clock-pin slew at 92 ps (typical).
+
+One register tree net of run 16 (``clknet_7_56_0_clk_core_regs``) ran
+0.7 mm around the bank 2 and ring 0 column: the builder put its driver
+south of the column and its leaves north of it, and the SRAMs block Metal1
+to Metal4, the only vertical layer of the clock's Metal4 and Metal5. Such
+nets gain 0.15 to 0.18 ns in routing and are not yet kept from forming.
 
 Scan is full scan with ``sg13g2_sdfrbpq_1``: seven chains on ``clk_core`` and
 one on ``clk_tref``, stitched by location after global placement, so that no
 chain crosses a clock domain and none ends on a synchronizer's first stage.
 In the shift mode ``scan_mode`` bypasses the reset synchronizers.
+
+Spare cells
+-----------
+
+The base carries clusters of spare cells, so that a functional fault found
+after the base layers are committed can be mended by a metal-only change.
+Each cluster holds one cell of every kind below, tied off and left
+unconnected at its outputs:
+
+==================  ====================  =====  ===========
+Kind                Master                Count  Area (µm²)
+==================  ====================  =====  ===========
+Flip-flop           ``sg13g2_sdfrbpq_1``  1      63.50
+Inverter            ``sg13g2_inv_2``      1      7.26
+Buffer              ``sg13g2_buf_2``      1      9.07
+NAND                ``sg13g2_nand2_1``    1      7.26
+NOR                 ``sg13g2_nor2_1``     1      7.26
+AND-OR-invert       ``sg13g2_a21oi_1``    1      9.07
+OR-AND-invert       ``sg13g2_o21ai_1``    1      9.07
+XNOR                ``sg13g2_xnor2_1``    1      14.52
+2:1 mux             ``sg13g2_mux2_1``     1      18.14
+Tie high            ``sg13g2_tiehi``      1      7.26
+Tie low             ``sg13g2_tielo``      3      21.77
+Cluster                                   13     174.18
+==================  ====================  =====  ===========
+
+The flip-flop is the block's own scan flop with reset. Its ``RESET_B`` is
+tied high, and ``D``, ``SCD`` and ``SCE`` are tied low. Every gate input is
+tied low. A tie cell drives at most eight pins, the SDC's fanout limit, so a
+cluster needs one high and three low tie cells for its 20 low inputs.
+
+The number of clusters follows from the placement. On the stitched placement
+of run 17a the rule below gave 82 clusters: 738 spare gates and flip-flops
+(1.06% of the 69,370 other instances of the final database), 1,066 cells
+with the ties, and 14,283 µm² (1.16% of the cell area). That adds 0.38
+points of utilization, measured like the band over the core. The final check
+holds the spare gates and flip-flops to 0.8 to 1.3% of the instances and
+their area with the ties to at most 1.5% of the cell area.
+
+A cluster covers a fix of one flip-flop and a few gates. Gates that the mix
+lacks are built from it: an XOR from the XNOR and the inverter, an AND from
+the mux with one data input left on the low tie (or a NAND and the
+inverter), an OR from the mux with the other data input moved to the high
+tie (or a NOR and the inverter). A NAND, NOR or XNOR with one input tied
+also inverts. A wider register takes its flip-flops from neighbouring
+clusters: in run 17a the four spare flip-flops nearest a unit's centroid lie
+within 184 µm of each other for the pilot read logic, and up to 460 µm for
+the pairing unit and 700 µm for the input unit.
+
+Placement
+    The stage ``9_spares`` places the clusters after scan stitching and
+    before the clock tree. It reads a congestion map from a global route of
+    the stitched placement (stage ``9_congestion``), with the routing stage's
+    layer adjustments. Candidate centres lie on a 20 µm grid, at least
+    22 µm east and west and 9 µm north and south of every macro keep-out,
+    where the cells fill at most 70% of the 50 µm window around them. Each
+    candidate is rated by the mean routing usage of that window.
+
+    The clusters are then picked greedily. Each new cluster is the candidate
+    that reaches the most flip-flops not yet reached, within 190 µm of
+    route length (the x distance plus the y distance). Candidates up to the
+    90th percentile of usage are taken first. Flip-flops that none of them
+    reaches take candidates from the next band (95th, 97th, 99th
+    percentile, then any), so a cluster sits in a denser window only where
+    no clearer one reaches. In run 17a, 76 clusters came from the first band.
+    The other six lie in the pilot channel, the only place within reach of
+    its 262 read registers, at the 95th to 99th percentile.
+
+    The cells of a cluster are laid out in rows about 24 µm wide around the
+    centre and legalized with the design. The stage fails if any flip-flop
+    ends more than 200 µm from the nearest cluster centre (the mean of its
+    cells' centres). In run 17a the farthest was 193.9 µm and the mean
+    99.9 µm.
+
+    The reach is a placement rule, not a drive rule. At the slow corner about
+    200 µm of new wire (0.04 pF) gives 0.41 ns of transition from the
+    ``nand2_1``, 0.54 ns from the ``nor2_1`` and 0.56 ns from the
+    ``xnor2_1``, within the ECO revision's 0.6 ns, but 0.64 ns from the
+    ``o21ai_1``. A longer or heavier net takes the cluster's ``buf_2``, and
+    the change's own sign-off judges the result.
+
+Protection
+    The spare gates and tie cells are ``dont_touch``, and the tie nets too,
+    so that no repair stage removes, resizes or buffers them. Every spare
+    cell is ``LOCKED`` in place, which the legalizer of every later stage
+    respects. The flip-flops stay free of ``dont_touch``, because the tree
+    builder would skip a ``dont_touch`` sink. Their ``CLK`` is on
+    ``clk_core`` before the tree stage, so they become leaves of the
+    register tree, and a later metal-only change leaves the tree as built.
+    The ECO revision's stage bars every sequential master from its repair
+    and its own check holds every flip-flop's master and place.
+
+Clock and reset
+    Every spare flip-flop is a leaf of the free ``clk_core`` tree. A fix in a
+    gated branch takes the cluster's mux as its load enable, and a fix in the
+    ``clk_tref`` domain (the station time counter, 65 flip-flops) has no
+    spare and needs a new mask set. A spare flip-flop that a change puts to
+    use must have its ``RESET_B`` moved from the tie to the reset net of the
+    ``clk_core`` domain, because the four-state check allows no unknown
+    control output after reset.
+
+Scan
+    The spare flip-flops are not on the scan chains. A spare in a chain would
+    drive the next flop's scan input, so a metal-only change that uses it
+    would have to rewire the chain as well, in the densest wiring near the
+    chain's neighbours. Left out, a spare needs only its own ``D``, ``Q`` and
+    reset, and the seven ``clk_core`` chains keep their balance (1,277 to
+    1,278 flops) and the ``clk_tref`` chain its 65 flops. A spare flip-flop
+    that a change puts to use is therefore not scan-tested unless that
+    change also stitches it into a chain, and each such flop is one more
+    unscanned flop for the change's test coverage.
+
+Using a spare
+    A metal-only change may alter the signal wiring on Metal1 to Metal5 and
+    Via1 to Via4. The active, poly and contact layers stay as committed, and
+    with them every cell, filler and decoupling cell in its place, the
+    cells' own Metal1, the Metal1 rails, the Metal5 straps over the SRAMs,
+    the TopMetal1 straps with their via stacks, and the pins. To use a gate,
+    cut its inputs from the tie net and wire them and the output to the
+    functional nets. The tie cell keeps driving the inputs that stay unused.
+    A flip-flop is used the same way, with its reset moved to the reset net
+    and ``SCE`` left low. The change is routed, extracted and checked for
+    DRC, LVS and antennas like the base. Its sign-off configuration holds
+    the base layers frozen (``[frozen]`` with ``base_layers``) and names the
+    spares that changed.
 
 ECO revision
 ------------
