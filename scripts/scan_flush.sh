@@ -35,9 +35,10 @@ while read -r word chain _ clock _ length _; do
 done < "$chain_list"
 [[ $chains -eq 8 ]] || give_up "$chains chains in $chain_list, 8 expected"
 
-# Compare the chains with the scan flops of the netlist
-flops=$(grep -cE "^ *sg13g2_sdf[a-z]+_[0-9]+ " "$netlist" || true)
-echo "scan_flush: $total flops on chains, $flops scan flops in $netlist"
+# Compare the chains with the scan flops of the netlist. The spare flops stay off the chains.
+flops=$(grep -E "^ *sg13g2_sdf[a-z]+_[0-9]+ " "$netlist" | grep -cvE "^ *sg13g2_sdf[a-z]+_[0-9]+ spare_" || true)
+spares=$(grep -cE "^ *sg13g2_sdf[a-z]+_[0-9]+ spare_" "$netlist" || true)
+echo "scan_flush: $total flops on chains, $flops scan flops in $netlist besides $spares spare flops"
 [[ $total -eq $flops ]] || give_up "the chains do not hold every scan flop"
 
 # Copy the netlist with its module renamed, and wrap it with bus ports.
