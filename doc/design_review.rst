@@ -440,7 +440,9 @@ Review of release 1.1
        the tree's estimate, and a top-down pass that delays early branches
        or steps buffers down. The detour's cause is not fixed.
      - The tree trials on run 16's stitched placement (global-route skew
-       0.354 ns against 0.706 ns); run 17b on run 17a's spares.
+       0.354 ns against 0.706 ns); run 17b on run 17a's spares, routed:
+       0.737 ns against run 17a's 0.771 ns on the flow's extraction. The
+       0.5 ns aim is not met: open.
    * - 42
      - Global route does not repeat between two builds of one commit at 8
        threads. The stage sorted the slow clock pins of a net by their

@@ -613,7 +613,13 @@ a macro column and a ``buf_4`` on one gave a 0.54 ns edge. The pass times
 the tree again after each round and stops when no branch moves. On run 16's
 stitched placement it took the skew at the slow corner from 0.706 to
 0.354 ns on global-route parasitics, with 2,165 clock cells against 1,995 and
-the worst clock-pin slew at 92 ps (typical).
+the worst clock-pin slew at 92 ps (typical). Routed, the gain mostly goes.
+On run 17a's spares (run 17b) the routed skew at the slow corner is
+0.737 ns on the flow's extraction, against 0.771 ns without the pass
+(run 17a): the spread of the gated leaves fell from 0.635 to 0.465 ns, while
+that of the free leaves rose from 0.652 to 0.737 ns. The pass balances on
+placement estimates, which do not see what routing adds to the long upper
+nets, and 0.5 ns is not reached.
 
 One register tree net of run 16 (``clknet_7_56_0_clk_core_regs``) ran
 0.7 mm around the bank 2 and ring 0 column: the builder put its driver

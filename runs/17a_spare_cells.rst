@@ -95,7 +95,9 @@ no RTL counterpart and no load do not disturb the proofs.
 
 The scan flush failed at first, because it required every scan flop of the
 netlist on a chain (9,007 on chains against 9,089). It now counts the spare
-flops apart; its result on the fixed script is given below.
+flops apart, and on the same netlist every chain shifts its marker through
+at 25 MHz (``SCAN FLUSH PASS``, 8 of 8 chains). The four-state check after
+reset passes on the final netlist.
 
 Routed repair
 -------------

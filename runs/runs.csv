@@ -15,3 +15,5 @@ run,commit,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (
 14,a6c60fb,clock tree power recovery (release 1.1 candidate): base to GDS and whole sign-off,+0.243,0,+0.016 (func fast),0,0,69347,1233591,working tree at 8 threads after a rebuild of release 1.0 (same final database as runs 10 and 13); SIGNOFF PASS mesa_bpd; power 61.5 mW against 78.1 mW; buf_4 leaves and buf_8 nodes in place of buf_16; antenna stage in three rounds (25 to 3 to 1 to 0 nets); ECO on the new base in progress at the record
 15,0bd4798 (release attempt); this commit (SRAM branch),release invocation to base sign-off; ECO test on run 14's base; SRAM branch fix to detailed route,+0.234 (base); +0.301 (ECO test),0,+0.018 (base func fast); +0.062 (ECO test func fast at 60 ps),0,0,,1233000,clean clone of 0bd4798 at 8 threads: SIGNOFF PASS mesa_bpd (29 passed); stopped before the ECO once the ECO test (working tree; 4 threads) failed electrical at sram_clock_leaf_5/A 0.649 ns against 0.6 ns; ECO port reference fixed (hold at 60 ps +0.062 ns); SRAM branch at fanout 3 through detailed route (global route: no overflow; setup -0.199 hold +0.013 ns; worst branch pin 0.302 ns against 0.670 ns on the flow slow extraction); release 1.1 not made
 16,6b78a19,both levels in one make signoff and --release on each (release 1.1),+0.257 (base); +0.287 (ECO),0,+0.002 (base func fast); +0.057 (ECO func fast at 60 ps),0,0,69368,1234405,clean clone of c5368a8 fast-forwarded to 6b78a19 during placement (signoff/pending only) at 8 threads; invocation 5 h 42 min; SIGNOFF PASS mesa_bpd (29) and mesa_bpd_eco (30) in the invocation; --release 30 passed (base) and 31 passed (ECO); power 61.8 mW base and 62.0 mW ECO against 78.1 and 78.3 mW; ECO 806 added 223 moved utilization 52.4%; base hand-off report on the kit Liberty -0.022 ns hold at in_i1[3]
+17a,b1d3956 (groute.tcl as at 9a25287),base with spare cells to sign-off and views; ECO stage,+0.241 (base),0,+0.068 (base func fast),0,0,69370,1249024,from run 16's stitched placement at 8 threads; 82 spare clusters (738 spares 1.06% 14283 um2); signoff 29 passed and record failed on power 63.2 mW (+2.1%); hand-off reports clean (hold +0.050 ns kit Liberty); skew 0.738 ns clocks and 0.774 ns clock report; SRAM write setup +0.185 ns; scan flush and four-state check pass
+17b,64c522e,tree balancing on run 17a's spares through the routed repair,+0.044 (routed before repair),,-0.018 (routed before repair),0,,,,routed skew 0.737 ns against run 17a's 0.771 ns on the flow extraction; SRAM lead up to 1.064 ns; repair not finished in the session

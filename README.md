@@ -34,6 +34,23 @@ builds at a fanout of 3 (`runs/15_release_attempt.rst`).
 **Release 1.0 is run 13, commit `c61d6c7`,** and stays buildable from its
 commit (`runs/13_release.rst`).
 
+**Release 1.2 is in progress and not signed off.** It adds spare cells to
+the base for metal-only changes (82 clusters of a scan flip-flop and eight
+gates with their tie cells, 1.06% of the instances and 1.16% of the cell
+area, every flip-flop within 200 µm of a cluster; `doc/plan.rst`, section
+Spare cells), makes the routed repair pick the port delays' reference pin on
+its extraction, balances the register clock tree at the tree stage, and
+makes global route repeat. Run 17a built the base with the spare cells and
+the repair's fix (`runs/17a_spare_cells.rst`): every design check of the
+sign-off command passed, and `record` failed only because the figures moved
+from 1.1's recorded row (power 63.2 mW, +2.1%). Its hand-off timing reports
+on the kit's Liberty have no failing endpoint (functional hold at the fast
+corner +0.050 ns, against 1.1's -0.022 ns). The tree balancing was tried on
+run 17a's spares as run 17b (`runs/17b_tree_balance.rst`): routed, the
+register skew at the slow corner is 0.737 ns against 0.771 ns without it, so
+the 0.5 ns aim is not met. Release 1.2 needs one clean `make signoff` of
+the final commit, which has not been run.
+
 | Workload power | 1.0 (runs 10 and 13) | Run 14 | 1.1 (run 16) |
 |---|---|---|---|
 | Clock network | 30.9 mW | 14.4 mW | 14.8 mW |
@@ -49,27 +66,30 @@ database as runs 10 and 13.
   `signoff run --early` alone (see CI below; tried again in run 16,
   unchanged).
 - Known weaknesses: the antenna stage needs up to three rounds, each an
-  incremental route of the whole block (run 16: two rounds, 26 min); the
-  fast corner's hold margin fell from +0.080 ns in 1.0 to +0.016 ns (run 14)
-  and +0.002 ns (run 16) on the input path `in_i1[3]` to
-  `u_input.word[15]_reg`, and the base's hand-off timing report, on the
-  kit's Liberty, reads -0.022 ns there (one failing endpoint; the ECO
-  revision meets it at 60 ps on both libraries, `doc/integration.rst`).
-  The margin is thin because the routed repair picks the port delays'
-  reference pin before reading its extraction, about 0.1 ns late on the new
-  tree, so it buffers none of the input registers (the ECO stage was fixed
-  for the same cause, the routed repair was not); the 2,974 flops on no
-  clock gate take the clock every cycle, and only an RTL change would gate
-  them; global route does not repeat exactly at 8 threads (run 15 differed
-  from run 14 by 4 vias), so a rebuilt base matches its run's figures only
-  closely; in run 16 one register tree net took a 0.7 mm detour on Metal5,
-  which raised the register skew at the slow corner from 0.729 to 0.876 ns
-  (no bar on skew; setup and hold met).
-- The SRAM clock branch of 1.0 and run 14 hung seven SRAMs on each of two
-  buffers, whose routed nets of about 4 mm reached 0.65 ns of slew at the
-  slow corner, over the ECO's 0.6 ns (run 15). The tree stage now builds the
-  branch with a fanout of 3 and its root beside the port: in run 16 no clock
-  pin is among the base's 493 pins over 0.6 ns at the ECO's bars.
+  incremental route of the whole block (run 16: two rounds, 26 min). In
+  release 1.1 the fast corner's hold margin on the input path `in_i1[3]` to
+  `u_input.word[15]_reg` was +0.002 ns at sign-off and -0.022 ns in the
+  base's hand-off report on the kit's Liberty, because the routed repair
+  picked the port delays' reference pin before reading its extraction; the
+  repair now reads it after, and run 17a meets it at +0.068 ns (sign-off)
+  and +0.050 ns (kit's Liberty). The two Liberty sets differ only in the kit's
+  input capacitance ranges, which account for the whole difference on that
+  path (`doc/integration.rst`). The 2,974 flops on no clock gate take the
+  clock every cycle, and only an RTL change would gate them. Global route
+  did not repeat exactly (run 15 against run 14): it sorted a net's slow
+  clock pins by database handle, whose heap address changes between runs;
+  they are now sorted by name, and two runs of the stage at 8 threads give
+  the same bytes. In run 16 one register tree net took a 0.7 mm detour
+  around the bank 2 and ring 0 column, because the tree builder put its
+  driver and its leaves on either side of it; the cause is traced and not
+  yet fixed. In run 17a the SRAM write setup margin is +0.185 ns (run 16:
+  +1.110 ns), after the routed repair put two hold cells on ring 0's
+  `A_DIN[13]` path. The spare mix has single-drive gates, which drive about
+  200 µm of new wire within the ECO's 0.6 ns except the `o21ai_1`, and one
+  flip-flop a cluster, so a 4-bit register takes flops up to 460 to 700 µm
+  apart in the pairing and input units (`doc/design_review.rst`, rows 33
+  and 37). The views' written SDC names one reference pin, picked with all
+  three corners loaded, for the timing models of every corner.
 
 RTL freeze: the RTL is frozen at commit `73732c6`, its last change. Later RTL
 changes need a reason from a report, a review or a failing test. Coverage and
