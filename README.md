@@ -179,10 +179,10 @@ of 24 exceptions). Scan chains are held to their targets only by
 | `make signoff` | synthesis through GDS under `build/flow/`, the whole sign-off run, the project's own checks on the final layout (floorplan and scan chains, scan flush, four-state reset check, clock report, ECO figures, pictures), the base's hand-off views (`make views-base`), then the ECO revision and its checks (`make signoff-eco`) and its views (`make views-eco`) |
 | `make sim` | the testbench runs under Verilator, outside the sign-off command |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
-| `make place`, `make stitch`, `make cts`, `make groute`, `make route`, `make repair`, `make antenna`, `make gds` | the flow up to that stage; each stage restarts only when the content of its inputs changed |
+| `make place`, `make stitch`, `make spares`, `make cts`, `make groute`, `make route`, `make repair`, `make antenna`, `make gds` | the flow up to that stage; each stage restarts only when the content of its inputs changed |
 | `make eco`, `make signoff-eco` | the ECO stage on the base's routed database, then its GDS, its sign-off run (`signoff/mesa_bpd_eco.toml`) and its frozen and budget checks |
 | `make views` | hand-off views of both revisions under `build/views/`: GDS, database, netlist, SPEF and Liberty for each corner, SDC for each mode, abstract LEF, timing reports |
-| `make check-floorplan`, `make check-final` | hold the stitched and the final design to the floorplan and scan targets |
+| `make check-floorplan`, `make check-final` | hold the stitched and the final design to the floorplan and scan targets, and the final design to the spare plan (`make check-spare-faults`, which `check-final` runs, requires that check to fail on six planted faults) |
 | `make clock-report`, `make clock-final` | insertion delay, skew by branch, SRAM lead, SRAM read and write setup, clock slew, hold-buffer share and SRAM input hold, one corner per session |
 | `make scan-flush`, `make xcheck` | the scan shift simulation at 25 MHz and the four-state check after reset (Icarus) |
 | `make early` | `signoff run --early` on the globally placed database |
