@@ -160,9 +160,27 @@ run 16, but the routed repair put two ``dlygate4sd3_1`` hold cells on it
 (0.69 and 0.65 ns) for the SRAM input hold at the fast corner. It is met,
 and it is the first margin to watch.
 
+ECO stage on this base
+----------------------
+
+The ECO stage ran on this base at 8 threads beside other runs and closed in
+two rounds (100 min). Its frozen check compared the 1,066 spare cells with
+the base and found them unchanged, with every macro and flop:
+
+::
+
+    eco frozen: compared 1066 spare cells
+    eco frozen: PASS
+    eco budget: cells_added        760 (1.079%)                         at most 3%     PASS
+    eco budget: cells_moved        238 (0.338%)                         at most 3%     PASS
+    eco budget: hold_area          1.119% (864 cells, 14108.8 um2)      at most 8%     PASS
+    eco budget: setup_wns_slow     0.131 ns                             at least 0     PASS
+
+The stage's own timing at the ECO's bars read hold at 60 ps +0.041 ns at the
+fast corner. The ECO's sign-off run and views were not run on it.
+
 Not run
 -------
 
-The ECO stage on this base, the ECO's sign-off and views, the scan flush on
-the fixed script and ``--release`` are given below where they finished in
-the session; the pictures were not redrawn.
+The ECO's sign-off and views, ``--release`` at either level, and new
+pictures. The release is one clean ``make signoff`` of the final commit.

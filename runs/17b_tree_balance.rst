@@ -75,9 +75,12 @@ upper nets gain what routing adds after it. The SRAM lead's top end rose to
 estimate.
 
 Before the routed repair the block read setup +0.044 ns and hold -0.018 ns
-(run 17a: +0.008 and -0.035 ns). The repair was still running when this
-record was written; its result, the antenna stage, sign-off and the
-workload power of this tree were not reached in the session.
+(run 17a: +0.008 and -0.035 ns). After the repair's first round it read
+setup +0.126 ns and hold +0.045 ns with two slew, capacitance or fanout
+misses left (run 17a after its first round: -0.114 ns and +0.049 ns; after
+its second, +0.114 ns and +0.050 ns). The second round was still routing
+when the session ended, so its result, the antenna stage, sign-off and the
+workload power of this tree were not reached.
 
 What limits the skew
 --------------------
