@@ -82,7 +82,7 @@ $(eval $(call openroad_stage,7_global,6_pdn.odb,global_place))
 $(eval $(call openroad_stage,8_place,7_global.odb,place))
 $(eval $(call openroad_stage,9_stitch,8_place.odb,stitch))
 $(eval $(call openroad_stage,9_spares,9_stitch.odb,spares,$(FLOW_DIR)/reports/9_congestion.csv))
-$(eval $(call openroad_stage,10_tree,9_spares.odb,tree,flow/tree_balance.tcl))
+$(eval $(call openroad_stage,10_tree,9_spares.odb,tree,flow/tree_balance.tcl flow/tree_columns.tcl flow/clock_balance.tcl))
 
 # Congestion map of the stitched placement, which places the spare clusters
 $(FLOW_DIR)/9_congestion.stamp: $(FLOW_DIR)/9_stitch.odb FORCE
@@ -93,7 +93,7 @@ $(FLOW_DIR)/reports/9_congestion.csv: $(FLOW_DIR)/9_congestion.stamp
 
 $(FLOW_DIR)/9_spares.stamp: $(FLOW_DIR)/reports/9_congestion.csv
 $(eval $(call openroad_stage,11_cts,10_tree.odb,cts))
-$(eval $(call openroad_stage,12_groute,11_cts.odb,groute))
+$(eval $(call openroad_stage,12_groute,11_cts.odb,groute,flow/groute_balance.tcl flow/clock_balance.tcl))
 $(eval $(call openroad_stage,13_route,12_groute.odb,droute))
 $(eval $(call openroad_stage,13_repair,13_route.odb,repair,flow/extract.tcl))
 $(eval $(call openroad_stage,13_antenna,13_repair.odb,antenna,flow/antenna_pins.tcl))

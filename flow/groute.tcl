@@ -72,6 +72,15 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# Balance the register tree on the routes (flow/groute_balance.tcl)
+set groute_balance 1
+if {$groute_balance} {
+    step "clock balance"
+    source [file join [file dirname [info script]] groute_balance.tcl]
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+}
+
 step "repair"
 
 # Repair on global-route parasitics with wide margins, since the longest nets of run 06 came out of

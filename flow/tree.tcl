@@ -41,6 +41,13 @@ clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list $buffers -tree_buf sg13g2_
     -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load \
     -distance_between_buffers 250 -balance_levels -repair_clock_nets
 
+# Keep tree nets from crossing an SRAM column (flow/tree_columns.tcl). The global-route stage then
+# balances the trees on the routes (flow/groute_balance.tcl).
+set tree_columns 1
+if {$tree_columns} {
+    source [file join [file dirname [info script]] tree_columns.tcl]
+}
+
 # The balancing pass (flow/tree_balance.tcl) is off. On placement estimates it took the slow
 # register skew from 0.706 to 0.354 ns, but routed (run 17b) it gave 0.737 against 0.771 ns: the
 # gated leaves came closer (0.465 against 0.635 ns) while the free leaves spread further (0.737
