@@ -142,6 +142,22 @@ check-spare-faults:
 		fi; \
 		echo "check-spare-faults: the check failed on all 6 planted faults, as it must"
 
+# The register tree guards must stop on the tree stage's database with one planted fault each
+.PHONY: check-clock-guards
+check-clock-guards: | $(FLOW_DIR)/logs
+	@test -s $(FLOW_DIR)/10_tree.odb || { echo "check-clock-guards: no $(FLOW_DIR)/10_tree.odb"; exit 1; }
+	@for entry in "fanout|drives 9 loads, over 8" "column|crosses a column with no way past it" \
+			"lead|SRAM lead 1.000 ns, more than 0.1 ns from 0.800 ns"; do \
+		case=$${entry%%|*}; message=$${entry#*|}; \
+		FAULT_CASE=$$case FAULT_SOURCE=$(FLOW_DIR)/10_tree.odb $(call RUN_OPENROAD,clock_guard_$$case) \
+			scripts/clock_guard_faults.tcl > $(FLOW_DIR)/logs/clock_guard_$$case.out 2>&1; status=$$?; \
+		if [ $$status -ne 1 ] || ! grep -q "FLOW FAIL: .*$$message" $(FLOW_DIR)/logs/clock_guard_$$case.out; then \
+			tail -3 $(FLOW_DIR)/logs/clock_guard_$$case.out; \
+			echo "check-clock-guards: the $$case guard did not stop on its planted fault (exit $$status)"; exit 1; \
+		fi; \
+		echo "check-clock-guards: $$(grep -m1 'FLOW FAIL' $(FLOW_DIR)/logs/clock_guard_$$case.out)"; \
+	done; echo "check-clock-guards: all 3 guards stopped on their planted faults, as they must"
+
 # Clock tree and SRAM hold figures, one session per corner because several loaded corners mix them
 DB ?= $(FLOW_DIR)/11_cts.odb
 SPEF ?=

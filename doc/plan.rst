@@ -602,36 +602,47 @@ early, and the buffers that global routing put ahead of slow clock pins
 added 0.15 to 0.2 ns to three branches after the tree was balanced.
 
 A balancing pass for the tree stage (``flow/tree_balance.tcl``) was
-designed against that spread. It gives the pins on upper nets a ``buf_4`` of their own, puts in
-the slow-edge buffers on its own estimate, and then walks the tree from the
-port. Every branch whose latest clock pin arrives at least 40 ps before the
-tree's latest gets a delay cell (``dlygate4sd3_1`` to ``buf_1``, by the delay
-needed) ahead of its highest cell where the whole branch is early, or a
-buffer one size smaller where less than a cell is needed. A buffer that
-drives more than 250 µm keeps its size, because such nets often route around
-a macro column and a ``buf_4`` on one gave a 0.54 ns edge. The pass times
-the tree again after each round and stops when no branch moves. On run 16's
-stitched placement it took the skew at the slow corner from 0.706 to
-0.354 ns on global-route parasitics, with 2,165 clock cells against 1,995 and
-the worst clock-pin slew at 92 ps (typical). Routed, the gain mostly goes.
-On run 17a's spares (run 17b) the routed skew at the slow corner is
-0.737 ns on the flow's extraction, against 0.771 ns without the pass
-(run 17a): the spread of the gated leaves fell from 0.635 to 0.465 ns, while
-that of the free leaves rose from 0.652 to 0.737 ns. The pass balances on
-placement estimates, which do not see what routing adds to the long upper
-nets, and 0.5 ns is not reached. The SRAM lead's top end also rose to
-1.064 ns, above the clock tree stage's window of 0.65 to 0.95 ns. For a
-gain of 0.034 ns that was never taken through antennas or sign-off, release
-1.2 builds without the pass: its switch in ``flow/tree.tcl`` is off, and the
-tree stage then gives run 17a's database byte for byte. Balancing that holds
-after routing needs global-route parasitics at the tree stage and tree nets
-that do not cross a macro column; neither is done.
+designed against that spread and is kept behind a switch in
+``flow/tree.tcl``, off. On placement estimates it took the slow skew of run
+16's stitched placement from 0.706 to 0.354 ns, but routed (run 17b) it
+gained 0.034 ns: it balanced on estimates that do not see what routing adds
+to tree nets across an SRAM column, and it pushed the SRAM lead to 1.064 ns.
 
-One register tree net of run 16 (``clknet_7_56_0_clk_core_regs``) ran
-0.7 mm around the bank 2 and ring 0 column: the builder put its driver
-south of the column and its leaves north of it, and the SRAMs block Metal1
-to Metal4, the only vertical layer of the clock's Metal4 and Metal5. Such
-nets gain 0.15 to 0.18 ns in routing and are not yet kept from forming.
+Those nets come from the tree builder. Its H-tree puts each branch point
+where the geometry falls, and where that is on an SRAM column the buffer is
+legalized on the side away from its loads. The SRAMs block Metal1 to Metal4,
+and Metal4 is the clock's only vertical layer, so such a net is routed round
+the column's end or through the 40 µm corridor between the columns: on
+release 1.2's placement 18 tree nets did so, four level-12 and five level-13
+nets into the input strip and eight level-13 nets into the pilot channel,
+whose west half is reached only through the corridor. Their routes run up to
+five times their pins' box, and their delay changes with each reroute. Two
+stages now deal with them (run 18a):
+
+* The tree stage's column pass (``flow/tree_columns.tcl``), after the
+  builder, hands each load across a column to a driver of the same level of
+  the same tree on the load's side where one is nearer than its own driver,
+  and gives each net that still crosses a buffer of its driver's master at
+  the far mouth of the nearest way past the column (a corridor, or a column
+  end that leaves 20 µm to the core's edge). The buffer drives the far
+  loads, and the net to it runs through one gap, so its route is what the
+  estimate assumes. No tree net crosses a column after the pass, and no
+  tree net drives more than eight loads.
+* The global-route stage balances the trees on the routes
+  (``flow/groute_balance.tcl``), after its first global route and before
+  its repair. Clock pins on upper tree nets get a leaf buffer, then each
+  round delays every branch whose latest clock pin is at least 40 ps early
+  with a cell ahead of its highest cell where the whole branch is early
+  (``dlygate4sd3_1`` to ``buf_1``), or steps a leaf buffer down one size,
+  and reroutes the changed nets incrementally before timing again. Buffers
+  above the leaves keep their size, since a smaller one also slows the
+  edges below it. The SRAM branch then gets cells at its root until the
+  SRAM lead is within 0.1 ns of the clock tree stage's. The stage stops if
+  it is not.
+
+``make check-clock-guards`` plants a tree net with nine loads, a row of
+SRAM blocks across the whole core and an SRAM lead 0.2 ns off, and requires
+each guard to stop the stage.
 
 Scan is full scan with ``sg13g2_sdfrbpq_1``: seven chains on ``clk_core`` and
 one on ``clk_tref``, stitched by location after global placement, so that no
