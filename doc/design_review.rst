@@ -443,14 +443,16 @@ Review of release 1.1
        branches or steps buffers down. Routed, its gain was 0.034 ns, the
        free leaves spread further and the SRAM lead left the clock tree
        stage's window, so release 1.2 builds without it (its switch in
-       ``flow/tree.tcl`` is off). The detour's cause is not fixed. Open.
+       ``flow/tree.tcl`` is off). The detour's cause is fixed in release
+       1.2.1 (row 44).
      - The tree trials on run 16's stitched placement (global-route skew
        0.354 ns against 0.706 ns); run 17b on run 17a's spares, routed:
        0.737 ns against run 17a's 0.771 ns on the flow's extraction.
        Release 1.2 (run 17c): 0.740 ns on ``clocks`` and 0.776 ns on the
        clock report; 16 of the 20 clock nets routed over 1.4 times their
        pins' box have pins on both sides of an SRAM column. The 0.5 ns aim
-       is not met.
+       is not met in release 1.2; release 1.2.1 (run 18b) meets it
+       (row 44).
    * - 42
      - Global route does not repeat between two builds of one commit at 8
        threads. The stage sorted the slow clock pins of a net by their
@@ -478,3 +480,26 @@ Review of release 1.1
        corner, and the same worst slack in all twelve reports as with the
        project's SDC; the timing models byte-equal. Release 1.2 (run 17c):
        three reference pins and no failing endpoint in the base's reports.
+   * - 44
+     - Tree nets across an SRAM column come from the tree builder: its
+       H-tree puts a branch point where the geometry falls, and where that
+       is on a column the buffer is legalized on the side away from its
+       loads (18 nets on release 1.2's placement, into the input strip and
+       the pilot channel). Routed round the column or through the corridor,
+       they run up to five times their pins' box, and their delay changes
+       with each reroute, so balancing on placement estimates does not hold.
+       The installed builder also ignores ``-balance_levels`` (CTS-0132).
+     - medium
+     - The tree stage's column pass (``flow/tree_columns.tcl``) hands loads
+       across a column to a nearer driver of their level on their side and
+       gives each net still across a buffer at the far mouth of the nearest
+       way past; the global-route stage balances the trees on the routes
+       (``flow/groute_balance.tcl``), with leaf buffers for clock pins on
+       upper nets and the SRAM branch delayed by the registers' move. The
+       pass and the stage stop on a tree net over the fanout limit, a column
+       with no way past and an SRAM lead more than 0.1 ns off.
+     - Run 18a: 0 tree nets across a column after the pass, global-route
+       skew 0.276 ns against 0.668 ns. Release 1.2.1 (run 18b): 0.455 ns on
+       ``clocks`` and 0.470 ns on the clock report at the slow corner,
+       clock-pin slew 77.3 ps (typical), 63.75 mW.
+       ``make check-clock-guards``: each guard stops on its planted fault.

@@ -122,21 +122,26 @@ hold check removed, so you need not relate the chip's two clock sources.
 The block has its own clock trees, with clock gates (``sg13g2_slgcp_1``)
 inside. Balance your tree to the clock tree paths of the Liberty views,
 which are written without a driving cell on the clock pins and so start at
-the pin. Figures from run 07's base layout:
+the pin. Figures from release 1.2.1's base (run 18b):
 
 ========================================  ================  ================  ================
 Figure                                    slow              typ               fast
 ========================================  ================  ================  ================
-``clk_core`` clock tree path, min / max   1.219 / 2.256 ns  0.752 / 1.549 ns  0.499 / 1.119 ns
-``clk_core`` register mean arrival        2.200 ns          1.424 ns          0.988 ns
-``clk_core`` register skew                0.559 ns          0.423 ns          0.333 ns
-``clk_tref`` clock tree path, min / max   0.439 / 0.497 ns  0.298 / 0.348 ns  0.218 / 0.258 ns
-``clk_core`` pin capacitance              0.104 pF          0.096 pF          0.089 pF
-``clk_tref`` pin capacitance              0.138 pF          0.127 pF          0.115 pF
+``clk_core`` clock tree path, min / max   1.450 / 2.653 ns  0.935 / 1.684 ns  0.643 / 1.135 ns
+``clk_core`` register mean arrival        2.679 ns          1.681 ns          1.122 ns
+``clk_core`` register skew                0.470 ns          0.276 ns          0.174 ns
+``clk_tref`` clock tree path, min / max   0.465 / 0.687 ns  0.306 / 0.450 ns  0.214 / 0.311 ns
+``clk_core`` pin capacitance              0.090 pF          0.084 pF          0.078 pF
+``clk_tref`` pin capacitance              0.136 pF          0.123 pF          0.110 pF
 ========================================  ================  ================  ================
 
-The tree paths and capacitances are from the Liberty views, the register mean
-and skew from ``make clock-final``, both on the sign-off parasitics.
+The tree paths and capacitances are from the Liberty views (the shortest
+``min_clock_tree_path`` and the longest ``max_clock_tree_path`` over the
+tables' input slews), the register
+mean and skew from ``make clock-final``, both on the sign-off parasitics.
+Release 1.2.1 balances the register tree on global routes, which raised
+the register mean arrival by 0.30 ns at the slow corner against release 1.2
+and took the skew from 0.776 to 0.470 ns.
 
 Resets
 ------

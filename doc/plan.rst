@@ -644,6 +644,14 @@ stages now deal with them (run 18a):
 SRAM blocks across the whole core and an SRAM lead 0.2 ns off, and requires
 each guard to stop the stage.
 
+On release 1.2.1 (run 18b) the register skew at the slow corner is
+0.455 ns on the ``clocks`` check and 0.470 ns on the clock report, under the
+0.5 ns aim, against 0.276 ns at global route: detailed routing still moves
+the clock nets of the narrow pilot channel after the balancing, and the
+latest clock pins are there. The balancing raises the mean insertion by
+0.30 ns at the slow corner and adds 485 clock cells, the clock network
+draws 0.62 mW more, and the worst clock-pin slew at typical is 77.3 ps.
+
 Scan is full scan with ``sg13g2_sdfrbpq_1``: seven chains on ``clk_core`` and
 one on ``clk_tref``, stitched by location after global placement, so that no
 chain crosses a clock domain and none ends on a synchronizer's first stage.

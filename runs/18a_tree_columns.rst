@@ -1,5 +1,5 @@
 Run 18a: register tree nets kept off the SRAM columns, trees balanced on the routes
-==================================================================================
+===================================================================================
 
 Release 1.2 (run 17c) left the register skew at the slow corner at 0.740 ns
 on the sign-off command's ``clocks`` check and 0.776 ns on the project's
