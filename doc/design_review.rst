@@ -451,7 +451,7 @@ Review of release 1.1
        Release 1.2 (run 17c): 0.740 ns on ``clocks`` and 0.776 ns on the
        clock report; 16 of the 20 clock nets routed over 1.4 times their
        pins' box have pins on both sides of an SRAM column. The 0.5 ns aim
-       is not met in release 1.2; release 1.2.1 (run 18b) meets it
+       is not met in release 1.2; release 1.2.1 (run 17e) meets it
        (row 44).
    * - 42
      - Global route does not repeat between two builds of one commit at 8
@@ -498,8 +498,8 @@ Review of release 1.1
        upper nets and the SRAM branch delayed by the registers' move. The
        pass and the stage stop on a tree net over the fanout limit, a column
        with no way past and an SRAM lead more than 0.1 ns off.
-     - Run 18a: 0 tree nets across a column after the pass, global-route
-       skew 0.276 ns against 0.668 ns. Release 1.2.1 (run 18b): 0.455 ns on
+     - Run 17d: 0 tree nets across a column after the pass, global-route
+       skew 0.276 ns against 0.668 ns. Release 1.2.1 (run 17e): 0.455 ns on
        ``clocks`` and 0.470 ns on the clock report at the slow corner,
        clock-pin slew 77.3 ps (typical), 63.75 mW.
        ``make check-clock-guards``: each guard stops on its planted fault.

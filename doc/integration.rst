@@ -122,7 +122,7 @@ hold check removed, so you need not relate the chip's two clock sources.
 The block has its own clock trees, with clock gates (``sg13g2_slgcp_1``)
 inside. Balance your tree to the clock tree paths of the Liberty views,
 which are written without a driving cell on the clock pins and so start at
-the pin. Figures from release 1.2.1's base (run 18b):
+the pin. Figures from release 1.2.1's base (run 17e):
 
 ========================================  ================  ================  ================
 Figure                                    slow              typ               fast

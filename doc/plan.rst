@@ -617,7 +617,7 @@ release 1.2's placement 18 tree nets did so, four level-12 and five level-13
 nets into the input strip and eight level-13 nets into the pilot channel,
 whose west half is reached only through the corridor. Their routes run up to
 five times their pins' box, and their delay changes with each reroute. Two
-stages now deal with them (run 18a):
+stages now deal with them (run 17d):
 
 * The tree stage's column pass (``flow/tree_columns.tcl``), after the
   builder, hands each load across a column to a driver of the same level of
@@ -644,7 +644,7 @@ stages now deal with them (run 18a):
 SRAM blocks across the whole core and an SRAM lead 0.2 ns off, and requires
 each guard to stop the stage.
 
-On release 1.2.1 (run 18b) the register skew at the slow corner is
+On release 1.2.1 (run 17e) the register skew at the slow corner is
 0.455 ns on the ``clocks`` check and 0.470 ns on the clock report, under the
 0.5 ns aim, against 0.276 ns at global route: detailed routing still moves
 the clock nets of the narrow pilot channel after the balancing, and the

@@ -18,5 +18,5 @@ run,commit,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (
 17a,b1d3956 (groute.tcl as at 9a25287),base with spare cells to sign-off and views; ECO stage,+0.241 (base),0,+0.068 (base func fast),0,0,69370,1249024,from run 16's stitched placement at 8 threads; 82 spare clusters (738 spares 1.06% 14283 um2); signoff 29 passed and record failed on power 63.2 mW (+2.1%); hand-off reports clean (hold +0.050 ns kit Liberty); skew 0.738 ns clocks and 0.774 ns clock report; SRAM write setup +0.185 ns; scan flush and four-state check pass
 17b,64c522e,tree balancing on run 17a's spares through the routed repair,+0.044 (routed before repair),,-0.018 (routed before repair),0,,,,routed skew 0.737 ns against run 17a's 0.771 ns on the flow extraction; SRAM lead up to 1.064 ns; repair not finished in the session
 17c,a7ed586,both levels in one make signoff and --release on each (release 1.2),+0.290 (base); +0.250 (ECO),0,+0.064 (base func fast); +0.066 (ECO func fast at 60 ps),0,0,70441,1249104,clean clone at 8 threads; checkpoints to global route equal to run 17a; SIGNOFF PASS mesa_bpd (29) and mesa_bpd_eco (30) in the invocation; --release 30 passed (base) and 31 passed (ECO); invocation 4 h 51 min; power 63.2 mW base and 63.4 mW ECO; 82 spare clusters (738 spares 1.06% 14283 um2); ECO 795 added 232 moved utilization 52.8%; base hand-off reports 0 failing; skew 0.740 ns clocks and 0.776 ns clock report
-18a,b85a7f2 (trials from 7cf3348 checkpoints),tree column pass and balancing on global-route parasitics to global route,-0.277 (global route stage after repair),,-0.064 (global route stage after repair),0,,,,register skew at global route 0.276 ns slow (clock report) against 0.668 ns with the release 1.2 flow on the same placement; 18 tree nets across an SRAM column after the builder; 0 after the pass; 13 buffers at the ways past a column; 85 leaf buffers for upper clock pins; 376 balancing cells; EST-0104 after incremental rounds fixed by a placement estimate ahead of the global-route estimate
-18b,b85a7f2,both levels in one make signoff and --release on each (release 1.2.1),+0.285 (base); +0.303 (ECO),0,+0.074 (base func fast); +0.067 (ECO func fast at 60 ps),0,0,70665,1248598,clean clone at 8 threads; checkpoints to the tree stage equal to run 18a; SIGNOFF PASS mesa_bpd (29) and mesa_bpd_eco (30) in the invocation; --release 30 passed (base) and 31 passed (ECO); invocation 2 h 9 min; register skew 0.455 ns clocks and 0.470 ns clock report (slow); 0 tree nets across an SRAM column; power 63.75 mW base and 64.06 mW ECO; ECO 952 added 234 moved utilization 52.9%; hand-off reports of both levels 0 failing
+17d,b85a7f2 (trials from 7cf3348 checkpoints),tree column pass and balancing on global-route parasitics to global route,-0.277 (global route stage after repair),,-0.064 (global route stage after repair),0,,,,register skew at global route 0.276 ns slow (clock report) against 0.668 ns with the release 1.2 flow on the same placement; 18 tree nets across an SRAM column after the builder; 0 after the pass; 13 buffers at the ways past a column; 85 leaf buffers for upper clock pins; 376 balancing cells; EST-0104 after incremental rounds fixed by a placement estimate ahead of the global-route estimate
+17e,b85a7f2,both levels in one make signoff and --release on each (release 1.2.1),+0.285 (base); +0.303 (ECO),0,+0.074 (base func fast); +0.067 (ECO func fast at 60 ps),0,0,70665,1248598,clean clone at 8 threads; checkpoints to the tree stage equal to run 17d; SIGNOFF PASS mesa_bpd (29) and mesa_bpd_eco (30) in the invocation; --release 30 passed (base) and 31 passed (ECO); invocation 2 h 9 min; register skew 0.455 ns clocks and 0.470 ns clock report (slow); 0 tree nets across an SRAM column; power 63.75 mW base and 64.06 mW ECO; ECO 952 added 234 moved utilization 52.9%; hand-off reports of both levels 0 failing

@@ -1,7 +1,7 @@
-Run 18b: release 1.2.1, the register tree kept off the SRAM columns
+Run 17e: release 1.2.1, the register tree kept off the SRAM columns
 ===================================================================
 
-Release 1.2.1 is release 1.2 with the register tree of run 18a: the tree
+Release 1.2.1 is release 1.2 with the register tree of run 17d: the tree
 stage's column pass and the trees balanced on global-route parasitics. It
 closes the part of release 1.2's finding 2 that run 17c left open. The RTL,
 testbench, vectors, constraints, floorplan, spare cells and ECO stage are
@@ -11,7 +11,7 @@ Invocation
 ----------
 
 From a clean clone of ``b85a7f2`` with ``build`` linked to an empty folder,
-at 8 threads. Beside it ran the end of run 18a's last trial (detailed route
+at 8 threads. Beside it ran the end of run 17d's last trial (detailed route
 and routed repair at 7 threads, until 02:11) and CI (4 threads, 02:14 to
 02:23)::
 
@@ -40,7 +40,7 @@ final                1.0 min
 ===================  ==========
 
 Synthesis to GDS took 1 h 18 min (01:25 to 02:43). Every checkpoint up to
-the tree stage equals run 18a's, built the same way (``9_spares.odb`` also
+the tree stage equals run 17d's, built the same way (``9_spares.odb`` also
 equals the rebuild of commit ``7cf3348``, the release 1.2 flow). The tree
 stage's column pass found 18 tree nets across a column, moved 17 loads,
 took out 2 buffers and put 13 buffers at the ways past, leaving none. The
@@ -213,7 +213,7 @@ skew row are the project's clock report on the sign-off command's
 parasitics.
 
 ========================================  =======================  =======================  =======================
-Figure                                    Release 1.1 (run 16)     Release 1.2 (run 17c)    Release 1.2.1 (run 18b)
+Figure                                    Release 1.1 (run 16)     Release 1.2 (run 17c)    Release 1.2.1 (run 17e)
 ========================================  =======================  =======================  =======================
 Spare cells                               none                     738 in 82 clusters,      as in 1.2
                                                                    1,066 with ties
@@ -259,7 +259,7 @@ Routed wire                               4,692 mm                 4,711 mm     
 ECO revision, release 1.2 against release 1.2.1:
 
 ========================================  ==============================  ==============================
-Figure                                    Release 1.2 ECO (run 17c)       Release 1.2.1 ECO (run 18b)
+Figure                                    Release 1.2 ECO (run 17c)       Release 1.2.1 ECO (run 17e)
 ========================================  ==============================  ==============================
 Cells added (hold buffers, diodes)        795 (163, 15), 1.128%           952 (308, 17), 1.347%
 Cells resized / moved                     464 / 232 (0.329%)              453 / 234 (0.331%)
@@ -296,7 +296,7 @@ at typical is 77.3 ps (``clocks``), under 150 ps, and workload power is
 63.75 mW, under 70.0 mW; the balancing cost 0.62 mW in the clock network.
 
 What is left: the routed skew (0.470 ns on the clock report) is above what
-the balancing left at global route (0.276 ns in run 18a's last trial, the
+the balancing left at global route (0.276 ns in run 17d's last trial, the
 same flow at 7 threads). The latest clock pins after routing sit in the
 pilot channel under ``column_buffer_10`` (2.973 ns), a branch that looked
 early at global route and took a ``buf_1`` there; the earliest are

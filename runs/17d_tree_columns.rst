@@ -1,4 +1,4 @@
-Run 18a: register tree nets kept off the SRAM columns, trees balanced on the routes
+Run 17d: register tree nets kept off the SRAM columns, trees balanced on the routes
 ===================================================================================
 
 Release 1.2 (run 17c) left the register skew at the slow corner at 0.740 ns
@@ -110,11 +110,11 @@ In the first trial without the leaf buffers, about 100 clock pins on upper
 tree nets arrived 2.22 to 2.47 ns, under branches whose latest pin was
 already the latest: the pass cannot delay a branch for its earliest pins.
 
-The last row's flow is commit ``b85a7f2``, built for release in run 18b.
+The last row's flow is commit ``b85a7f2``, built for release in run 17e.
 
 Not run
 -------
 
-Detailed routing of the trials (the release build of run 18b routes the
+Detailed routing of the trials (the release build of run 17e routes the
 same flow at 8 threads), and any trial with the tree stage's own balancing
 pass.
