@@ -465,6 +465,9 @@ Review of release 1.1
        synthesis to clock tree byte-equal, global route different from run
        to run; with the fix two runs of the stage byte-equal. Release 1.2
        (run 17c): every checkpoint up to global route equals run 17a's.
+       Release 1.2.1 (run 17e): the global-route and detailed-route stages
+       run again at 8 threads from its ``11_cts.odb`` give its checkpoints
+       byte for byte.
    * - 43
      - The hand-off views wrote one SDC for each mode from a session with
        all three corners loaded. The port delays count from the register

@@ -40,7 +40,7 @@ final                1.0 min
 ===================  ==========
 
 Synthesis to GDS took 1 h 18 min (01:25 to 02:43). Every checkpoint up to
-the tree stage equals run 17d's, built the same way (``9_spares.odb`` also
+the clock tree stage equals run 17d's, built the same way (``9_spares.odb`` also
 equals the rebuild of commit ``7cf3348``, the release 1.2 flow). The tree
 stage's column pass found 18 tree nets across a column, moved 17 loads,
 took out 2 buffers and put 13 buffers at the ways past, leaving none. The
@@ -305,9 +305,21 @@ still moves its clock nets after the balancing, which times them on global
 routes. The insertion rose by 0.30 ns at the mean, since the pass delays the
 early branches to the latest one.
 
+Repeatability
+-------------
+
+After the release, the global-route stage and then the detailed-route
+stage were run again at 8 threads from this run's ``11_cts.odb``, by the
+stage scripts of commit ``b85a7f2``. Both checkpoints equal this run's byte
+for byte (``12_groute.odb`` MD5 ``46048cf3…``, ``13_route.odb``
+``302b0fdf…``), so the balancing pass's incremental rounds and detailed
+routing repeat from one input at one thread count. With run 17d's builds
+of the earlier stages, every stage from synthesis to detailed route has now
+been seen to repeat.
+
 Not run
 -------
 
 The kit's extra DRC rules (the sign-off command runs the main rules at this
-size), a second build of the commit to test whether detailed route repeats
-at 8 threads, and the tree stage's own balancing pass, which stays off.
+size), the stages after detailed route a second time, and the tree stage's
+own balancing pass, which stays off.

@@ -51,10 +51,11 @@ section), with every target of 1.1 and 1.2 met at both levels:
 - Hand-off timing: the base's reports on the kit's Liberty have no negative
   slack in any mode or corner (functional hold at the fast corner
   +0.049 ns), nor have the ECO revision's (+0.037 ns at 60 ps).
-- Repeatability: every checkpoint of run 17e up to the tree stage equals
-  those of run 17d's builds of the same flow, and its `9_spares.odb` equals
-  the rebuild of release 1.2's flow. No flow was built twice to global
-  route or beyond at one thread count in this release.
+- Repeatability: every checkpoint of run 17e up to the clock tree stage
+  equals those of run 17d's builds of the same flow, and its `9_spares.odb` equals
+  the rebuild of release 1.2's flow. The global-route and detailed-route
+  stages, run again at 8 threads from run 17e's `11_cts.odb`, gave its
+  `12_groute.odb` and `13_route.odb` byte for byte.
 - Workload power 63.75 mW (base) and 64.06 mW (ECO revision), under the
   70.0 mW target; the balancing cost 0.62 mW in the clock network.
 
@@ -118,9 +119,10 @@ Known weaknesses:
   sign-off command's copy) differ only in the kit's input capacitance
   ranges, so the hand-off reports read a little less slack than sign-off
   (`doc/integration.rst`).
-- Whether detailed route repeats at 8 threads from one input was not
-  tested: no two builds of one flow have reached detailed route at the
-  same thread count since the pin order fix.
+- Three places in the flow insert a buffer ahead of clock pins with code of
+  the same shape (`flow/cts.tcl`, `flow/clock_balance.tcl` and
+  `flow/tree_columns.tcl`); they stay apart so that release 1.2.1's flow
+  is what was built.
 
 RTL freeze: the RTL is frozen at commit `73732c6`, its last change. Later RTL
 changes need a reason from a report, a review or a failing test. Coverage and
