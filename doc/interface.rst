@@ -69,8 +69,8 @@ packet writes one 64-bit word of the pilot memory in the cycle after it is
 taken. If that cycle meets a read of the pilot memory by the product phase,
 the write is done and the read is repeated one cycle later. A block in
 progress may therefore use old and new bins. The staged top value is kept
-until the next 0x3 packet and survives any number of 0x4 packets. Pilot memory
-keeps its contents through a core reset.
+until the next 0x3 packet and survives any number of 0x4 packets. A core reset
+clears it to 0, while pilot memory keeps its contents through a core reset.
 
 Registers
 ---------
@@ -104,7 +104,54 @@ Bit       Name                Set when
 1         ``report_dropped``  a report or response found the output FIFO full and was dropped
 2         ``block_skipped``   a ready block was dropped because another became ready first
 3         ``time_invalid``    (not sticky) the station time is not valid now
+4         ``pilot_mixed``     a 0x4 packet wrote the pilot memory between a block's first and last
+                              pilot read (stepping C; steppings A and B read 0)
 ========  ==================  ===================================================================
+
+Pilot writes during a block
+---------------------------
+
+Stepping C sets ``pilot_mixed`` when a block may have correlated against a mix
+of old and new pilot bins. Steppings A and B behave the same in every other
+respect and read bit 4 of ``status`` as 0.
+
+Number the rising edges of ``clk_core`` from the edge that takes the sample
+completing a ring quarter, which makes a block ready (edge 0). A block reads
+the pilot memory 512 times: 256 reads for channel 0, then 256 for channel 1.
+With the sequencer idle and the write FIFO empty at edge 0, as at the nominal
+sample rate, and with no write meeting a read, channel 0 reads on the
+consecutive edges 1,185 to 1,440 and channel 1 on the edges 2,512 to 2,767.
+A 0x4 packet taken at edge p writes the memory at edge p + 2, whether or not
+the value changes the bin. A write at an edge where a read is due is done, and
+that read and every later read of the block move one edge later. A read and a
+write never share an edge.
+
+The flag is set by a write at edge w when the same block has a read before w
+and a read after w. So, for a block whose reads fall at edges r(1) to r(512):
+
+=====================================================  =================
+Write                                                  ``pilot_mixed``
+=====================================================  =================
+before r(1), or meeting the first read (w = 1,185)     unchanged
+at r(1) + 1 (the first edge after the first read)      set
+meeting any later read, the last one included          set
+at r(512) + 1 or later, or between blocks              unchanged
+=====================================================  =================
+
+With no earlier write meeting a read, a write that meets the last read at
+edge 2,767 moves that read to 2,768 and sets the flag. A block that is skipped (``block_skipped``) never reads the
+pilot memory, and writes during the time it would have taken follow the reads
+of the block that does run. ``detect_enable`` does not change the rule, since
+blocks run and read the pilot memory with detection off.
+
+``pilot_mixed`` is sticky and cleared by writing 1 to bit 4 of ``status``. A
+status write taken at edge q clears at edge q + 1, so a clear packet taken at
+edge p + 1, right behind a 0x4 packet taken at edge p, acts at the same edge as
+that packet's write. If the write sets the flag, the
+set wins and the flag stays 1. A status read taken at edge p + 2 or later
+returns the flag with that write counted. A core reset clears the flag and
+ends the block in progress, so a write after the reset is counted only
+against the first block that starts after it.
 
 Report stream
 -------------

@@ -847,3 +847,184 @@ hold at 60 ps +0.028 ns at slow and +0.025 ns at fast, no slew or load miss,
 705 cells added (1.0%), 269 moved (0.38%) and hold cells at 0.66% of cell
 area. Sizing alone took the base's worst path from -0.555 to +0.105 ns with
 nine upsized cells.
+
+Stepping C
+----------
+
+Stepping C adds the ``pilot_mixed`` status flag (bit 4 of ``status``, see the
+interface document, section Pilot writes during a block) as a metal-only
+change of stepping B. The base layers, every cell and filler in its place, the
+clock tree, the pins and the grid above Metal5 stay as stepping B has them.
+The change uses 16 spare cells of five clusters, rewires their inputs and
+outputs on Metal1 to Metal5, and routes only the nets whose pins change.
+
+Logical patch
+    No tool derives the patch, and a fresh synthesis of the new RTL shares
+    only register names with stepping B's final netlist. The patch is
+    therefore written as the next state of each new or changed register over
+    register outputs and nets of stepping B. Each tapped net was identified
+    by simulating its driving cone over every value of its register inputs
+    against the function named below. The sign-off equivalence check then
+    proves the patched layout against stepping C's resynthesised RTL.
+
+    ====================  =======================================================
+    Register              Next state in stepping C
+    ====================  =======================================================
+    ``window``            ``rd_en | (window & ~close)``
+    ``mixed``             ``(pilot_wr_valid & window_next) | (mixed & ~clear)``
+    ``resp_data[4]``      ``next_B | (register_read & status_address & mixed)``
+    ====================  =======================================================
+
+    Here ``close = channel & ~pilot_read_q & (phase != PRODUCT)`` and
+    ``clear = status_write & data[4]``. The set term uses ``window_next``
+    rather than ``window & ~close``. The two agree whenever
+    ``pilot_wr_valid`` is high, because ``rd_en`` is
+    ``pilot_read_q & ~pilot_wr_valid``. ``next_B`` is the next state of
+    ``resp_data[4]`` in stepping B, which holds the register unless a read
+    packet is taken and then loads the read value with bit 4 at 0 for the
+    status address.
+
+    ===================  ======================  ======================================================
+    Tap                  Net                     Function in stepping B
+    ===================  ======================  ======================================================
+    read request         ``u_seq.pilot_read_q``  register output
+    product phase        ``_20456_``             ``phase == PRODUCT``
+    channel zero         ``_20469_``             ``~channel``
+    no read taken        ``_44474_``             ``~rd_en``
+    pilot write          ``net9225``             ``pilot_wr_valid``, its buffer tree near the sequencer
+    status write         ``_44551_``             register write packet to address 0x10
+    data bit 4           ``net8666``             ``word[4]``, its buffer tree north of the status flags
+    status address       ``_28126_``             packet address is 0x10
+    no register read     ``net1993``             ``~register_read``
+    response bit 4       ``_03611_``             ``next_B``
+    reset, sequencer     ``net6460``             core reset tree (``core_rst_n`` through buffers)
+    reset, status flags  ``net6582``             core reset tree (``core_rst_n`` through buffers)
+    ===================  ======================  ======================================================
+
+    The gates map onto the spare kinds as below. An OR is the mux with one
+    data input on the high tie, and a NAND is the AND-OR-invert with its
+    single input on the low tie. ``eco/stepping_c_logic.txt`` holds this
+    table and ``eco/stepping_c_spares.txt`` the spare of each gate, from which
+    ``scripts/eco_c_patch.py`` writes the connection file
+    ``eco/stepping_c_connections.txt`` that the layout stage reads.
+
+    ======================  ======  ==============  ===================================================
+    Gate                    Kind    Spare           Inputs
+    ======================  ======  ==============  ===================================================
+    request_or_product      mux2    ``spare_45``    S read request, A0 product phase, A1 high
+    window_keep_n           oai21   ``spare_45``    A1 channel zero, A2 request_or_product, B1 window
+    window_next             nand2   ``spare_45``    no read taken, window_keep_n
+    window                  flop    ``spare_45``    D window_next, RESET_B reset (sequencer)
+    mixed_set_n             aoi21   ``spare_45``    A1 pilot write, A2 window_next, B1 low
+    mixed_set_n_1 to _3     buf     ``spare_45``,   repeaters of the set term towards the status flags
+                                    ``spare_57``,
+                                    ``spare_62``
+    mixed_clear             mux2    ``spare_69``    S status write, A0 low, A1 data bit 4
+    mixed_n                 inv     ``spare_69``    mixed
+    mixed_next              oai21   ``spare_69``    A1 mixed_n, A2 mixed_clear, B1 mixed_set_n_3
+    mixed                   flop    ``spare_69``    D mixed_next, RESET_B reset (status flags)
+    mixed_read_n            nand2   ``spare_69``    status address, mixed
+    mixed_read_n_1          buf     ``spare_69``    mixed_read_n, towards ``resp_data[4]``
+    response_bit4_n         inv     ``spare_79``    response bit 4
+    response_bit4_next      oai21   ``spare_79``    A1 no register read, A2 mixed_read_n_1, B1 response_bit4_n
+    ======================  ======  ==============  ===================================================
+
+Spare choice
+    The sequencer's taps lie within 80 µm of cluster 45 at (1353, 881) µm,
+    which takes the whole window term. The status write, the status address
+    and the reset tree of the status flags lie within 60 µm of cluster 69 at
+    (1634, 1381) µm, which takes the flag, its clear and the read gate.
+    ``resp_data[4]`` sits at (1781, 1484) µm, 120 µm from cluster 79, which
+    takes the two gates in front of its ``D``. The set term crosses 780 µm
+    from cluster 45 to cluster 69, so its ``aoi21_1`` drives only the local
+    ``buf_2``, and clusters 57 at (1493, 1002) µm and 62 at (1654, 1201) µm,
+    the only ones on that way, carry it on. Each reset tap is a branch of the
+    core reset tree with four loads beside the cluster, and each tapped net
+    stays within the fanout limit of 8 (``net8666`` 4, ``_20469_`` 6, the
+    others 2 to 6). The data bit is tapped from ``net8666``, a buffer of
+    ``word[4]`` that already runs from (1454, 1465) µm to the threshold
+    registers at x = 1,770 µm, since ``word[4]`` itself lies in the input
+    strip at x = 776 µm.
+
+Expected wires and timing
+    Net lengths are the half-perimeter of their pins. The figures come from
+    stepping B's placement with placement-estimated parasitics for every net
+    (pessimistic for the existing paths), at 60 ps of hold uncertainty and
+    the 0.6 ns transition limit. Routed figures are in the run record.
+
+    ===============================  ========  =============  =============
+    New net                          Length    Slew, slow     Slew, fast
+    ===============================  ========  =============  =============
+    set term, cluster 45 to 57       262 µm    0.181 ns       0.069 ns
+    set term, cluster 57 to 62       364 µm    0.246 ns       0.091 ns
+    set term, cluster 62 to 69       210 µm    0.158 ns       0.059 ns
+    flag read, cluster 69 to 79      351 µm    0.241 ns       0.090 ns
+    ``resp_data[4]`` input           111 µm    0.409 ns       0.154 ns
+    every other new net              2-32 µm   at most 0.196  at most 0.081
+    ===============================  ========  =============  =============
+
+    ===============================  ====================  ====================
+    Endpoint                         Setup, slow           Hold at 60 ps, fast
+    ===============================  ====================  ====================
+    ``window`` (``spare_45_flop``)   +4.28 ns              +0.26 ns
+    ``mixed`` (``spare_69_flop``)    +1.67 ns              +0.23 ns
+    ``resp_data[4]``                 +0.23 ns              +0.43 ns
+    ===============================  ====================  ====================
+
+    ``resp_data[4]`` had +1.48 ns of setup at slow in stepping B's sign-off.
+    The patch adds an inverter and an ``oai21`` to that path (about 0.3 ns),
+    and the placement estimate takes the rest of the difference. The
+    shortest new hold paths are the flags' own loops and the tapped
+    registers one or two gates away. The two spare flops hang on leaves
+    ``clknet_leaf_224`` and ``clknet_leaf_311`` of the register tree, and
+    no path of the patch runs from an SRAM or across the tree's SRAM branch.
+
+Antennas without diodes
+    The kit allows a cumulative ratio of 200 between the metal area on an
+    input and that input's gate area, and a diode may not be added. Each new
+    input therefore has the budget below, the metal that may hang on it
+    before the driver's diffusion joins, given as length at the minimum
+    width of 0.20 µm on Metal2 to Metal5. The inputs at the far end of the
+    three long nets are ``buf_2`` and ``o21ai_1`` pins with 213 µm and
+    279 µm of budget, against runs of 210 to 364 µm. They hold as long as
+    the router joins the driver on the same or a lower layer than the long
+    run, which it does for a run that rises from Metal1 at both ends. Long
+    runs go on Metal2 to Metal4. The stage rejects any antenna violation
+    rather than repairing it, and the remedy is another spare ``buf_2`` that
+    splits the net.
+
+    ==================================  ==========  ======
+    Input                               Gate area   Budget
+    ==================================  ==========  ======
+    ``buf_2`` A                         0.2132 µm²  213 µm
+    ``nand2_1`` and ``a21oi_1`` inputs  0.2418 µm²  242 µm
+    ``o21ai_1`` inputs                  0.2790 µm²  279 µm
+    ``mux2_1`` A0 and A1                0.2262 µm²  226 µm
+    ``mux2_1`` S                        0.4069 µm²  407 µm
+    ``inv_2`` A                         0.4836 µm²  484 µm
+    flop D                              0.2262 µm²  226 µm
+    flop RESET_B                        0.3276 µm²  328 µm
+    ==================================  ==========  ======
+
+Layers and masks
+    The change may alter Metal1 to Metal5 and Via1 to Via4. The spare pins
+    are on Metal1 inside the cells, so Metal1 and Via1 change where a pin
+    leaves its tie, and the routes are expected on Metal2 to Metal4 with
+    Via2 and Via3. Metal5 and Via4 change only if the router uses them. No
+    front-end layer, no Metal1 rail and nothing on TopVia1, TopMetal1,
+    TopVia2 or TopMetal2 may change. The sign-off configuration of stepping C
+    holds these frozen against stepping B's database, and a layer-by-layer
+    comparison of the two GDS files lists the masks that did change.
+
+Test coverage
+    The two spare flops are not on the scan chains, so the new logic behind
+    them is not controlled or observed by a scan test: the window term, the
+    set repeaters, the clear and the flag's own loop, about 80 of the
+    patch's roughly 110 stuck-at faults. The inverter and
+    ``oai21`` in front of ``resp_data[4]`` are observed through that scan
+    flop, but the flag input of the ``oai21`` stays at its reset value in a
+    scan test. No ATPG tool is run in this project, so these counts are by
+    inspection. Against the block's roughly 560,000 stuck-at faults the
+    untested part is about 0.015%. Its function is covered by the status
+    reads of the testbench and must be covered by a functional test on the
+    tester. In stepping B these cells were already untestable, being tied.

@@ -33,9 +33,10 @@ blocked() {
 
 # A sign-off run passes here only with PASS, OPEN or PARTIAL as its verdict
 signoff_step() {
-    local log=$1
-    shift
-    signoff run signoff/mesa_bpd.toml "$@" | tee "$log"
+    local config=$1
+    local log=$2
+    shift 2
+    signoff run "$config" "$@" | tee "$log"
     local status=${PIPESTATUS[0]}
     grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" "$log" && [[ $status -eq 0 ]]
 }
@@ -44,14 +45,23 @@ signoff_step() {
 step vectors make check-vectors
 
 # Run lock, design, bench, coverage and mutants by the sign-off command
-step function signoff_step build/test_function_signoff.log \
+step function signoff_step signoff/mesa_bpd.toml build/test_function_signoff.log \
     --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff-function
+
+# Apply stepping C's patch to a copy, hold its connections and faults to their generators, and run
+# the same checks on stepping C's RTL with its patched bench
+if step stepc make stepc-src check-patch; then
+    step function_c signoff_step signoff/mesa_bpd_c.toml build/test_function_c_signoff.log \
+        --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff-function-c
+else
+    blocked function_c stepc
+fi
 
 # Run the flow through global placement. Its stages stop on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an open supply. The later steps judge 7_global.odb, so
 # they are not run on a database that an earlier build left behind when this step fails.
 if step global_place make global-place FLOW_DIR="$flow_dir"; then
-    step early signoff_step build/test_early_signoff.log \
+    step early signoff_step signoff/mesa_bpd.toml build/test_early_signoff.log \
         --early "$flow_dir/7_global.odb" -j "$jobs" --out build/signoff-early
     step floorplan make check-floorplan-global FLOW_DIR="$flow_dir"
 else
