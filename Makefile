@@ -405,7 +405,8 @@ stepc-connect-only: | $(FLOW_DIR)/logs
 
 # Route the patch's nets alone, every other wire held as stepping B has it
 $(FLOW_DIR)/16_c.stamp: $(FLOW_DIR)/16_c_connect.odb FORCE
-	@scripts/stage_hash.sh $@ flow/eco_c_route.tcl flow/setup.tcl $(FLOW_DIR)/16_c_connect.odb $(FLOW_DIR)/15_eco.odb
+	@scripts/stage_hash.sh $@ flow/eco_c_route.tcl flow/setup.tcl $(FLOW_DIR)/16_c_connect.odb $(FLOW_DIR)/16_c_connect.def \
+		$(FLOW_DIR)/16_c_nets.txt $(FLOW_DIR)/15_eco.odb
 
 $(FLOW_DIR)/16_c.odb: $(FLOW_DIR)/16_c.stamp
 	$(call RUN_OPENROAD,16_c) flow/eco_c_route.tcl
@@ -456,6 +457,18 @@ scan-flush-c: $(FLOW_DIR)/16_c.odb
 # Masks that change from stepping B to stepping C
 gds-layers-c: $(FLOW_DIR)/16_c.gds
 	$(PYTHON_EXE) scripts/gds_layers.py $(FLOW_DIR)/15_eco.gds $(FLOW_DIR)/16_c.gds
+
+# Steppings A and B against release 1.2.1: the databases' SHA-256 against run 17e's, and each GDS layer by
+# layer against run 17e's layouts in REFERENCE_DIR (that run's build/flow folder)
+REFERENCE_DIR ?=
+.PHONY: check-steppings-ab
+check-steppings-ab: $(FLOW_DIR)/14_final.gds $(FLOW_DIR)/15_eco.gds
+	@test -n "$(REFERENCE_DIR)" || { echo "check-steppings-ab: give REFERENCE_DIR, run 17e's build/flow folder"; exit 1; }
+	cd $(FLOW_DIR) && grep -v "^#" $(CURDIR)/runs/17e_sha256.txt | sha256sum -c
+	for name in 14_final 15_eco; do \
+		$(PYTHON_EXE) scripts/gds_layers.py --same $(REFERENCE_DIR)/$$name.gds $(FLOW_DIR)/$$name.gds || exit 1; \
+	done
+	@echo "check-steppings-ab: steppings A and B equal release 1.2.1"
 
 # Stepping C's lock, design, bench, coverage and mutants by the sign-off command, and its bench under Verilator
 function-c: stepc-src

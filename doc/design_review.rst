@@ -506,3 +506,110 @@ Review of release 1.1
        ``clocks`` and 0.470 ns on the clock report at the slow corner,
        clock-pin slew 77.3 ps (typical), 63.75 mW.
        ``make check-clock-guards``: each guard stops on its planted fault.
+
+Review of release 1.2.1
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 45
+     - Stepping B's ECO stage added 308 hold cells in release 1.2.1 against
+       163 in release 1.2, and the rise was not traced. None of them mends a
+       miss at 60 ps on the base. 246 buy the stage's own margin of 0.05 ns
+       on scan and data links between distant branches of the register
+       tree, 23 follow the transition repair, which speeds a link by
+       splitting its launching net (two real misses, -0.028 and
+       -0.012 ns), and 39 come from the closing pass. The tree's longer
+       insertion accounts for about 80 of the 145 extra cells.
+     - low
+     - None in stepping B, which is released. The stage's timing reads
+       register-to-register hold about 28 ps worse than sign-off, so its
+       margin buys slack that sign-off does not need. Listed as a weakness.
+     - Run 18a: replay of the stage's round 1 from ``14_final.odb`` (same
+       282 endpoints, same 269 cells), and what-ifs on the clock derates and
+       the balancing cells.
+   * - 46
+     - ``make check-clock-guards`` ran outside ``make signoff``, so a release
+       could ship with a guard that no longer stops.
+     - low
+     - ``make signoff`` runs it with the base's checks, on the tree stage's
+       database.
+     - Release 1.3's ``make signoff`` (runs 18).
+
+Stepping C plan review
+----------------------
+
+The plan for stepping C, a metal-only functional change on the spare cells
+(Mesa-BPD plan, section Stepping C), was reviewed in two parts. The first
+review took the requirements, the plan, the locked limits, the README, the
+interface and the sign-off command's help, and found the limits right. The
+second took only the requirements and the section itself and worked the
+cases listed in the rows below through it. It also checked, and found
+sound, the gate table against the three next-state equations, the truth
+table of the flag's next state (a set wins over a clear), the edges at the
+first read, and the slews and setup of the set term's repeaters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 47
+     - Putting the new function into the shared RTL and bench under a define
+       reruns stepping A's synthesis, so A's and B's databases would rest on
+       edited sources.
+     - high
+     - The RTL, bench, model and scripts stay as released. Stepping C's
+       changes are ``eco/stepping_c.patch``, which ``make stepc-src`` applies
+       to a copy in ``build/c/src``, named by ``design_c.json``. The bench and
+       vectors stay locked.
+     - SHA-256 of A's and B's final databases and a layer comparison of their
+       GDS against release 1.2.1, and their function checks, in release 1.3's
+       ``make signoff``.
+   * - 48
+     - A patch cannot come from a netlist comparison: only register names
+       match between a fresh synthesis and stepping B's netlist.
+     - high
+     - The plan gives each new or changed register's next state over
+       registers and tapped nets of stepping B, each tap identified by
+       simulating its cone, mapped onto the spare kinds.
+     - ``equiv`` of ``mesa_bpd_c`` against the resynthesised RTL. On the
+       connected database it passed, pairing ``spare_69_flop`` with
+       ``u_input.pilot_mixed_flag_reg``, and it failed with the flag's reset
+       left on its tie (no partner for that register).
+   * - 49
+     - The ECO stage's incremental router would reroute neighbours and clock
+       trunks (3,957 nets in stepping B's round), and detailed routing moves
+       the pilot channel's clock nets.
+     - high
+     - The stage routes only the patch's nets in a scratch session from DEF,
+       with every other net held as special wires, splices the result in and
+       stops if any other net's wiring changed.
+     - The stage's net-by-net comparison with stepping B, and ``frozen`` in
+       stepping C's sign-off (nets rerouted).
+   * - 50
+     - The coverage and mutant bars cannot fail on a window off by one edge:
+       the drawn mutants seldom land in a dozen new expressions.
+     - medium
+     - Four ``[[fault]]`` entries: the window late at the first read, early
+       at the last read, a clear that wins over a set, and the flag's reset
+       left on its tie (four-state check).
+     - ``faults`` of ``mesa_bpd_c``, and no new line in ``uncovered.txt``.
+   * - 51
+     - Antennas cannot be mended with diodes, nor above Metal5: a spare
+       ``buf_2`` fed by about 200 µm of Metal5 exceeds the ratio of 200.
+     - medium
+     - Each new input has a metal budget in the plan, long runs go on
+       Metal2 to Metal4, and the stage stops on any antenna violation.
+     - ``antenna`` of ``mesa_bpd_c`` and the stage's own check.

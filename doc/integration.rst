@@ -5,8 +5,10 @@ Mesa-BPD (``mesa_bpd``) is a hardened block on IHP SG13G2 with ten kit SRAMs
 inside it. One copy sits on the demodulator ASIC, between the front end,
 which abuts its north edge, and the demodulator, which lies across a channel.
 You place it as a macro from its abstract LEF, time it at the chip from its
-Liberty views and stream its GDS into the chip's. It comes in two revisions
-with the same outline, pins and function (see Revisions). What the ports
+Liberty views and stream its GDS into the chip's. It comes in three
+steppings with the same outline and pins: the base (stepping A), the ECO
+revision (stepping B) with the same function, and stepping C, which adds the
+``pilot_mixed`` status flag in metal alone (see Revisions). What the ports
 carry, the packets, the registers and the reset behaviour are specified in
 the interface document (Mesa-BPD interface). The floorplan and clocking
 behind these notes are in the plan (Mesa-BPD plan, sections Floorplan and
@@ -238,15 +240,16 @@ Views
 -----
 
 Build the views with ``make views`` once the layout and its sign-off run
-exist. It builds both revisions, and ``make views REVISION=base`` or
-``REVISION=eco`` builds one. The base reads ``build/flow/14_final.*`` and
+exist. It builds the base and the ECO revision, and ``make views REVISION=base``,
+``REVISION=eco`` or ``REVISION=c`` builds one (``make signoff`` builds all three). The base reads ``build/flow/14_final.*`` and
 ``build/signoff/mesa_bpd/parasitics/``, the ECO revision
 ``build/flow/15_eco.*`` and ``build/signoff/mesa_bpd_eco/parasitics/``.
 ``FLOW_DIR``, ``SIGNOFF_ROOT`` and ``VIEWS_ROOT`` move those folders, and
 ``THREADS`` sets the threads of each OpenROAD session. A missing input
 stops the build before the old views are removed, and a failed write or a
 file without its expected content stops it at that step. The views land in
-``build/views/base/`` and ``build/views/eco/``:
+``build/views/base/``, ``build/views/eco/`` and ``build/views/c/`` (stepping C
+reads ``build/flow/16_c.*`` and ``build/signoff/mesa_bpd_c/parasitics/``):
 
 ==================================  ============================================================
 File                                Contents
@@ -369,3 +372,36 @@ the pins, the flops, the clock trees and their gates are frozen, so both
 revisions have the same abstract and you can exchange their views without
 changing the chip's floorplan. The ECO may add up to 3% of the instances and move up to
 3% of them.
+
+Stepping C
+----------
+
+Stepping C is a metal-only change of the ECO revision. It adds bit 4 of
+``status``, ``pilot_mixed``, which tells the demodulator's software that a
+detection may come from a block correlated against a mix of old and new pilot
+bins (Mesa-BPD interface, section Pilot writes during a block). Steppings A
+and B read that bit as 0, and nothing else in the interface changes.
+
+=======================  ===========================================================
+Item                     Stepping C against stepping B
+=======================  ===========================================================
+Layout                   ``16_c``, the spares rewired on ``15_eco``'s database
+Constraints              ``constraints/eco/``, as stepping B
+Outline, pins, abstract  unchanged, so stepping B's LEF and floorplan stay valid
+Cells                    none added, removed, resized or moved, fillers included
+Clock trees              unchanged; the two spare flops it uses were already leaves
+Masks                    Metal1 to Metal5 and Via1 to Via4 at most; front-end
+                         layers and TopVia1 to TopMetal2 unchanged
+Liberty views            new, since ``rpt_data[4]``'s register has two more gates
+                         in front of it and the tapped nets carry one more load
+Scan                     the chains as in stepping B; the patterns must be
+                         generated again (see below)
+=======================  ===========================================================
+
+It uses 16 spare cells of clusters 45, 57, 62, 69 and 79, among them two
+flip-flops. Those flip-flops are not on the scan chains and keep their clock
+and reset in the test modes, so in a scan test they take values that the
+patterns do not know. A capture with a status read packet in the input word
+can then load the flag into ``resp_data[4]``. Generate stepping C's patterns
+with ``spare_45_flop`` and ``spare_69_flop`` as non-scan cells of unknown
+state, and do not reuse stepping B's patterns on stepping C.

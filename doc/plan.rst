@@ -882,7 +882,21 @@ Logical patch
     ``pilot_read_q & ~pilot_wr_valid``. ``next_B`` is the next state of
     ``resp_data[4]`` in stepping B, which holds the register unless a read
     packet is taken and then loads the read value with bit 4 at 0 for the
-    status address.
+    status address. ``register_read`` (tapped as its complement) is that load
+    enable, and the response register loads whether or not the report stream
+    is stalled.
+
+    The window closes on the sequencer's own order. The product phase issues
+    channel 1's last read request in the edge that moves ``phase`` to the
+    inverse phase, so ``pilot_read_q`` stays high, with ``phase`` no longer
+    the product phase, until that read is taken. ``pilot_read_q`` falls at
+    the next edge, which is the first edge with ``close`` high. ``channel``
+    turns to 1 in the same edge as ``phase`` turns to the product phase for
+    channel 1, so ``close`` stays low in the gap between the channels, and
+    ``channel`` returns to 0 only when the next block starts, after
+    ``window`` has fallen. The testbench's cases at the last read, one with a
+    write meeting it and one at the edge after it, hold this order, and the
+    planted fault that closes the window at the last request fails them.
 
     ===================  ======================  ======================================================
     Tap                  Net                     Function in stepping B
@@ -936,12 +950,16 @@ Spare choice
     (1634, 1381) µm, which takes the flag, its clear and the read gate.
     ``resp_data[4]`` sits at (1781, 1484) µm, 120 µm from cluster 79, which
     takes the two gates in front of its ``D``. The set term crosses 780 µm
-    from cluster 45 to cluster 69, so its ``aoi21_1`` drives only the local
+    from cluster 45 to cluster 69, so its ``a21oi_1`` drives only the local
     ``buf_2``, and clusters 57 at (1493, 1002) µm and 62 at (1654, 1201) µm,
-    the only ones on that way, carry it on. Each reset tap is a branch of the
-    core reset tree with four loads beside the cluster, and each tapped net
-    stays within the fanout limit of 8 (``net8666`` 4, ``_20469_`` 6, the
-    others 2 to 6). The data bit is tapped from ``net8666``, a buffer of
+    which lie on that way, carry it on. Clusters 46, 39 and 59 lie within
+    150 µm of the way and can take a further repeater. Each reset tap is a
+    branch of the core reset tree with four loads beside the cluster. The
+    tree's root is ``core_rst_n``, the output of the scan-mode bypass mux
+    behind the reset synchronizer, so both flops reset like their
+    neighbours in every mode, and their recovery and removal are timed with
+    the rest. Each tapped net stays within the fanout limit of 8 (``net8666``
+    4, ``_20469_`` 6, the others 2 to 6). The data bit is tapped from ``net8666``, a buffer of
     ``word[4]`` that already runs from (1454, 1465) µm to the threshold
     registers at x = 1,770 µm, since ``word[4]`` itself lies in the input
     strip at x = 776 µm.
@@ -971,13 +989,19 @@ Expected wires and timing
     ``resp_data[4]``                 +0.23 ns              +0.43 ns
     ===============================  ====================  ====================
 
-    ``resp_data[4]`` had +1.48 ns of setup at slow in stepping B's sign-off.
-    The patch adds an inverter and an ``oai21`` to that path (about 0.3 ns),
-    and the placement estimate takes the rest of the difference. The
-    shortest new hold paths are the flags' own loops and the tapped
-    registers one or two gates away. The two spare flops hang on leaves
-    ``clknet_leaf_224`` and ``clknet_leaf_311`` of the register tree, and
-    no path of the patch runs from an SRAM or across the tree's SRAM branch.
+    ``resp_data[4]`` had +1.48 ns of setup at slow in stepping B's sign-off,
+    and +0.91 ns in stepping B under the same placement estimate. The patch
+    thus costs that path about 0.68 ns: an inverter and an ``o21ai_1`` at
+    cluster 79, and the two 110 to 120 µm hops there and back. That leaves
+    about +0.8 ns against sign-off's extraction. The tapped nets keep their
+    other loads, whose timing the sign-off run covers with every other
+    endpoint. The shortest new hold paths are the flags' own loops and the
+    tapped registers one or two gates away. The two spare flops hang on
+    leaves ``clknet_leaf_224`` and ``clknet_leaf_311`` of the register tree,
+    and no path of the patch runs from an SRAM or across the tree's SRAM
+    branch. The estimate is no proof of hold on a skew step between leaves,
+    so the routed figures at both corners and in both modes come from the
+    sign-off run of stepping C.
 
 Antennas without diodes
     The kit allows a cumulative ratio of 200 between the metal area on an
@@ -985,13 +1009,18 @@ Antennas without diodes
     input therefore has the budget below, the metal that may hang on it
     before the driver's diffusion joins, given as length at the minimum
     width of 0.20 µm on Metal2 to Metal5. The inputs at the far end of the
-    three long nets are ``buf_2`` and ``o21ai_1`` pins with 213 µm and
-    279 µm of budget, against runs of 210 to 364 µm. They hold as long as
-    the router joins the driver on the same or a lower layer than the long
-    run, which it does for a run that rises from Metal1 at both ends. Long
-    runs go on Metal2 to Metal4. The stage rejects any antenna violation
-    rather than repairing it, and the remedy is another spare ``buf_2`` that
-    splits the net.
+    four long nets are ``buf_2`` and ``o21ai_1`` pins with 213 µm and
+    279 µm of budget, against runs of 210 to 364 µm. Hung whole on the gate,
+    three of them would exceed it (ratios of 246, 341 and 252). They hold
+    because the driver's diffusion joins the run on the same layer as the
+    run itself, which it does for a run that rises from Metal1 at both ends
+    and has no jumper above it. Long runs go on Metal2 to Metal4. Every input
+    on a tapped net is checked too, since each tapped net is routed whole
+    again. The stage rejects any antenna violation
+    rather than repairing it. The remedies are another spare ``buf_2`` from
+    a cluster near the way (46, 39 or 59 for the set term) that splits the
+    net, or a layer rule in the stage that keeps the run off the layer above
+    its ends.
 
     ==================================  ==========  ======
     Input                               Gate area   Budget
@@ -1014,17 +1043,29 @@ Layers and masks
     front-end layer, no Metal1 rail and nothing on TopVia1, TopMetal1,
     TopVia2 or TopMetal2 may change. The sign-off configuration of stepping C
     holds these frozen against stepping B's database, and a layer-by-layer
-    comparison of the two GDS files lists the masks that did change.
+    comparison of the two GDS files lists the masks that did change. The
+    Metal5 straps and every other special net are held net by net too,
+    since the stage compares every net's wiring with stepping B's. The block
+    draws no metal fill, so none is redrawn.
 
 Test coverage
-    The two spare flops are not on the scan chains, so the new logic behind
-    them is not controlled or observed by a scan test: the window term, the
-    set repeaters, the clear and the flag's own loop, about 80 of the
-    patch's roughly 110 stuck-at faults. The inverter and
-    ``oai21`` in front of ``resp_data[4]`` are observed through that scan
-    flop, but the flag input of the ``oai21`` stays at its reset value in a
-    scan test. No ATPG tool is run in this project, so these counts are by
-    inspection. Against the block's roughly 560,000 stuck-at faults the
-    untested part is about 0.015%. Its function is covered by the status
-    reads of the testbench and must be covered by a functional test on the
-    tester. In stepping B these cells were already untestable, being tied.
+    The two spare flops are not on the scan chains. They keep their clock
+    and reset in the test modes, so during a scan test they load whatever
+    their inputs make of the shifted values, and neither is controlled nor
+    observed by the chains. The window term, the set repeaters, the clear
+    and the flag's own loop (about 80 of the patch's roughly 110 stuck-at
+    faults) are therefore not tested by scan. The inverter and ``o21ai_1``
+    in front of ``resp_data[4]`` are observed through that scan flop. No
+    ATPG tool is run in this project, so these counts are by inspection.
+    Against the block's roughly 560,000 stuck-at faults the untested part is
+    about 0.015%. In stepping B these cells were already untestable, being
+    tied. The function is covered by the status reads of the testbench and
+    must be covered by a functional test on the tester.
+
+    Stepping B's scan patterns are not valid for stepping C as they stand.
+    In a capture cycle with a register read packet to the status address in
+    the input word, ``resp_data[4]`` captures the flag, whose value the
+    patterns do not know. Stepping C's patterns must be generated with
+    ``spare_45_flop`` and ``spare_69_flop`` as non-scan cells of unknown
+    state, so that such captures are masked. The chains, their order and
+    their lengths are as in stepping B.

@@ -22,7 +22,7 @@ FAULTS = [
      "+      pilot_mixed_flag    <= ((pilot_wr_valid & pilot_mixing) | pilot_mixed_flag) & ~status_clear[4];"),
     ("c_flag_reset_tied", "eco/stepping_c_connections.txt",
      "the reset of the pilot_mixed flip-flop stays on its cluster's high tie",
-     "connect spare_69_flop RESET_B net6582",
+     "connect spare_62_flop RESET_B net6576",
      None),
 ]
 

@@ -56,7 +56,7 @@ proc line {text} {
 line "# Stepping C patch paths, $mode mode, $corner corner, parasitics from the $parasitics"
 
 # Setup and hold at each endpoint that the patch drives, with the worst path of each
-set endpoints {spare_45_flop/D spare_69_flop/D u_input.resp_data\[4\]_reg/D}
+set endpoints {spare_45_flop/D spare_62_flop/D u_input.resp_data\[4\]_reg/D}
 if {[info exists ::env(ENDPOINTS)]} {
     set endpoints $::env(ENDPOINTS)
 }
