@@ -549,12 +549,15 @@ Stepping C plan review
 The plan for stepping C, a metal-only functional change on the spare cells
 (Mesa-BPD plan, section Stepping C), was reviewed in two parts. The first
 review took the requirements, the plan, the locked limits, the README, the
-interface and the sign-off command's help, and found the limits right. The
-second took only the requirements and the section itself and worked the
-cases listed in the rows below through it. It also checked, and found
-sound, the gate table against the three next-state equations, the truth
-table of the flag's next state (a set wins over a clear), the edges at the
-first read, and the slews and setup of the set term's repeaters.
+interface and the sign-off command's help, and found the limits right. Its
+findings are rows 47 to 51. The second took only the requirements and the
+section itself and worked concrete cases through it: the set path across
+the core, a hold path beside a clock-skew step, the flag's reset, a clear in
+the edge of a set and the four-state check. It found sound the gate table
+against the three next-state equations, the truth table of the flag's next
+state (a set wins over a clear), the edges at the first read, and the slews
+and setup of the set term's repeaters. Its findings are rows 52 to 65, in
+the next table.
 
 .. list-table::
    :header-rows: 1
@@ -585,9 +588,9 @@ first read, and the slews and setup of the set term's repeaters.
        registers and tapped nets of stepping B, each tap identified by
        simulating its cone, mapped onto the spare kinds.
      - ``equiv`` of ``mesa_bpd_c`` against the resynthesised RTL. On the
-       connected database it passed, pairing ``spare_69_flop`` with
-       ``u_input.pilot_mixed_flag_reg``, and it failed with the flag's reset
-       left on its tie (no partner for that register).
+       connected database of run 18b's first spare choice it passed, pairing
+       ``spare_69_flop`` with ``u_input.pilot_mixed_flag_reg``, and with the
+       flag's reset left on its tie it failed (no partner for that register).
    * - 49
      - The ECO stage's incremental router would reroute neighbours and clock
        trunks (3,957 nets in stepping B's round), and detailed routing moves
@@ -613,3 +616,130 @@ first read, and the slews and setup of the set term's repeaters.
      - Each new input has a metal budget in the plan, long runs go on
        Metal2 to Metal4, and the stage stops on any antenna violation.
      - ``antenna`` of ``mesa_bpd_c`` and the stage's own check.
+
+Stepping C plan review, second part
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 52
+     - The plan did not show when the window closes: ``close`` needs
+       ``channel`` high, ``pilot_read_q`` low and the phase past the product
+       phase exactly in the edge after channel 1's last read, and a different
+       order would set the flag late or close the window early.
+     - medium
+     - The plan gives the sequencer's order at the last read and at the
+       switch between channels.
+     - Testbench cases at the last read (write meeting it: set; edge after
+       it: unchanged) and the planted fault ``c_window_early``.
+   * - 53
+     - The read term used ``register_read`` without saying that it is the
+       response register's load enable, so a read held under backpressure
+       could have looked at risk.
+     - low
+     - The plan states that ``register_read`` is that load enable and that
+       the register loads whatever the report stream does.
+     - ``equiv`` of ``mesa_bpd_c``; the status reads of ``test=overrun``,
+       which holds ``rpt_ready`` low.
+   * - 54
+     - Three long nets of the first spare choice would exceed an input's
+       antenna budget if all their metal hung on the gate before the driver
+       joined, and the stated remedy named clusters that were already used.
+     - high
+     - The plan gives each input's budget and the ratio of each long run,
+       names further clusters for a split, and the stage rejects any antenna
+       violation.
+     - The stage's ``check_antennas`` (0 nets over the rule in run 18b's
+       final routing) and ``antenna`` of ``mesa_bpd_c``.
+   * - 55
+     - The antenna budgets covered only the new inputs, not the existing
+       inputs of the tapped nets, which are routed again whole.
+     - medium
+     - The plan says that every input of a tapped net is checked.
+     - The stage's antenna check over every patch net, and ``antenna`` of
+       ``mesa_bpd_c``.
+   * - 56
+     - ``resp_data[4]``'s setup fell from +1.48 ns to +0.23 ns on the
+       estimate, of which the plan explained only 0.3 ns.
+     - medium
+     - The plan compares like with like: stepping B reads +0.91 ns under the
+       same estimate, so the patch costs about 0.68 ns (two gates and two
+       hops to cluster 79).
+     - Setup of ``resp_data[4]`` in the sign-off run of stepping C (run 18c).
+   * - 57
+     - The hold evidence was placement-estimated, fast corner and functional
+       mode only, beside possible skew steps between clock leaves.
+     - medium
+     - The plan names the leaves of both flops and leaves hold to the routed
+       figures at both corners and in both modes.
+     - ``slack`` of ``mesa_bpd_c`` at 60 ps, both modes and corners (run
+       18c).
+   * - 58
+     - Recovery and removal of the new flops' resets were not given.
+     - low
+     - The plan states that both reset taps hang below ``core_rst_n`` like
+       their neighbours, so the flops' recovery and removal are timed with
+       the rest.
+     - ``slack`` of ``mesa_bpd_c``.
+   * - 59
+     - The reset's root was not named, so a tap above the scan-mode reset
+       bypass could not be ruled out.
+     - low
+     - The plan names the root, ``core_rst_n`` behind the bypass mux, and
+       both taps as its branches.
+     - ``crossings`` of ``mesa_bpd_c`` with its reset entries, and the four-
+       state check.
+   * - 60
+     - The four-state check might miss the flag's reset left on its tie,
+       since the flag reaches only a data bit, and a check on RTL alone would
+       not see the patch.
+     - medium
+     - ``make xcheck-c`` runs the four-state check on stepping C's RTL copy
+       and on its final netlist; its reads of every register include
+       ``status``, so an unknown flag shows on ``rpt_data``.
+     - Planted fault ``c_flag_reset_tied``: 167 cycles of unknown
+       ``rpt_data`` and XCHECK FAIL on the connected netlist (run 18b).
+   * - 61
+     - The equivalence check's pairing of the spare flops with the RTL's
+       registers, and whether a tied reset would pass, were not stated.
+     - low
+     - The run record gives the pairing and the failure.
+     - ``equiv``: the tied reset leaves ``u_input.pilot_mixed_flag_reg``
+       without a partner and fails (run 18b).
+   * - 62
+     - The plan's test coverage text said the flag stays at its reset value
+       in a scan test. It does not: both spare flops keep clock and reset in
+       the test modes and load unknown values, so stepping B's patterns can
+       fail a good stepping C part when ``resp_data[4]`` captures the flag.
+     - high
+     - The plan and the integration notes state that stepping C's patterns
+       must be generated with the two spare flops as non-scan cells of
+       unknown state, and that stepping B's patterns must not be reused.
+     - No ATPG tool is run in this project; the statement stands in the
+       integration notes for the chip's test engineers.
+   * - 63
+     - Freezing layers does not protect the Metal5 straps, which share a
+       layer with signal routes, and metal fill was not addressed.
+     - low
+     - The stage compares every net's wiring, special nets included, with
+       stepping B, and the block draws no metal fill.
+     - The stage's comparison (70,483 nets, 0 different) and ``frozen`` of
+       ``mesa_bpd_c``.
+   * - 64
+     - The other endpoints of the tapped nets were not timed, though each net
+       carries one more load and is routed again.
+     - low
+     - The plan leaves them to the sign-off timing of every endpoint.
+     - ``slack`` and ``electrical`` of ``mesa_bpd_c``.
+   * - 65
+     - Text errors: ``aoi21_1`` for ``a21oi_1``, three long nets for four.
+     - low
+     - Corrected.
+     - None.

@@ -398,10 +398,10 @@ Scan                     the chains as in stepping B; the patterns must be
                          generated again (see below)
 =======================  ===========================================================
 
-It uses 16 spare cells of clusters 45, 57, 62, 69 and 79, among them two
+It uses 16 spare cells of clusters 45, 57, 62, 67, 69 and 79, among them two
 flip-flops. Those flip-flops are not on the scan chains and keep their clock
 and reset in the test modes, so in a scan test they take values that the
 patterns do not know. A capture with a status read packet in the input word
 can then load the flag into ``resp_data[4]``. Generate stepping C's patterns
-with ``spare_45_flop`` and ``spare_69_flop`` as non-scan cells of unknown
+with ``spare_45_flop`` and ``spare_62_flop`` as non-scan cells of unknown
 state, and do not reuse stepping B's patterns on stepping C.

@@ -855,7 +855,7 @@ Stepping C adds the ``pilot_mixed`` status flag (bit 4 of ``status``, see the
 interface document, section Pilot writes during a block) as a metal-only
 change of stepping B. The base layers, every cell and filler in its place, the
 clock tree, the pins and the grid above Metal5 stay as stepping B has them.
-The change uses 16 spare cells of five clusters, rewires their inputs and
+The change uses 16 spare cells of six clusters, rewires their inputs and
 outputs on Metal1 to Metal5, and routes only the nets whose pins change.
 
 Logical patch
@@ -902,67 +902,81 @@ Logical patch
     Tap                  Net                     Function in stepping B
     ===================  ======================  ======================================================
     read request         ``u_seq.pilot_read_q``  register output
-    product phase        ``_20456_``             ``phase == PRODUCT``
+    not product phase    ``_20519_``             ``phase != PRODUCT``
     channel zero         ``_20469_``             ``~channel``
     no read taken        ``_44474_``             ``~rd_en``
     pilot write          ``net9225``             ``pilot_wr_valid``, its buffer tree near the sequencer
     status write         ``_44551_``             register write packet to address 0x10
     data bit 4           ``net8666``             ``word[4]``, its buffer tree north of the status flags
-    status address       ``_28126_``             packet address is 0x10
+    status address       ``net12398``            packet address is 0x10, a buffer of ``_28126_``
     no register read     ``net1993``             ``~register_read``
     response bit 4       ``_03611_``             ``next_B``
     reset, sequencer     ``net6460``             core reset tree (``core_rst_n`` through buffers)
-    reset, status flags  ``net6582``             core reset tree (``core_rst_n`` through buffers)
+    reset, status flags  ``net6576``             core reset tree (``core_rst_n`` through buffers)
     ===================  ======================  ======================================================
 
     The gates map onto the spare kinds as below. An OR is the mux with one
-    data input on the high tie, and a NAND is the AND-OR-invert with its
-    single input on the low tie. ``eco/stepping_c_logic.txt`` holds this
-    table and ``eco/stepping_c_spares.txt`` the spare of each gate, from which
-    ``scripts/eco_c_patch.py`` writes the connection file
+    data input on the high tie, and a NAND is the AND-OR-invert or the
+    OR-AND-invert with one input on the low tie. ``eco/stepping_c_logic.txt``
+    holds this table and ``eco/stepping_c_spares.txt`` the spare of each
+    gate, from which ``scripts/eco_c_patch.py`` writes the connection file
     ``eco/stepping_c_connections.txt`` that the layout stage reads.
 
-    ======================  ======  ==============  ===================================================
-    Gate                    Kind    Spare           Inputs
-    ======================  ======  ==============  ===================================================
-    request_or_product      mux2    ``spare_45``    S read request, A0 product phase, A1 high
-    window_keep_n           oai21   ``spare_45``    A1 channel zero, A2 request_or_product, B1 window
-    window_next             nand2   ``spare_45``    no read taken, window_keep_n
-    window                  flop    ``spare_45``    D window_next, RESET_B reset (sequencer)
-    mixed_set_n             aoi21   ``spare_45``    A1 pilot write, A2 window_next, B1 low
-    mixed_set_n_1 to _3     buf     ``spare_45``,   repeaters of the set term towards the status flags
-                                    ``spare_57``,
-                                    ``spare_62``
-    mixed_clear             mux2    ``spare_69``    S status write, A0 low, A1 data bit 4
-    mixed_n                 inv     ``spare_69``    mixed
-    mixed_next              oai21   ``spare_69``    A1 mixed_n, A2 mixed_clear, B1 mixed_set_n_3
-    mixed                   flop    ``spare_69``    D mixed_next, RESET_B reset (status flags)
-    mixed_read_n            nand2   ``spare_69``    status address, mixed
-    mixed_read_n_1          buf     ``spare_69``    mixed_read_n, towards ``resp_data[4]``
-    response_bit4_n         inv     ``spare_79``    response bit 4
-    response_bit4_next      oai21   ``spare_79``    A1 no register read, A2 mixed_read_n_1, B1 response_bit4_n
-    ======================  ======  ==============  ===================================================
+    ==================  =====  ============  ========================================================
+    Gate                Kind   Spare         Inputs
+    ==================  =====  ============  ========================================================
+    request_or_product  mux2   ``spare_45``  S not product phase, A0 high, A1 read request
+    window_keep_n       oai21  ``spare_45``  A1 channel zero, A2 request_or_product, B1 window
+    window_next         nand2  ``spare_45``  no read taken, window_keep_n
+    window              flop   ``spare_45``  D window_next, RESET_B reset (sequencer)
+    mixed_set_n         aoi21  ``spare_45``  A1 pilot write, A2 window_next, B1 low
+    mixed_set           inv    ``spare_45``  mixed_set_n, driving the first long hop
+    mixed_set_n_1       inv    ``spare_57``  mixed_set, driving the second long hop
+    mixed_clear_n       nand2  ``spare_69``  status write, data bit 4
+    mixed_keep_n        nand2  ``spare_62``  mixed, mixed_clear_n
+    mixed_next          oai21  ``spare_62``  A1 mixed_set_n_1, A2 low, B1 mixed_keep_n
+    mixed               flop   ``spare_62``  D mixed_next, RESET_B reset (status flags)
+    mixed_n             inv    ``spare_62``  mixed, driving the way to the response register
+    mixed_far           inv    ``spare_67``  mixed_n
+    mixed_read_n        nand2  ``spare_79``  status address, mixed_far
+    response_bit4_n     inv    ``spare_79``  response bit 4
+    response_bit4_next  oai21  ``spare_79``  A1 no register read, A2 mixed_read_n, B1 response_bit4_n
+    ==================  =====  ============  ========================================================
 
 Spare choice
+    A spare can be used only if its pins can be reached without moving any
+    other wire. Stepping B's router ran other nets' Metal2 over the spares'
+    open outputs, since nothing connected to them. ``scripts/spare_access.py``
+    therefore counts, on stepping B's DEF, the Via1 landings on each spare
+    pin that clear every other net's Metal2 by the spacing rule. The first
+    choice of run 18b used the ``buf_2`` outputs of clusters 57 and 62 and the
+    flip-flop and inverter outputs of cluster 69, none of which has a free
+    landing, and the strict routing stage stopped on them. The choice below
+    uses only pins with free landings.
+
     The sequencer's taps lie within 80 µm of cluster 45 at (1353, 881) µm,
-    which takes the whole window term. The status write, the status address
-    and the reset tree of the status flags lie within 60 µm of cluster 69 at
-    (1634, 1381) µm, which takes the flag, its clear and the read gate.
-    ``resp_data[4]`` sits at (1781, 1484) µm, 120 µm from cluster 79, which
-    takes the two gates in front of its ``D``. The set term crosses 780 µm
-    from cluster 45 to cluster 69, so its ``a21oi_1`` drives only the local
-    ``buf_2``, and clusters 57 at (1493, 1002) µm and 62 at (1654, 1201) µm,
-    which lie on that way, carry it on. Clusters 46, 39 and 59 lie within
-    150 µm of the way and can take a further repeater. Each reset tap is a
-    branch of the core reset tree with four loads beside the cluster. The
-    tree's root is ``core_rst_n``, the output of the scan-mode bypass mux
-    behind the reset synchronizer, so both flops reset like their
-    neighbours in every mode, and their recovery and removal are timed with
-    the rest. Each tapped net stays within the fanout limit of 8 (``net8666``
-    4, ``_20469_`` 6, the others 2 to 6). The data bit is tapped from ``net8666``, a buffer of
-    ``word[4]`` that already runs from (1454, 1465) µm to the threshold
-    registers at x = 1,770 µm, since ``word[4]`` itself lies in the input
-    strip at x = 776 µm.
+    which takes the whole window term and the set term. The set term then
+    crosses to the flag on two strong inverters, cluster 45's and cluster
+    57's at (1493, 1002) µm. The flag and its loop sit in cluster 62 at
+    (1654, 1201) µm, whose flip-flop is reachable and which lies on that way.
+    The clear needs the status write and data bit 4, which meet beside
+    cluster 69 at (1634, 1381) µm, so its NAND is there. The flag reaches
+    ``resp_data[4]`` at (1781, 1484) µm on cluster 62's inverter and cluster
+    67's at (1874, 1360) µm, and the read gate and the two gates in front of
+    ``D`` are in cluster 79 at (1853, 1520) µm. The status address is tapped
+    from ``net12398``, the ``buf_2`` copy of ``_28126_``, because the
+    ``nor3_2`` itself would drive 250 µm more. The product phase is tapped as
+    its complement ``_20519_``, because routing ``_20456_`` again left a
+    spacing violation at one of its own loads in run 18b. Each reset tap is
+    a branch of the core reset tree beside its cluster. The tree's root is
+    ``core_rst_n``, the output of the scan-mode bypass mux behind the reset
+    synchronizer, so both flops reset like their neighbours in every mode,
+    and their recovery and removal are timed with the rest. Each tapped net
+    stays within the fanout limit of 8 (``_20519_`` reaches 8, the others 3
+    to 7). The data bit is tapped from ``net8666``, a buffer of ``word[4]``
+    that already runs from (1454, 1465) µm to the threshold registers at
+    x = 1,770 µm, since ``word[4]`` itself lies in the input strip at
+    x = 776 µm.
 
 Expected wires and timing
     Net lengths are the half-perimeter of their pins. The figures come from
@@ -970,24 +984,34 @@ Expected wires and timing
     (pessimistic for the existing paths), at 60 ps of hold uncertainty and
     the 0.6 ns transition limit. Routed figures are in the run record.
 
-    ===============================  ========  =============  =============
-    New net                          Length    Slew, slow     Slew, fast
-    ===============================  ========  =============  =============
-    set term, cluster 45 to 57       262 µm    0.181 ns       0.069 ns
-    set term, cluster 57 to 62       364 µm    0.246 ns       0.091 ns
-    set term, cluster 62 to 69       210 µm    0.158 ns       0.059 ns
-    flag read, cluster 69 to 79      351 µm    0.241 ns       0.090 ns
-    ``resp_data[4]`` input           111 µm    0.409 ns       0.154 ns
-    every other new net              2-32 µm   at most 0.196  at most 0.081
-    ===============================  ========  =============  =============
+    ==========================  ========  =============  =============
+    New net                     Length    Slew, slow     Slew, fast
+    ==========================  ========  =============  =============
+    set term, cluster 45 to 57  265 µm    0.199 ns       0.079 ns
+    set term, cluster 57 to 62  354 µm    0.251 ns       0.097 ns
+    clear, cluster 69 to 62     203 µm    0.438 ns       0.158 ns
+    flag, cluster 62 to 67      382 µm    0.264 ns       0.104 ns
+    flag, cluster 67 to 79      179 µm    0.174 ns       0.064 ns
+    ``resp_data[4]`` input      111 µm    0.409 ns       0.153 ns
+    every other new net         10-32 µm  at most 0.196  at most 0.081
+    ==========================  ========  =============  =============
 
-    ===============================  ====================  ====================
-    Endpoint                         Setup, slow           Hold at 60 ps, fast
-    ===============================  ====================  ====================
-    ``window`` (``spare_45_flop``)   +4.28 ns              +0.26 ns
-    ``mixed`` (``spare_69_flop``)    +1.67 ns              +0.23 ns
-    ``resp_data[4]``                 +0.23 ns              +0.43 ns
-    ===============================  ====================  ====================
+    ==============================  ===========  ===================
+    Endpoint                        Setup, slow  Hold at 60 ps, fast
+    ==============================  ===========  ===================
+    ``window`` (``spare_45_flop``)  +4.30 ns     +0.26 ns
+    ``mixed`` (``spare_62_flop``)   +1.23 ns     +0.24 ns
+    ``resp_data[4]``                +0.23 ns     +0.42 ns
+    ==============================  ===========  ===================
+
+    The estimate reads every net of the block a little higher than the
+    extraction does (``_44551_``, the status write, reads 0.375 ns here and
+    0.342 ns in stepping B's sign-off), and the routed figures come from the
+    sign-off run of stepping C. In run 18b the clear was first an ``a21oi_1``,
+    estimated at 0.656 ns, and its routed input transition at ``spare_62_nand2``
+    read 0.615 ns at the slow corner, over the 0.6 ns limit. The ``nand2_1``
+    pulls up through one transistor rather than two in series and reads
+    0.438 ns on the same estimate.
 
     ``resp_data[4]`` had +1.48 ns of setup at slow in stepping B's sign-off,
     and +0.91 ns in stepping B under the same placement estimate. The patch
@@ -997,7 +1021,7 @@ Expected wires and timing
     other loads, whose timing the sign-off run covers with every other
     endpoint. The shortest new hold paths are the flags' own loops and the
     tapped registers one or two gates away. The two spare flops hang on
-    leaves ``clknet_leaf_224`` and ``clknet_leaf_311`` of the register tree,
+    leaves ``clknet_leaf_224`` and ``clknet_leaf_253`` of the register tree,
     and no path of the patch runs from an SRAM or across the tree's SRAM
     branch. The estimate is no proof of hold on a skew step between leaves,
     so the routed figures at both corners and in both modes come from the
@@ -1066,6 +1090,6 @@ Test coverage
     In a capture cycle with a register read packet to the status address in
     the input word, ``resp_data[4]`` captures the flag, whose value the
     patterns do not know. Stepping C's patterns must be generated with
-    ``spare_45_flop`` and ``spare_69_flop`` as non-scan cells of unknown
+    ``spare_45_flop`` and ``spare_62_flop`` as non-scan cells of unknown
     state, so that such captures are masked. The chains, their order and
     their lengths are as in stepping B.

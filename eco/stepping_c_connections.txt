@@ -33,10 +33,9 @@ connect spare_45_inv Y eco_c_mixed_set
 connect spare_57_inv A eco_c_mixed_set
 connect spare_57_inv Y eco_c_mixed_set_n_1
 # mixed_clear_n
-connect spare_69_aoi21 A1 _44551_
-connect spare_69_aoi21 A2 net8666
-tied spare_69_aoi21 B1
-connect spare_69_aoi21 Y eco_c_mixed_clear_n
+connect spare_69_nand2 A _44551_
+connect spare_69_nand2 B net8666
+connect spare_69_nand2 Y eco_c_mixed_clear_n
 # mixed_keep_n
 connect spare_62_nand2 A eco_c_mixed
 connect spare_62_nand2 B eco_c_mixed_clear_n

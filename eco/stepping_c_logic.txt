@@ -30,7 +30,7 @@ gate mixed_set           inv    A=mixed_set_n
 gate mixed_set_n_1       inv    A=mixed_set
 
 # Sticky flag with its clear
-gate mixed_clear_n       aoi21  A1=status_write A2=data_bit4 B1=0
+gate mixed_clear_n       nand2  A=status_write B=data_bit4
 gate mixed_keep_n        nand2  A=mixed B=mixed_clear_n
 gate mixed_next          oai21  A1=mixed_set_n_1 A2=0 B1=mixed_keep_n
 flop mixed               D=mixed_next RESET_B=reset_status

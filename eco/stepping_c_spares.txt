@@ -7,7 +7,7 @@ window               spare_45_flop
 mixed_set_n          spare_45_aoi21
 mixed_set            spare_45_inv
 mixed_set_n_1        spare_57_inv
-mixed_clear_n        spare_69_aoi21
+mixed_clear_n        spare_69_nand2
 mixed_keep_n         spare_62_nand2
 mixed_next           spare_62_oai21
 mixed                spare_62_flop
