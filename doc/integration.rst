@@ -390,8 +390,8 @@ Constraints              ``constraints/eco/``, as stepping B
 Outline, pins, abstract  unchanged, so stepping B's LEF and floorplan stay valid
 Cells                    none added, removed, resized or moved, fillers included
 Clock trees              unchanged; the two spare flops it uses were already leaves
-Masks                    Metal1 to Metal5 and Via1 to Via4 at most; front-end
-                         layers and TopVia1 to TopMetal2 unchanged
+Masks                    Metal1 to Metal5 and Via1 to Via4 change (all nine);
+                         front-end layers and TopVia1 to TopMetal2 do not
 Liberty views            new, since ``rpt_data[4]``'s register has two more gates
                          in front of it and the tapped nets carry one more load
 Scan                     the chains as in stepping B; the patterns must be
