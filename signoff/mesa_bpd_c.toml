@@ -88,4 +88,4 @@ patch = "tests/faults/c_flag_reset_tied.patch"
 build = "make stepc-connect-only"
 command = "make xcheck-c XCHECK_C_NETLIST=build/flow/16_c_connect.v"
 says = "XCHECK FAIL"
-needs = ["build/flow/15_eco.odb"]
+needs = ["build/flow/15_eco.odb", "build/flow/16_c_connect.v"]
