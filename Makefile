@@ -209,7 +209,7 @@ $(FLOW_DIR)/signoff.stamp: $(FLOW_DIR)/14_final.gds FORCE
 	@scripts/stage_hash.sh $@ $(SIGNOFF_INPUTS) $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/14_final.odb $(FLOW_DIR)/14_final.gds
 
 $(SIGNOFF_OUT)/report.json: $(FLOW_DIR)/signoff.stamp
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) | tee $(FLOW_DIR)/logs/signoff.log
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) | tee $(FLOW_DIR)/logs/signoff.log
 	@test -s $@ || { echo "signoff: no report from the sign-off run"; exit 1; }
 
 signoff-run: $(SIGNOFF_OUT)/report.json
@@ -268,7 +268,7 @@ $(FLOW_DIR)/15_eco.gds: $(FLOW_DIR)/15_eco.odb scripts/stream_gds.py
 
 # The ECO's own sign-off run
 signoff-eco-run: $(FLOW_DIR)/15_eco.gds
-	signoff run signoff/mesa_bpd_eco.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) \
+	set -o pipefail; signoff run signoff/mesa_bpd_eco.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) \
 		| tee $(FLOW_DIR)/logs/signoff_eco.log
 
 # Frozen macros, flops and outline, and the ECO's budgets against the base
@@ -438,7 +438,7 @@ signoff-c: stepc-build
 	$(MAKE) views-c
 
 signoff-c-run: $(FLOW_DIR)/16_c.gds
-	signoff run signoff/mesa_bpd_c.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(C_SIGNOFF_OUT) \
+	set -o pipefail; signoff run signoff/mesa_bpd_c.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(C_SIGNOFF_OUT) \
 		| tee $(FLOW_DIR)/logs/signoff_c.log
 
 # Floorplan and spare targets, with the spares that the patch uses left out of the tie checks

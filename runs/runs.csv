@@ -20,3 +20,6 @@ run,commit,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (
 17c,a7ed586,both levels in one make signoff and --release on each (release 1.2),+0.290 (base); +0.250 (ECO),0,+0.064 (base func fast); +0.066 (ECO func fast at 60 ps),0,0,70441,1249104,clean clone at 8 threads; checkpoints to global route equal to run 17a; SIGNOFF PASS mesa_bpd (29) and mesa_bpd_eco (30) in the invocation; --release 30 passed (base) and 31 passed (ECO); invocation 4 h 51 min; power 63.2 mW base and 63.4 mW ECO; 82 spare clusters (738 spares 1.06% 14283 um2); ECO 795 added 232 moved utilization 52.8%; base hand-off reports 0 failing; skew 0.740 ns clocks and 0.776 ns clock report
 17d,b85a7f2 (trials from 7cf3348 checkpoints),tree column pass and balancing on global-route parasitics to global route,-0.277 (global route stage after repair),,-0.064 (global route stage after repair),0,,,,register skew at global route 0.276 ns slow (clock report) against 0.668 ns with the release 1.2 flow on the same placement; 18 tree nets across an SRAM column after the builder; 0 after the pass; 13 buffers at the ways past a column; 85 leaf buffers for upper clock pins; 376 balancing cells; EST-0104 after incremental rounds fixed by a placement estimate ahead of the global-route estimate
 17e,b85a7f2,both levels in one make signoff and --release on each (release 1.2.1),+0.285 (base); +0.303 (ECO),0,+0.074 (base func fast); +0.067 (ECO func fast at 60 ps),0,0,70665,1248598,clean clone at 8 threads; checkpoints to the tree stage equal to run 17d; SIGNOFF PASS mesa_bpd (29) and mesa_bpd_eco (30) in the invocation; --release 30 passed (base) and 31 passed (ECO); invocation 2 h 9 min; register skew 0.455 ns clocks and 0.470 ns clock report (slow); 0 tree nets across an SRAM column; power 63.75 mW base and 64.06 mW ECO; ECO 952 added 234 moved utilization 52.9%; hand-off reports of both levels 0 failing
+18a,b85a7f2 (run 17e's databases),trace of stepping B's ECO hold cells,,,,,,,,308 hold cells of release 1.2.1: 246 for the ECO stage's 0.05 ns margin on endpoints met at 60 ps, 23 after the transition repair (2 real misses -0.028 and -0.012 ns), 39 in the closing pass; replay of round 1 gives the same 269 cells; about 80 of the 145 extra cells from the longer clock insertion
+18b,4a32ad3 (layouts on run 17e's 15_eco.odb),stepping C patch through routing and sign-off,+0.301 (stepping C),,+0.067 (stepping C func fast at 60 ps),0,0,70675,1263300,16 spares; 40 nets rerouted with every other net held; first spare choice stopped on 4 outputs under stepping B's Metal2; a21oi_1 clear at 0.6146 ns replaced by nand2_1; equivalence against the resynthesised RTL pass; faults 4 of 4 on a build under 3 GB
+18c,cb6a66b and 062f9fa,all three levels in one make signoff (release 1.3),+0.285 (A); +0.303 (B); +0.301 (C),0,+0.074 (A func fast); +0.067 (B and C func fast at 60 ps),0,0,70675,1263300,clean clone at 8 threads in 2 h 48 min; A and B databases equal run 17e's (SHA-256) and their GDS layer by layer; SIGNOFF PASS mesa_bpd (28) and mesa_bpd_eco (29); mesa_bpd_c failed faults (netlist missing from the command's copy) and passed (31) when repeated after 062f9fa; --release 30 (A) and 31 (B)

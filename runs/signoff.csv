@@ -15,6 +15,22 @@ mesa_bpd,setup_slack_ns,0.284643
 mesa_bpd,synth_cells,55436
 mesa_bpd,timed_endpoints,47951
 mesa_bpd,wire_length_um,4.71167e+06
+mesa_bpd_c,bench_block_cycles,4097
+mesa_bpd_c,bench_cycles,92986
+mesa_bpd_c,bench_report_latency_cycles,8524
+mesa_bpd_c,cell_area_um2,1.26329e+06
+mesa_bpd_c,core_area_um2,3.76868e+06
+mesa_bpd_c,die_area_um2,3.85577e+06
+mesa_bpd_c,excepted_endpoints,10970
+mesa_bpd_c,exceptions,24
+mesa_bpd_c,hold_slack_ns,0.066661
+mesa_bpd_c,max_delays_ns,67.35
+mesa_bpd_c,period_ns,7.35
+mesa_bpd_c,power_mw,64.0605
+mesa_bpd_c,setup_slack_ns,0.301475
+mesa_bpd_c,synth_cells,55183
+mesa_bpd_c,timed_endpoints,47959
+mesa_bpd_c,wire_length_um,4.72231e+06
 mesa_bpd_eco,bench_block_cycles,4097
 mesa_bpd_eco,bench_cycles,92986
 mesa_bpd_eco,bench_report_latency_cycles,8524
