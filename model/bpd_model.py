@@ -31,6 +31,7 @@ CONFIG_REGISTERS = {
 STATUS_OVERRUN = 0
 STATUS_REPORT_DROPPED = 1
 STATUS_BLOCK_SKIPPED = 2
+STATUS_PILOT_MIXED = 4
 STICKY_FLAGS = (STATUS_OVERRUN, STATUS_REPORT_DROPPED, STATUS_BLOCK_SKIPPED)
 
 OPCODE_WRITE = 0x1
@@ -55,6 +56,12 @@ WINDOW_LENGTH = 64
 
 # A block cannot finish its peak pass sooner than its load and lane work allow
 SHORTEST_BLOCK = 3500
+
+# Pilot reads of a block that starts with the sequencer idle, in edges after the edge that makes it ready
+FIRST_PILOT_READ = 1185
+LAST_PILOT_READ = 2767
+PILOT_WRITE_DELAY = 2
+STATUS_CLEAR_DELAY = 1
 
 RESPONSE_MASK = 0xFFFFFFFF00000000
 REPORT_MASK = 0xFFFFFFFF00000000
@@ -388,6 +395,50 @@ class Pairing:
         self.held = ([], [])
 
 
+# Pilot reads and writes
+
+class PilotReads:
+    """The pilot reads of one block: first read and the range of the last, in absolute edges.
+
+    A block whose start the model cannot time keeps only a lower bound on its first read, and any
+    write after that bound is judged unknown until the block has surely finished."""
+
+    def __init__(self, ready, exact):
+        self.ready = ready
+        self.exact = exact
+        self.first = ready + FIRST_PILOT_READ
+        self.last_low = ready + LAST_PILOT_READ
+        self.last_high = ready + LAST_PILOT_READ
+        self.until = ready + SETTLED_CYCLES
+        self.writes = 0
+        self.skipped = False
+
+    def judge(self, edge):
+        """Return 1 when a write at `edge` sets pilot_mixed, 0 when it does not, None when unknown."""
+        if self.skipped or edge < self.first:
+            return 0
+        if not self.exact:
+            return None if self.first < edge < self.until else 0
+
+        # A write that meets a read moves that read and every later one by one edge
+        if edge == self.first:
+            self.first += 1
+            self.last_low += 1
+            self.last_high += 1
+            self.writes += 1
+            return 0
+        if edge > self.last_high:
+            return 0
+        self.writes += 1
+        self.last_high += 1
+        if edge < self.last_low:
+            return 1
+        if edge == self.last_low:
+            self.last_low += 1
+            return 1
+        return None
+
+
 # Packets, registers and blocks
 
 class Output:
@@ -445,6 +496,9 @@ class Model:
         self.aligned = True
         self.overrun_count = None
         self.queued = 0
+        self.pilot_mixed = 0
+        self.pilot_events = []
+        self.pilot_reads = []
 
     # Input words
 
@@ -457,6 +511,7 @@ class Model:
             self.cycle += 1
         else:
             self.cycle += gap + 1
+        self.pilot_events_until(self.cycle)
         if self.drop_next:
             self.drop_next = False
             if not tag:
@@ -470,6 +525,7 @@ class Model:
     def command(self, code, argument):
         if code == COMMAND_CORE_RESET:
             assert argument >= 2
+            self.pilot_events_until(None)
             self.cycle += argument + 3
             if self.ready_cycle is not None:
                 since = self.cycle - self.ready_cycle
@@ -480,6 +536,9 @@ class Model:
                     assert since >= BLOCK_PERIOD + 500, "core reset too close to the end of a block"
             self.reset_core()
         elif code == COMMAND_DRAIN:
+            # The bench waits far longer than the model counts, so every block has finished after it
+            self.pilot_events_until(None)
+            self.pilot_reads = []
             self.cycle += 100
             if self.stalled:
                 self.stall_done = True
@@ -516,6 +575,7 @@ class Model:
         self.ring.append(word)
         self.ring_index.append(index)
         if len(self.ring) % QUARTER == 0 and len(self.ring) >= 2 * QUARTER:
+            self.open_pilot_reads()
             idle = self.ready_cycle is None or self.cycle - self.ready_cycle >= SETTLED_CYCLES
             self.run_block(len(self.ring) // QUARTER - 1)
             self.ready_cycle = self.cycle
@@ -537,6 +597,7 @@ class Model:
                 self.check_quiet("pilot write")
             self.pilot_top[address] = self.staged_top
             self.pilot_bottom[address] = bottom
+            self.pilot_events.append((self.cycle + PILOT_WRITE_DELAY, 1))
 
     def check_quiet(self, what):
         # A change during traffic would apply from a block that the model cannot tell
@@ -552,6 +613,8 @@ class Model:
             for flag in STICKY_FLAGS:
                 if (value >> flag) & 1:
                     self.flags[flag] = 0 if self.aligned or self.settled() else None
+            if (value >> STATUS_PILOT_MIXED) & 1:
+                self.pilot_events.append((self.cycle + STATUS_CLEAR_DELAY, 0))
         elif address == ADDRESS_BLOCK_CYCLES:
             self.block_cycles_cleared = True
 
@@ -571,6 +634,9 @@ class Model:
                 if self.flags[flag] is not None:
                     value |= self.flags[flag] << flag
                     exact |= 1 << flag
+            if self.pilot_mixed is not None:
+                value |= self.pilot_mixed << STATUS_PILOT_MIXED
+                exact |= 1 << STATUS_PILOT_MIXED
         elif address == ADDRESS_BLOCK_CYCLES:
             if not (self.block_cycles_cleared and self.settled()):
                 exact = 0
@@ -585,6 +651,36 @@ class Model:
         if self.stall_on_read and not self.stall_done:
             self.stalled = True
         self.queue(self.responses, Output(0, 0, RESPONSE_MASK | exact, word))
+
+    def open_pilot_reads(self):
+        previous = self.pilot_reads[-1] if self.pilot_reads else None
+        exact = self.aligned and (
+            previous is None
+            or self.cycle - previous.ready >= SETTLED_CYCLES
+            or (previous.exact and self.cycle - previous.ready >= BLOCK_PERIOD + previous.writes))
+
+        # A waiting block is dropped when another becomes ready while the running one still reads
+        if previous is not None and not previous.exact and len(self.pilot_reads) >= 2:
+            running = self.pilot_reads[-2]
+            if running.exact and previous.ready <= running.last_low and self.cycle <= running.last_low:
+                previous.skipped = True
+
+        self.pilot_reads = [reads for reads in self.pilot_reads if self.cycle < reads.until]
+        self.pilot_reads.append(PilotReads(self.cycle, exact))
+
+    def pilot_events_until(self, edge):
+        # Take bin writes and flag clears in edge order, a clear ahead of a write at the same edge
+        self.pilot_events.sort()
+        while self.pilot_events and (edge is None or self.pilot_events[0][0] <= edge):
+            event_edge, is_write = self.pilot_events.pop(0)
+            if not is_write:
+                self.pilot_mixed = 0
+                continue
+            verdicts = [reads.judge(event_edge) for reads in self.pilot_reads]
+            if 1 in verdicts:
+                self.pilot_mixed = 1
+            elif None in verdicts and self.pilot_mixed != 1:
+                self.pilot_mixed = None
 
     def queue(self, stream, output):
         if self.stalled:

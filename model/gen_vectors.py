@@ -119,6 +119,40 @@ def amplitude_for(snr_db, noise):
     return np.sqrt(2 * noise * noise * 10 ** (snr_db / 10))
 
 
+# Pilot writes against block reads
+
+def sample_edges(count, slack=None):
+    slack = slack or {}
+    edges = []
+    edge = 0
+    for offset in range(count):
+        if offset:
+            edge += model.SAMPLE_SPACING + slack.get(offset, 0)
+        edges.append(edge)
+    return edges
+
+
+def stage_at(edge, spectra):
+    return (edge, model.OPCODE_STAGE_TOP, 0, pack16(*spectra[TOP][0]), None)
+
+
+def bin_write_at(write_edge, spectra):
+    """The 0x4 packet that rewrites bin 0 with its own value at memory edge `write_edge`."""
+    return (write_edge - model.PILOT_WRITE_DELAY, model.OPCODE_WRITE_BIN, 0, pack16(*spectra[BOTTOM][0]), None)
+
+
+def clear_at(edge):
+    return (edge, model.OPCODE_WRITE, model.ADDRESS_STATUS, 1 << model.STATUS_PILOT_MIXED, None)
+
+
+def status_at(edge, mixed, text):
+    return (edge, model.OPCODE_READ, model.ADDRESS_STATUS, 0, (mixed, text))
+
+
+def from_edge(origin, packets):
+    return [(origin + edge, *rest) for edge, *rest in packets]
+
+
 # Input word stream
 
 class Scenario:
@@ -130,6 +164,10 @@ class Scenario:
         self.next_gap = None
         self.model_options = {}
         self.intent = []
+        self.ring_samples = 0
+        self.drop_next = False
+        self.reads = 0
+        self.checks = []
 
     def word(self, tag, data, gap=0):
         if self.next_gap is not None:
@@ -139,14 +177,24 @@ class Scenario:
         self.lines.append((gap, 0, tag, data))
         if self.cycles_since_sample is not None:
             self.cycles_since_sample += gap + 1
+        if self.drop_next:
+            self.drop_next = False
+        elif not tag:
+            self.ring_samples += 1
 
     def command(self, code, argument=0, argument2=0):
         self.lines.append((0, 1, 0, code | (argument << 8) | (argument2 << 16)))
+        if code == model.COMMAND_CORE_RESET:
+            self.ring_samples = 0
+        elif code == model.COMMAND_IGNORED_EDGE:
+            self.drop_next = True
 
     def pause(self, cycles=PAUSE):
         self.next_gap = cycles
 
     def packet(self, opcode, address=0, value=0, ignored=0):
+        if opcode == model.OPCODE_READ and not self.drop_next:
+            self.reads += 1
         self.word(1, (opcode << 44) | (ignored << 40) | (address << 32) | value)
 
     def write(self, address, value):
@@ -177,6 +225,44 @@ class Scenario:
                 spacing = max(0, gap - self.cycles_since_sample)
             self.word(0, data, spacing)
             self.cycles_since_sample = 0
+
+    def check_status(self, mixed, text):
+        self.checks.append((self.reads, mixed, text))
+        self.read(model.ADDRESS_STATUS)
+
+    def ready_offsets(self, count):
+        """Offsets among the next `count` samples of those that complete a ring quarter and make a block ready."""
+        offsets = []
+        for offset in range(count):
+            length = self.ring_samples + offset + 1
+            if length % QUARTER == 0 and length >= 2 * QUARTER:
+                offsets.append(offset)
+        return offsets
+
+    def timed_samples(self, words, packets, slack=None):
+        """Samples at the nominal spacing, each `slack[offset]` edges later than that, and packets
+        (edge, opcode, address, value, check) at their edges counted from the first word's edge."""
+        edges = sample_edges(len(words), slack)
+        timeline = [(edge, 0, word, None) for edge, word in zip(edges, words)]
+        for edge, opcode, address, value, check in packets:
+            timeline.append((edge, 1, (opcode, address, value), check))
+        timeline.sort(key=lambda item: item[0])
+        taken = [item[0] for item in timeline]
+        assert len(set(taken)) == len(taken), "two words at one edge"
+        assert timeline[0][:2] == (0, 0), "a packet ahead of the first sample"
+
+        self.samples(words[:1])
+        previous = 0
+        for edge, tag, data, check in timeline[1:]:
+            if tag:
+                if check is not None:
+                    self.checks.append((self.reads, *check))
+                self.next_gap = edge - previous - 1
+                self.packet(*data)
+            else:
+                self.word(0, data, edge - previous - 1)
+                self.cycles_since_sample = 0
+            previous = edge
 
     def finish(self):
         # Drain, settle and read the counters
@@ -655,11 +741,22 @@ def config():
     scenario.read(model.ADDRESS_BLOCK_COUNT)
     scenario.read(model.ADDRESS_REPORT_COUNT)
 
-    # Detection off finds nothing
+    # Detection off finds nothing, and pilot writes follow the block reads as with it on
     scenario.write(model.ADDRESS_THRESHOLD, 1500)
     scenario.write(model.ADDRESS_CONTROL, 0)
     signal.burst(pilots, at(10, 30), 10, amplitude)
-    scenario.samples(signal.words(at(9, 0), at(12, 0)))
+    words = signal.words(at(9, 0), at(12, 0))
+    ready = scenario.ready_offsets(len(words))[0]
+    packets = from_edge(sample_edges(len(words))[ready], [
+        stage_at(1100, spectra),
+        bin_write_at(1185, spectra),
+        status_at(1195, 0, "detection off: write meeting r(1) = 1185"),
+        bin_write_at(2768, spectra),
+        status_at(2771, 1, "detection off: write meeting r(512), moved to 2768"),
+        clear_at(2774),
+        status_at(2777, 0, "plain clear"),
+    ])
+    scenario.timed_samples(words, packets)
     scenario.pause()
 
     # Low fraction picks the weak first path
@@ -686,19 +783,32 @@ def core_reset():
     # Burst cut by the reset: its pilots begin 40 samples before it
     cut = at(5, 64) - 40
     before.burst(pilots, cut, 0, amplitude)
-    scenario.samples(before.words())
+    words = before.words()
+    ready = scenario.ready_offsets(len(words))[-1]
+    packets = from_edge(sample_edges(len(words))[ready], [
+        stage_at(1690, spectra),
+        bin_write_at(1703, spectra),
+        status_at(1710, 1, "write at 1703 in the block that the reset ends"),
+    ])
+    scenario.timed_samples(words, packets)
 
     # Reset between blocks, ignored word, first word
     scenario.command(model.COMMAND_CORE_RESET, 6)
     scenario.command(model.COMMAND_IGNORED_EDGE)
     scenario.read(model.ADDRESS_ID)
     scenario.command(model.COMMAND_FIRST_EDGE)
-    scenario.read(model.ADDRESS_STATUS)
+    scenario.check_status(0, "first access after the reset")
     scenario.read(model.ADDRESS_ID)
     for address in (model.ADDRESS_CONTROL, model.ADDRESS_THRESHOLD, model.ADDRESS_FRACTION, model.ADDRESS_WINDOW,
                     model.ADDRESS_ECHO_GAP):
         scenario.read(address)
     scenario.configure(threshold=2000)
+
+    # Rewrite bin 0 while the ended block would still read
+    for opcode, address, value in pilot_packets(spectra)[:2]:
+        scenario.packet(opcode, address, value)
+    scenario.pause(3)
+    scenario.check_status(0, "write after the reset, before the first block")
 
     after = Signal(8 * QUARTER, noise, 81)
     after.add(pilots[TOP], -40, after.gains(amplitude))
@@ -706,13 +816,21 @@ def core_reset():
     after.burst(pilots, at(1, 100), -12, amplitude)
     after.burst(pilots, at(4, 30), -15, amplitude)
     scenario.cycles_since_sample = None
-    scenario.samples(after.words())
+    words = after.words()
+    ready = scenario.ready_offsets(len(words))[0]
+    packets = from_edge(sample_edges(len(words))[ready], [
+        stage_at(1990, spectra),
+        bin_write_at(2000, spectra),
+        status_at(2005, 1, "write at 2000 in the first block after the reset"),
+    ])
+    scenario.timed_samples(words, packets)
 
     # Reset during the load of block 7, read the counters, then a burst in the first block. The reset
     # lasts two cycles only, so that the load's pipelines are still partly full when the core restarts.
     scenario.command(model.COMMAND_CORE_RESET, 2)
-    for address in (model.ADDRESS_STATUS, model.ADDRESS_BLOCK_CYCLES, model.ADDRESS_BLOCK_COUNT,
-                    model.ADDRESS_REPORT_COUNT, model.ADDRESS_CONTROL):
+    scenario.check_status(0, "after a reset in a load, the flag set before it")
+    for address in (model.ADDRESS_BLOCK_CYCLES, model.ADDRESS_BLOCK_COUNT, model.ADDRESS_REPORT_COUNT,
+                    model.ADDRESS_CONTROL):
         scenario.read(address)
     scenario.configure(threshold=2000)
     last = Signal(4 * QUARTER, noise, 82)
@@ -793,6 +911,88 @@ def pilot_write():
     scenario.samples(signal.words(at(7, 0)))
     scenario.expect("lag 30 +20; lag 70 -10 during the rewrite; new pilots: lag 40 +12; old pilots none; "
                     "lag 100 -30")
+
+    # Clear the flag that the rewrite set
+    scenario.pause()
+    scenario.check_status(1, "rewrite during block 5")
+    scenario.write(model.ADDRESS_STATUS, 1 << model.STATUS_PILOT_MIXED)
+    scenario.check_status(0, "plain clear")
+
+    # Rewrite bin 0 at the read edges of four blocks. Each block becomes ready 40 edges later than the
+    # nominal rate gives, so that the one before has finished even when writes moved its reads.
+    quiet = Signal(5 * QUARTER, noise, 111)
+    ready = scenario.ready_offsets(5 * QUARTER)
+    slack = {offset: 40 for offset in ready[1:]}
+    edges = sample_edges(5 * QUARTER, slack)
+    first, second, third, fourth = (edges[offset] for offset in ready[:4])
+    packets = from_edge(first, [
+        stage_at(1100, new_spectra),
+        bin_write_at(1184, new_spectra),
+        bin_write_at(1185, new_spectra),
+        status_at(1195, 0, "writes at r(1) - 1 and at r(1) = 1185"),
+        bin_write_at(2769, new_spectra),
+        status_at(2775, 0, "write at r(512) + 1 = 2769 after the first read moved"),
+        bin_write_at(3502, new_spectra),
+        status_at(3510, 0, "write at 3502, between blocks"),
+    ])
+    packets += from_edge(second, [
+        bin_write_at(0, new_spectra),
+        status_at(5, 0, "write at edge 0 of the next block"),
+        stage_at(1100, new_spectra),
+        bin_write_at(1186, new_spectra),
+        status_at(1186, 1, "write at r(1) + 1 = 1186, read at its edge"),
+        clear_at(1189),
+        status_at(1192, 0, "plain clear"),
+        bin_write_at(1502, new_spectra),
+        clear_at(1501),
+        status_at(1502, 1, "write at 1502 with a clear taken right behind its packet"),
+        clear_at(1505),
+        status_at(1508, 0, "plain clear"),
+        bin_write_at(1602, new_spectra),
+        clear_at(1602),
+        status_at(1605, 0, "write at 1602 with a clear taken two edges behind its packet"),
+    ])
+    packets += from_edge(third, [
+        stage_at(1100, new_spectra),
+        bin_write_at(2767, new_spectra),
+        status_at(2770, 1, "write meeting r(512) = 2767"),
+        clear_at(2773),
+        status_at(2776, 0, "plain clear"),
+    ])
+    packets += from_edge(fourth, [
+        stage_at(1100, new_spectra),
+        bin_write_at(2768, new_spectra),
+        status_at(2772, 0, "write at r(512) + 1 = 2768"),
+    ])
+    scenario.timed_samples(quiet.words(), packets, slack)
+    scenario.expect("pilot_mixed: 1 from the rewrite, cleared; unchanged at 1184, 1185, 2769 after a move, "
+                    "3502 and the next edge 0; set at 1186 and 1502 against a clear at its edge; "
+                    "cleared after 1602; set at 2767; unchanged at 2768")
+
+    # Skip a block: two blocks become ready while the one before still reads the pilots. The first eight
+    # samples keep the nominal spacing, so that the write FIFO never overflows during the running load.
+    scenario.pause()
+    scenario.write(model.ADDRESS_CONTROL, 0)
+    fast = Signal(3 * QUARTER, noise, 112)
+    ready = scenario.ready_offsets(QUARTER)
+    assert ready == [QUARTER - 1]
+    spacing = 9
+    slack = {offset: spacing - model.SAMPLE_SPACING for offset in range(QUARTER + 8, 3 * QUARTER)}
+    edges = sample_edges(3 * QUARTER, slack)
+    running = edges[QUARTER - 1]
+    skipped = edges[2 * QUARTER - 1] - running
+    last = edges[3 * QUARTER - 1] - running
+    assert skipped + model.FIRST_PILOT_READ < 3200 < last + model.FIRST_PILOT_READ
+    assert last < model.LAST_PILOT_READ
+    packets = from_edge(running, [
+        stage_at(3190, new_spectra),
+        bin_write_at(3200, new_spectra),
+        status_at(3210, 0, f"write at 3200, in the time of a block skipped at {skipped}, before the reads "
+                           f"of the block ready at {last}"),
+    ])
+    scenario.timed_samples(fast.words(), packets, slack)
+    scenario.expect(f"blocks ready at 0, {skipped} and {last}: the second is skipped, a write at 3200 "
+                    f"leaves pilot_mixed at 0")
     scenario.finish()
     return scenario
 
@@ -873,12 +1073,23 @@ def generate(name):
     runner = model.Model(**scenario.model_options)
     reports, responses = runner.run(scenario.lines)
     elapsed = time.time() - started
+
+    # Hold the model to the intended pilot_mixed of every check
+    for index, mixed, text in scenario.checks:
+        response = responses[index]
+        exact = (response.mask >> model.STATUS_PILOT_MIXED) & 1
+        value = (response.word >> model.STATUS_PILOT_MIXED) & 1
+        if (response.word >> 32) & 0xFF != model.ADDRESS_STATUS or not exact or value != mixed:
+            raise SystemExit(f"{name}: {text}: response {index} is {response.word:016X} with mask "
+                             f"{response.mask:016X}, pilot_mixed {mixed} intended")
     write_files(scenario, reports, responses)
     shift_two = sum(1 for record in runner.blocks for shift in record.steps if shift == 2)
     print(f"{name}: {len(runner.blocks)} blocks, {len(reports)} reports, {len(responses)} responses, "
           f"{scenario.cycles()} cycles, {shift_two} steps at shift 2, model {elapsed:.1f} s")
     for text in scenario.intent:
         print(f"  intended: {text}")
+    for index, mixed, text in scenario.checks:
+        print(f"  pilot_mixed {mixed}: {text}")
     for report in reports:
         print(f"  report: {describe(report.word)} quarter from sample {report.quarter_index}, "
               f"block ends at sample {report.block_index}")

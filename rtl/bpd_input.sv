@@ -36,6 +36,7 @@ module bpd_input (
   input  logic        block_skipped,
   input  logic        report_queued,
   input  logic        report_dropped,
+  input  logic        pilot_mixing,
   output logic        resp_valid,
   output logic [63:0] resp_data
 );
@@ -375,19 +376,22 @@ module bpd_input (
   logic       overrun_flag;
   logic       report_dropped_flag;
   logic       block_skipped_flag;
-  logic [2:0] status_clear;
+  logic       pilot_mixed_flag;
+  logic [4:0] status_clear;
 
-  assign status_clear = (register_write && address == ADDRESS_STATUS) ? data[2:0] : 3'd0;
+  assign status_clear = (register_write && address == ADDRESS_STATUS) ? data[4:0] : 5'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overrun_flag        <= 1'b0;
       report_dropped_flag <= 1'b0;
       block_skipped_flag  <= 1'b0;
+      pilot_mixed_flag    <= 1'b0;
     end else begin
       overrun_flag        <= sample_dropped | (overrun_flag & ~status_clear[0]);
       report_dropped_flag <= report_dropped | (report_dropped_flag & ~status_clear[1]);
       block_skipped_flag  <= block_skipped | (block_skipped_flag & ~status_clear[2]);
+      pilot_mixed_flag    <= (pilot_wr_valid & pilot_mixing) | (pilot_mixed_flag & ~status_clear[4]);
     end
   end
 
@@ -430,7 +434,7 @@ module bpd_input (
       ADDRESS_FRACTION:     read_value = {24'd0, fraction};
       ADDRESS_WINDOW:       read_value = {25'd0, pair_window};
       ADDRESS_ECHO_GAP:     read_value = {28'd0, echo_gap};
-      ADDRESS_STATUS:       read_value = {28'd0, ~station_time_valid, block_skipped_flag, report_dropped_flag, overrun_flag};
+      ADDRESS_STATUS:       read_value = {27'd0, pilot_mixed_flag, ~station_time_valid, block_skipped_flag, report_dropped_flag, overrun_flag};
       ADDRESS_BLOCK_CYCLES: read_value = {16'd0, longest_block};
       ADDRESS_BLOCK_COUNT:  read_value = block_count;
       ADDRESS_REPORT_COUNT: read_value = report_count;

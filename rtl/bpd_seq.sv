@@ -59,7 +59,8 @@ module bpd_seq
   output logic [15:0]                          block_cycles,
   output logic                                 block_skipped,
   output logic [31:0]                          block_time,
-  output logic                                 block_time_valid
+  output logic                                 block_time_valid,
+  output logic                                 pilot_mixing
 );
 
   typedef enum logic [2:0] {
@@ -475,6 +476,23 @@ module bpd_seq
   end
 
   assign pilot_rd_en = pilot_read_q && !pilot_rd_stall;
+
+  // Track the block's pilot reads
+  // The window opens with the block's first pilot read and closes once channel 1's last read is taken,
+  // which is the first cycle after the product phase with no read request left.
+  logic pilot_window;
+  logic pilot_window_close;
+
+  assign pilot_window_close = channel && !pilot_read_q && phase != PHASE_PRODUCT;
+  assign pilot_mixing = pilot_window && !pilot_window_close;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_window <= 1'b0;
+    end else begin
+      pilot_window <= pilot_rd_en || pilot_mixing;
+    end
+  end
 
   // Follow the bank read latency
   always_ff @(posedge clk or negedge rst_n) begin

@@ -87,6 +87,7 @@ module mesa_bpd
   logic        block_done;
   logic [15:0] block_cycles;
   logic        block_skipped;
+  logic        pilot_mixing;
   logic        report_queued;
   logic        report_dropped;
   logic        resp_valid;
@@ -128,6 +129,7 @@ module mesa_bpd
     .block_skipped      (block_skipped),
     .report_queued      (report_queued),
     .report_dropped     (report_dropped),
+    .pilot_mixing       (pilot_mixing),
     .resp_valid         (resp_valid),
     .resp_data          (resp_data)
   );
@@ -275,7 +277,8 @@ module mesa_bpd
     .block_cycles       (block_cycles),
     .block_skipped      (block_skipped),
     .block_time         (block_time),
-    .block_time_valid   (block_time_valid)
+    .block_time_valid   (block_time_valid),
+    .pilot_mixing       (pilot_mixing)
   );
 
   // Butterfly lanes
