@@ -193,8 +193,7 @@ SIGNOFF_RECORD ?=
 # The ECO stage reads only the final layout, so it runs beside the base's sign-off and checks
 signoff: gds
 	$(MAKE) -j2 signoff-base eco-gds
-	$(MAKE) -j2 signoff-eco stepc-build
-	$(MAKE) signoff-c
+	$(MAKE) signoff-eco
 	$(MAKE) views-eco
 
 .PHONY: signoff-base
@@ -300,17 +299,14 @@ views-base: VIEWS_MODES := func:constraints/mesa_bpd_func.sdc shift:constraints/
 views-eco: VIEWS_STAGE := 15_eco
 views-eco: VIEWS_SIGNOFF := mesa_bpd_eco
 views-eco: VIEWS_MODES := func:constraints/eco/mesa_bpd_func_eco.sdc shift:constraints/eco/mesa_bpd_shift_eco.sdc
-views-c: VIEWS_STAGE := 16_c
-views-c: VIEWS_SIGNOFF := mesa_bpd_c
-views-c: VIEWS_MODES := func:constraints/eco/mesa_bpd_func_eco.sdc shift:constraints/eco/mesa_bpd_shift_eco.sdc
 
-.PHONY: views views-base views-eco views-c
+.PHONY: views views-base views-eco
 views: $(addprefix views-,$(REVISION))
 
 # Copy the layout, netlist and sign-off parasitics, then write the abstract, the SDC of each mode at
 # each corner, a functional timing model for each corner and the timing reports on the written SDC,
 # one corner a session, since several loaded corners mix their delays
-views-base views-eco views-c: views-%:
+views-base views-eco: views-%:
 	@echo "views: $* from $(FLOW_DIR)/$(VIEWS_STAGE) and $(SIGNOFF_ROOT)/$(VIEWS_SIGNOFF)/parasitics into $(VIEWS_ROOT)/$*"
 	@for file in $(addprefix $(FLOW_DIR)/$(VIEWS_STAGE),.gds .odb .v) \
 		$(patsubst %,$(SIGNOFF_ROOT)/$(VIEWS_SIGNOFF)/parasitics/%.spef,$(VIEWS_SPEF_NAMES)) \
@@ -344,135 +340,6 @@ views-base views-eco views-c: views-%:
 	done
 	@cd $(VIEWS_ROOT)/$* && ls -l mesa_bpd* reports
 	@echo "views: $* written in $$(( $$(date +%s) - $$(cat $(VIEWS_ROOT)/$*/logs/start) )) s"
-
-# ----------------------------------------------------------------------------
-# Stepping C: metal-only change on the spare cells
-# ----------------------------------------------------------------------------
-
-# Stepping C's RTL, bench, model and checks are the released files with eco/stepping_c.patch applied,
-# in a copy under build/c, so that steppings A and B keep building from the files as released
-C_DIR ?= build/c
-C_SRC := $(C_DIR)/src
-C_PATCH := eco/stepping_c.patch
-C_CONNECTIONS := eco/stepping_c_connections.txt
-C_SIGNOFF_OUT ?= build/signoff/mesa_bpd_c
-C_LIST = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' design_c.json $(1) 2>/dev/null)
-C_RTL_FILES = $(call C_LIST,files)
-C_RTL_INC = $(call C_LIST,inc)
-XCHECK_C_NETLIST ?= $(FLOW_DIR)/16_c.v
-
-.PHONY: stepc-src stepc-synth stepc-connect stepc-connect-only stepc-route stepc-build check-patch signoff-c signoff-c-run \
-	check-final-c xcheck-c scan-flush-c gds-layers-c function-c
-
-# Copy the released files and apply the patch, then write the patched model's vectors
-stepc-src:
-	rm -rf $(C_SRC) $(C_DIR)/cases
-	mkdir -p $(C_SRC)
-	cp -r rtl model tb scripts flow $(C_SRC)/
-	patch -p1 -s -d $(C_SRC) < $(C_PATCH)
-	python3 -c 'import json; d = json.load(open("design_c.json")); strip = lambda p: p.replace("$(C_SRC)/", ""); \
-		d["files"] = [strip(p) for p in d["files"]]; d["inc"] = [strip(p) for p in d["inc"]]; \
-		json.dump(d, open("$(C_SRC)/design.json", "w"), indent=2)'
-	python3 $(C_SRC)/model/gen_vectors.py --out $(C_DIR)/cases > $(C_DIR)/gen_vectors.log 2>&1 \
-		|| { tail -5 $(C_DIR)/gen_vectors.log; exit 1; }
-	@echo "stepc-src: $(C_PATCH) applied in $(C_SRC), $$(ls $(C_DIR)/cases | wc -l) vector files in $(C_DIR)/cases"
-
-# Resynthesise stepping C's RTL, the reference of its equivalence check
-$(C_DIR)/synth/1_synth.stamp: FORCE
-	@mkdir -p $(C_DIR)/synth/logs $(C_DIR)/synth/reports
-	@scripts/stage_hash.sh $@ flow/synth.tcl design_c.json $(C_RTL_FILES) $(foreach dir,$(C_RTL_INC),$(wildcard $(dir)/*.svh))
-
-$(C_DIR)/synth/1_synth.v: $(C_DIR)/synth/1_synth.stamp
-	FLOW_DIR=$(C_DIR)/synth RTL_FILES="$(C_RTL_FILES)" RTL_INC="$(C_RTL_INC)" $(YOSYS) -q -c flow/synth.tcl -l $(C_DIR)/synth/logs/1_synth.log
-	@grep -E "Chip area|cells$$" $(C_DIR)/synth/reports/1_synth_stat.txt | head -3
-
-stepc-synth: stepc-src
-	$(MAKE) $(C_DIR)/synth/1_synth.v
-
-# Connect the spares on stepping B's routed database
-$(FLOW_DIR)/16_c_connect.stamp: $(FLOW_DIR)/15_eco.odb FORCE
-	@scripts/stage_hash.sh $@ flow/eco_c_connect.tcl flow/setup.tcl $(C_CONNECTIONS) $(FLOW_DIR)/15_eco.odb
-
-$(FLOW_DIR)/16_c_connect.odb: $(FLOW_DIR)/16_c_connect.stamp
-	$(call RUN_OPENROAD,16_c_connect) flow/eco_c_connect.tcl
-
-stepc-connect: $(FLOW_DIR)/16_c_connect.odb
-
-# The connection stage alone on a present stepping B database, for the planted faults
-stepc-connect-only: | $(FLOW_DIR)/logs
-	@test -s $(FLOW_DIR)/15_eco.odb || { echo "stepc-connect-only: no $(FLOW_DIR)/15_eco.odb"; exit 1; }
-	$(call RUN_OPENROAD,16_c_connect) flow/eco_c_connect.tcl
-
-# Route the patch's nets alone, every other wire held as stepping B has it
-$(FLOW_DIR)/16_c.stamp: $(FLOW_DIR)/16_c_connect.odb FORCE
-	@scripts/stage_hash.sh $@ flow/eco_c_route.tcl flow/setup.tcl $(FLOW_DIR)/16_c_connect.odb $(FLOW_DIR)/16_c_connect.def \
-		$(FLOW_DIR)/16_c_nets.txt $(FLOW_DIR)/15_eco.odb
-
-$(FLOW_DIR)/16_c.odb: $(FLOW_DIR)/16_c.stamp
-	$(call RUN_OPENROAD,16_c) flow/eco_c_route.tcl
-
-stepc-route: $(FLOW_DIR)/16_c.odb
-
-# Stream stepping C's layout
-$(FLOW_DIR)/16_c.gds: $(FLOW_DIR)/16_c.odb scripts/stream_gds.py
-	$(PYTHON_EXE) scripts/stream_gds.py $(FLOW_DIR)/16_c.def $@ > $(FLOW_DIR)/logs/16_stream.log 2>&1 \
-		|| { tail -5 $(FLOW_DIR)/logs/16_stream.log; exit 1; }
-	@tail -2 $(FLOW_DIR)/logs/16_stream.log
-
-stepc-build: stepc-synth
-	$(MAKE) $(FLOW_DIR)/16_c.gds
-
-# Hold the committed connections and planted faults to their generators
-check-patch:
-	rm -rf $(C_DIR)/generated && mkdir -p $(C_DIR)/generated
-	python3 scripts/eco_c_patch.py --out $(C_DIR)/generated/stepping_c_connections.txt
-	diff $(C_CONNECTIONS) $(C_DIR)/generated/stepping_c_connections.txt
-	python3 scripts/c_fault_patches.py --out $(C_DIR)/generated/faults
-	diff -r tests/faults $(C_DIR)/generated/faults
-	@echo "check-patch: $(C_CONNECTIONS) and tests/faults match their generators"
-
-# Stepping C's sign-off run and the project's own checks on it
-signoff-c: stepc-build
-	$(MAKE) signoff-c-run
-	$(MAKE) check-final-c xcheck-c scan-flush-c gds-layers-c check-patch
-	$(MAKE) views-c
-
-signoff-c-run: $(FLOW_DIR)/16_c.gds
-	set -o pipefail; signoff run signoff/mesa_bpd_c.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(C_SIGNOFF_OUT) \
-		| tee $(FLOW_DIR)/logs/signoff_c.log
-
-# Floorplan and spare targets, with the spares that the patch uses left out of the tie checks
-check-final-c: $(FLOW_DIR)/16_c.odb
-	SPARES_USED=$(C_CONNECTIONS) FLOORPLAN_ODB=$(FLOW_DIR)/16_c.odb $(call RUN_OPENROAD,check_final_c) \
-		$(C_SRC)/scripts/check_floorplan.tcl
-
-# Four-state simulation after reset, on stepping C's RTL and netlist
-xcheck-c:
-	XCHECK_DIR=$(abspath build/xcheck/c_rtl) $(C_SRC)/scripts/xcheck.sh
-	XCHECK_DIR=build/xcheck/c_final scripts/xcheck.sh $(XCHECK_C_NETLIST)
-
-scan-flush-c: $(FLOW_DIR)/16_c.odb
-	SCAN_FLUSH_DIR=build/scan_flush_c scripts/scan_flush.sh $(FLOW_DIR)/16_c.v $(FLOW_DIR)/reports/9_scan_chains.txt
-
-# Masks that change from stepping B to stepping C
-gds-layers-c: $(FLOW_DIR)/16_c.gds
-	$(PYTHON_EXE) scripts/gds_layers.py $(FLOW_DIR)/15_eco.gds $(FLOW_DIR)/16_c.gds
-
-# Steppings A and B against release 1.2.1: the databases' SHA-256 against run 17e's, and each GDS layer by
-# layer against run 17e's layouts in REFERENCE_DIR (that run's build/flow folder)
-REFERENCE_DIR ?=
-.PHONY: check-steppings-ab
-check-steppings-ab: $(FLOW_DIR)/14_final.gds $(FLOW_DIR)/15_eco.gds
-	@test -n "$(REFERENCE_DIR)" || { echo "check-steppings-ab: give REFERENCE_DIR, run 17e's build/flow folder"; exit 1; }
-	cd $(FLOW_DIR) && grep -v "^#" $(CURDIR)/runs/17e_sha256.txt | sha256sum -c
-	for name in 14_final 15_eco; do \
-		$(PYTHON_EXE) scripts/gds_layers.py --same $(REFERENCE_DIR)/$$name.gds $(FLOW_DIR)/$$name.gds || exit 1; \
-	done
-	@echo "check-steppings-ab: steppings A and B equal release 1.2.1"
-
-# Stepping C's lock, design, bench, coverage and mutants by the sign-off command, and its bench under Verilator
-function-c: stepc-src
-	signoff run signoff/mesa_bpd_c.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-function-c
 
 # ----------------------------------------------------------------------------
 # Verification and the test command

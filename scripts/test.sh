@@ -48,15 +48,6 @@ step vectors make check-vectors
 step function signoff_step signoff/mesa_bpd.toml build/test_function_signoff.log \
     --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff-function
 
-# Apply stepping C's patch to a copy, hold its connections and faults to their generators, and run
-# the same checks on stepping C's RTL with its patched bench
-if step stepc make stepc-src check-patch; then
-    step function_c signoff_step signoff/mesa_bpd_c.toml build/test_function_c_signoff.log \
-        --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff-function-c
-else
-    blocked function_c stepc
-fi
-
 # Run the flow through global placement. Its stages stop on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an open supply. The later steps judge 7_global.odb, so
 # they are not run on a database that an earlier build left behind when this step fails.
