@@ -54,8 +54,15 @@ RANKED_ENTRIES = 4
 KEPT_MAXIMA = 8
 WINDOW_LENGTH = 64
 
-# A block cannot finish its peak pass sooner than its load and lane work allow
-SHORTEST_BLOCK = 3500
+# A block cannot finish its peak pass sooner than its load and lane work allow (4,096 cycles of
+# two-lane schedule)
+SHORTEST_BLOCK = 4000
+
+# Two-lane blocks end within the block period, pilot write stalls included
+LONGEST_BLOCK = BLOCK_PERIOD
+
+# Samples that arrive during a load wait in the write FIFO
+WRITE_FIFO_DEPTH = 8
 
 # Pilot reads of a block that starts with the sequencer idle, in edges after the edge that makes it ready
 FIRST_PILOT_READ = 1185
@@ -346,9 +353,12 @@ def rank(windows):
 class Pairing:
     def __init__(self):
         self.held = ([], [])
+        self.deferred = None
 
-    def decide(self, block, current, window):
-        """Pair search and decision after a block. Returns the reported (top, bottom) or None."""
+    def decide(self, block, current, window, open_first=(None, None)):
+        """Pair search and decision after a block. Returns the reported (top, bottom) or None.
+
+        open_first holds the first lag of each pilot's window that is still open at the block end."""
         tops = self.held[0] + current[0]
         bottoms = self.held[1] + current[1]
 
@@ -366,17 +376,25 @@ class Pairing:
                     best = (top, bottom)
                     best_key = key
 
+        # A peak is late from the pairing window before the block end, or before the first lag of the
+        # other pilot's open window
+        late = [QUARTER - window, QUARTER - window]
+        for pilot in (0, 1):
+            first = open_first[1 - pilot]
+            if first is not None:
+                late[pilot] = min(late[pilot], first - window)
+
         # Report it, or defer it when a later partner can still win
-        late = QUARTER - window
         reported = None
         deferred = ()
         if best is not None:
             top, bottom = best
             inside = top.block == block and bottom.block == block
-            if inside and (top.lag >= late or bottom.lag >= late):
+            if inside and (top.lag >= late[0] or bottom.lag >= late[1]):
                 deferred = best
             else:
                 reported = best
+        self.deferred = deferred or None
 
         # Hold the late and deferred peaks of this block
         held = ([], [])
@@ -386,13 +404,20 @@ class Pairing:
                     continue
                 if peak.block != block:
                     continue
-                if peak.lag >= late or any(peak is other for other in deferred):
+                if peak.lag >= late[pilot] or any(peak is other for other in deferred):
                     held[pilot].append(peak)
         self.held = held
         return reported
 
+    def gap(self):
+        """Undo the holding of the last decision, whose block a skip follows. Returns its deferred pair."""
+        deferred = self.deferred
+        self.clear()
+        return deferred
+
     def clear(self):
         self.held = ([], [])
+        self.deferred = None
 
 
 # Pilot reads and writes
@@ -499,6 +524,11 @@ class Model:
         self.pilot_mixed = 0
         self.pilot_events = []
         self.pilot_reads = []
+        self.running = None
+        self.waiting = None
+        self.timing_known = True
+        self.load_window = None
+        self.recent_samples = []
 
     # Input words
 
@@ -512,6 +542,7 @@ class Model:
         else:
             self.cycle += gap + 1
         self.pilot_events_until(self.cycle)
+        self.start_waiting(self.cycle)
         if self.drop_next:
             self.drop_next = False
             if not tag:
@@ -527,6 +558,7 @@ class Model:
             assert argument >= 2
             self.pilot_events_until(None)
             self.cycle += argument + 3
+            self.start_waiting(self.cycle)
             if self.ready_cycle is not None:
                 since = self.cycle - self.ready_cycle
                 if since < SHORTEST_BLOCK:
@@ -539,6 +571,7 @@ class Model:
             # The bench waits far longer than the model counts, so every block has finished after it
             self.pilot_events_until(None)
             self.pilot_reads = []
+            self.start_waiting(None)
             self.cycle += 100
             if self.stalled:
                 self.stall_done = True
@@ -562,6 +595,8 @@ class Model:
             if self.flags[STATUS_BLOCK_SKIPPED] == 0:
                 self.flags[STATUS_BLOCK_SKIPPED] = None
         self.last_sample_cycle = self.cycle
+        self.recent_samples = self.recent_samples[-WRITE_FIFO_DEPTH:] + [self.cycle]
+        self.check_load()
 
         # A burst right after an idle block start must overflow the write FIFO during the load
         if self.overrun_count is not None:
@@ -577,7 +612,7 @@ class Model:
         if len(self.ring) % QUARTER == 0 and len(self.ring) >= 2 * QUARTER:
             self.open_pilot_reads()
             idle = self.ready_cycle is None or self.cycle - self.ready_cycle >= SETTLED_CYCLES
-            self.run_block(len(self.ring) // QUARTER - 1)
+            self.block_ready(len(self.ring) // QUARTER - 1)
             self.ready_cycle = self.cycle
             self.overrun_count = 0 if idle else None
 
@@ -691,6 +726,71 @@ class Model:
         stream.append(output)
         return True
 
+    # Block starts and skips
+
+    def block_ready(self, block):
+        """Queue a block that became ready, dropping the one that still waits."""
+        ready = self.cycle
+        self.start_waiting(ready)
+        if self.waiting is not None:
+            if ready < self.running[1] + SHORTEST_BLOCK:
+                self.skip_waiting()
+            else:
+                # The running block may have ended just before, so the skip cannot be told
+                self.timing_known = False
+                self.check_detection()
+        self.waiting = (block, ready)
+        self.start_waiting(ready)
+
+    def start_waiting(self, edge):
+        """Start the waiting block if the running one has surely ended before `edge` (None: at any time)."""
+        if self.waiting is None:
+            return
+        block, ready = self.waiting
+        if self.running is None:
+            first, last = ready, ready
+        else:
+            _, running_first, running_last = self.running
+            if edge is not None and edge < running_last + LONGEST_BLOCK:
+                return
+            first = max(ready, running_first + SHORTEST_BLOCK)
+            last = max(ready, running_last + LONGEST_BLOCK)
+        self.waiting = None
+        self.running = (block, first, last)
+        self.load_window = (first, last + QUARTER)
+        self.check_load()
+        self.run_block(block)
+
+    def skip_waiting(self):
+        """Drop the waiting block. The running block is then followed by a gap, so its deferred pair is
+        reported at once and it carries no held peak and no open window."""
+        if self.timing_known:
+            self.flags[STATUS_BLOCK_SKIPPED] = 1
+        self.waiting = None
+        block = self.running[0]
+        self.searches[0].open = None
+        self.searches[1].open = None
+        deferred = self.pairing.gap()
+        if deferred is not None:
+            if self.queue(self.reports, self.report_word(block, *deferred)):
+                self.report_count += 1
+            self.blocks[-1].report = deferred
+
+    def check_load(self):
+        # A sample may be dropped when more samples than the write FIFO holds come within one load
+        if self.load_window is None or len(self.recent_samples) <= WRITE_FIFO_DEPTH:
+            return
+        first, last = self.load_window
+        oldest, newest = self.recent_samples[0], self.recent_samples[-1]
+        margin = WRITE_FIFO_DEPTH
+        if newest - oldest <= QUARTER + margin and oldest >= first - margin and newest <= last + margin:
+            self.timing_known = False
+            self.check_detection()
+
+    def check_detection(self):
+        assert self.timing_known or not self.registers[ADDRESS_CONTROL] & 1, \
+            f"detection cannot be predicted at cycle {self.cycle}: a sample may be dropped or a skip is unknown"
+
     # Blocks
 
     def global_index(self, ring_index):
@@ -705,7 +805,7 @@ class Model:
 
         reported = None
         if self.registers[ADDRESS_CONTROL] & 1:
-            assert self.aligned, "detection cannot be predicted after samples were dropped"
+            self.check_detection()
             reported = self.detect(block, metrics)
         else:
             self.searches[0].open = None
@@ -736,7 +836,8 @@ class Model:
             # Second pass: picks of the ranked windows
             current[pilot].extend(search.pick(entry, block, above, sums, fraction) for entry in ranked)
 
-        return self.pairing.decide(block, current, window)
+        open_first = tuple(None if search.open is None else search.open.first_lag for search in self.searches)
+        return self.pairing.decide(block, current, window, open_first)
 
     def report_word(self, block, top, bottom):
         top_position = top.position(block)
@@ -757,6 +858,7 @@ class Model:
     def run(self, lines):
         for gap, command, tag, data in lines:
             self.step(gap, command, tag, data)
+        self.start_waiting(None)
         return self.reports, self.responses
 
 

@@ -6,6 +6,7 @@ module bpd_pair (
   input  logic        scan_en,
 
   input  logic        peak_start,
+  input  logic        block_gap,
   input  logic        detect_enable,
   input  logic [6:0]  pair_window,
   input  logic [31:0] block_time,
@@ -17,6 +18,8 @@ module bpd_pair (
   input  logic [15:0] offer_t2_top,
   input  logic        offer_picked_top,
   input  logic [6:0]  offer_pick_lag_top,
+  input  logic        end_open_top,
+  input  logic [6:0]  end_start_top,
 
   input  logic        offer_valid_bottom,
   input  logic [15:0] offer_peak_bottom,
@@ -24,6 +27,8 @@ module bpd_pair (
   input  logic [15:0] offer_t2_bottom,
   input  logic        offer_picked_bottom,
   input  logic [6:0]  offer_pick_lag_bottom,
+  input  logic        end_open_bottom,
+  input  logic [6:0]  end_start_bottom,
 
   input  logic        pick_valid,
   input  logic [6:0]  lag_index,
@@ -314,15 +319,27 @@ module bpd_pair (
     end
   end
 
+  // Find the first late lag of each pilot
+  // A window of the other pilot that is still open at the block end can have its pick as early as
+  // its first lag, so a peak within the pairing window of that lag is late as well.
+  logic [7:0] late_top;
+  logic [7:0] late_bottom;
+
+  assign late_top = end_open_bottom ? {1'b0, end_start_bottom} : 8'd128;
+  assign late_bottom = end_open_top ? {1'b0, end_start_top} : 8'd128;
+
   // Defer a pair of this block that a partner in the next block could still beat
+  // Defer and hold nothing when a skipped block follows, because the next block that runs does not
+  // continue these lags.
   logic top_late;
   logic bottom_late;
   logic deferred;
   logic report;
 
-  assign top_late = ({1'b0, best_top_position[6:0]} + {1'b0, window_block}) >= 8'd128;
-  assign bottom_late = ({1'b0, best_bottom_position[6:0]} + {1'b0, window_block}) >= 8'd128;
-  assign deferred = best_found && best_top_position[7] && best_bottom_position[7] && (top_late || bottom_late);
+  assign top_late = ({1'b0, best_top_position[6:0]} + {1'b0, window_block}) >= late_top;
+  assign bottom_late = ({1'b0, best_bottom_position[6:0]} + {1'b0, window_block}) >= late_bottom;
+  assign deferred = best_found && best_top_position[7] && best_bottom_position[7] && (top_late || bottom_late)
+                    && !block_gap;
   assign report = best_found && !deferred;
 
   // Format the report
@@ -359,8 +376,9 @@ module bpd_pair (
     logic top_keep;
     logic bottom_keep;
 
-    assign top_late_entry = ({1'b0, rank_pick_lag_top[i]} + {1'b0, window_block}) >= 8'd128;
-    assign bottom_late_entry = ({1'b0, rank_pick_lag_bottom[i]} + {1'b0, window_block}) >= 8'd128;
+    assign top_late_entry = (({1'b0, rank_pick_lag_top[i]} + {1'b0, window_block}) >= late_top) && !block_gap;
+    assign bottom_late_entry = (({1'b0, rank_pick_lag_bottom[i]} + {1'b0, window_block}) >= late_bottom)
+                               && !block_gap;
     assign top_chosen = best_found && (best_top_index == 3'(i + 4));
     assign bottom_chosen = best_found && (best_bottom_index == 3'(i + 4));
     assign top_keep = rank_valid_top[i] && !rank_previous_top[i] && (top_chosen ? deferred : top_late_entry);

@@ -6,6 +6,7 @@ module bpd_peak (
   input  logic        scan_en,
 
   input  logic        peak_start,
+  input  logic        block_gap,
   input  logic        peak_valid,
   input  logic        peak_pass,
   input  logic [6:0]  peak_lag,
@@ -26,6 +27,8 @@ module bpd_peak (
   output logic [15:0] offer_t2_top,
   output logic        offer_picked_top,
   output logic [6:0]  offer_pick_lag_top,
+  output logic        end_open_top,
+  output logic [6:0]  end_start_top,
 
   output logic        offer_valid_bottom,
   output logic [15:0] offer_peak_bottom,
@@ -33,6 +36,8 @@ module bpd_peak (
   output logic [15:0] offer_t2_bottom,
   output logic        offer_picked_bottom,
   output logic [6:0]  offer_pick_lag_bottom,
+  output logic        end_open_bottom,
+  output logic [6:0]  end_start_bottom,
 
   output logic        pick_valid,
   output logic [6:0]  lag_index,
@@ -157,6 +162,7 @@ module bpd_peak (
     .clk            (gated_clk),
     .rst_n          (rst_n),
     .block_start    (peak_start),
+    .block_gap      (block_gap),
     .detect_enable  (detect_enable),
     .echo_gap       (echo_gap_block),
     .fraction       (fraction_block),
@@ -169,13 +175,16 @@ module bpd_peak (
     .offer_start    (offer_start_top),
     .offer_t2       (offer_t2_top),
     .offer_picked   (offer_picked_top),
-    .offer_pick_lag (offer_pick_lag_top)
+    .offer_pick_lag (offer_pick_lag_top),
+    .end_open       (end_open_top),
+    .end_start      (end_start_top)
   );
 
   bpd_window u_window_bottom (
     .clk            (gated_clk),
     .rst_n          (rst_n),
     .block_start    (peak_start),
+    .block_gap      (block_gap),
     .detect_enable  (detect_enable),
     .echo_gap       (echo_gap_block),
     .fraction       (fraction_block),
@@ -188,7 +197,9 @@ module bpd_peak (
     .offer_start    (offer_start_bottom),
     .offer_t2       (offer_t2_bottom),
     .offer_picked   (offer_picked_bottom),
-    .offer_pick_lag (offer_pick_lag_bottom)
+    .offer_pick_lag (offer_pick_lag_bottom),
+    .end_open       (end_open_bottom),
+    .end_start      (end_start_bottom)
   );
 
   // Check that blocks do not overlap

@@ -58,6 +58,7 @@ module bpd_seq
   output logic                                 block_done,
   output logic [15:0]                          block_cycles,
   output logic                                 block_skipped,
+  output logic                                 block_gap,
   output logic [31:0]                          block_time,
   output logic                                 block_time_valid,
   output logic                                 pilot_mixing
@@ -310,6 +311,31 @@ module bpd_seq
         pending_old_quarter <= quarter_done_index - 2'd1;
       end else if (start_now) begin
         pending_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Mark a block that a skip follows
+  logic skip_now;
+  logic skip_seen;
+
+  assign skip_now = ready_now && pending_valid && !start_now;
+
+  // Take a skip on the edge that ends the peak pass as well, since the dropped block lies after the
+  // running one. The flag then holds until the next block ends, past the pair decision and the next
+  // window carry that read it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_seen <= 1'b0;
+      block_gap <= 1'b0;
+    end else begin
+      if (start_now) begin
+        skip_seen <= 1'b0;
+      end else if (skip_now) begin
+        skip_seen <= 1'b1;
+      end
+      if (phase == PHASE_FINISH && peak_done) begin
+        block_gap <= skip_seen || skip_now;
       end
     end
   end

@@ -5,6 +5,7 @@ module bpd_window (
   input  logic        rst_n,
 
   input  logic        block_start,
+  input  logic        block_gap,
   input  logic        detect_enable,
   input  logic [3:0]  echo_gap,
   input  logic [7:0]  fraction,
@@ -19,7 +20,10 @@ module bpd_window (
   output logic [6:0]  offer_start,
   output logic [15:0] offer_t2,
   output logic        offer_picked,
-  output logic [6:0]  offer_pick_lag
+  output logic [6:0]  offer_pick_lag,
+
+  output logic        end_open,
+  output logic [6:0]  end_start
 );
 
   localparam int RECORDS = 8;
@@ -80,8 +84,8 @@ module bpd_window (
       window_gap <= '0;
       window_peak <= '0;
     end else if (block_start) begin
-      window_open <= window_open && detect_enable;
-      window_carried <= window_open && detect_enable;
+      window_open <= window_open && detect_enable && !block_gap;
+      window_carried <= window_open && detect_enable && !block_gap;
       window_recording <= 1'b0;
       window_start <= '0;
     end else if (opening) begin
@@ -99,6 +103,12 @@ module bpd_window (
       window_peak <= peak_next;
     end
   end
+
+  // Report a window open at the block end
+  // These hold from the last lag of the first pass to the next block start, which the pair decision
+  // precedes.
+  assign end_open = window_open;
+  assign end_start = window_start;
 
   // Record the maxima
   always_ff @(posedge clk or negedge rst_n) begin

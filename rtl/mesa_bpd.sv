@@ -87,6 +87,7 @@ module mesa_bpd
   logic        block_done;
   logic [15:0] block_cycles;
   logic        block_skipped;
+  logic        block_gap;
   logic        pilot_mixing;
   logic        report_queued;
   logic        report_dropped;
@@ -276,6 +277,7 @@ module mesa_bpd
     .block_done         (block_done),
     .block_cycles       (block_cycles),
     .block_skipped      (block_skipped),
+    .block_gap          (block_gap),
     .block_time         (block_time),
     .block_time_valid   (block_time_valid),
     .pilot_mixing       (pilot_mixing)
@@ -409,12 +411,16 @@ module mesa_bpd
   logic [15:0] offer_t2_top;
   logic        offer_picked_top;
   logic [6:0]  offer_pick_lag_top;
+  logic        end_open_top;
+  logic [6:0]  end_start_top;
   logic        offer_valid_bottom;
   logic [15:0] offer_peak_bottom;
   logic [6:0]  offer_start_bottom;
   logic [15:0] offer_t2_bottom;
   logic        offer_picked_bottom;
   logic [6:0]  offer_pick_lag_bottom;
+  logic        end_open_bottom;
+  logic [6:0]  end_start_bottom;
   logic        pick_valid;
   logic [6:0]  lag_index;
   logic        lag_above_top;
@@ -428,6 +434,7 @@ module mesa_bpd
     .rst_n                 (core_rst_n),
     .scan_en               (scan_en),
     .peak_start            (peak_start),
+    .block_gap             (block_gap),
     .peak_valid            (peak_valid),
     .peak_pass             (peak_pass),
     .peak_lag              (peak_lag),
@@ -446,12 +453,16 @@ module mesa_bpd
     .offer_t2_top          (offer_t2_top),
     .offer_picked_top      (offer_picked_top),
     .offer_pick_lag_top    (offer_pick_lag_top),
+    .end_open_top          (end_open_top),
+    .end_start_top         (end_start_top),
     .offer_valid_bottom    (offer_valid_bottom),
     .offer_peak_bottom     (offer_peak_bottom),
     .offer_start_bottom    (offer_start_bottom),
     .offer_t2_bottom       (offer_t2_bottom),
     .offer_picked_bottom   (offer_picked_bottom),
     .offer_pick_lag_bottom (offer_pick_lag_bottom),
+    .end_open_bottom       (end_open_bottom),
+    .end_start_bottom      (end_start_bottom),
     .pick_valid            (pick_valid),
     .lag_index             (lag_index),
     .lag_above_top         (lag_above_top),
@@ -471,6 +482,7 @@ module mesa_bpd
     .rst_n                 (core_rst_n),
     .scan_en               (scan_en),
     .peak_start            (peak_start),
+    .block_gap             (block_gap),
     .detect_enable         (detect_enable),
     .pair_window           (pair_window),
     .block_time            (block_time),
@@ -481,12 +493,16 @@ module mesa_bpd
     .offer_t2_top          (offer_t2_top),
     .offer_picked_top      (offer_picked_top),
     .offer_pick_lag_top    (offer_pick_lag_top),
+    .end_open_top          (end_open_top),
+    .end_start_top         (end_start_top),
     .offer_valid_bottom    (offer_valid_bottom),
     .offer_peak_bottom     (offer_peak_bottom),
     .offer_start_bottom    (offer_start_bottom),
     .offer_t2_bottom       (offer_t2_bottom),
     .offer_picked_bottom   (offer_picked_bottom),
     .offer_pick_lag_bottom (offer_pick_lag_bottom),
+    .end_open_bottom       (end_open_bottom),
+    .end_start_bottom      (end_start_bottom),
     .pick_valid            (pick_valid),
     .lag_index             (lag_index),
     .lag_above_top         (lag_above_top),
