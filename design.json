@@ -75,7 +75,10 @@
       "+test=tref_reset",
       "+test=stall",
       "+test=pilot_write",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=pair_open_window",
+      "+test=skip_gap",
+      "+test=pilot_load"
     ]
   },
   "spec": "doc/interface.rst",

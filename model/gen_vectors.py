@@ -168,6 +168,8 @@ class Scenario:
         self.drop_next = False
         self.reads = 0
         self.checks = []
+        self.model_class = model.Model
+        self.inspect = None
 
     def word(self, tag, data, gap=0):
         if self.next_gap is not None:
@@ -1027,6 +1029,242 @@ def overrun():
     return scenario
 
 
+# Block ends, skipped blocks and pilot loads
+
+# Block length at LANES = 2 with no pilot write meeting a read, as block_cycles reads it
+NOMINAL_BLOCK = 4097
+RESET_THRESHOLD = model.CONFIG_REGISTERS[model.ADDRESS_THRESHOLD][0]
+PILOT_NAMES = ("top", "bottom")
+
+
+class TracedModel(model.Model):
+    """The reference model, also recording the edge of every word and block, part by part (a core
+    reset starts a new part).
+
+    Detection is run even after samples came faster than the nominal rate. The model refuses that in
+    general, since it cannot tell which samples a full write FIFO dropped. The scenarios that use this
+    class send their fast samples outside every block load, so no sample is dropped. The model also
+    runs a block that the design skips, so such a block must hold no metric above the threshold."""
+
+    def __init__(self, **options):
+        super().__init__(keep_metrics=True, **options)
+        self.part = 0
+        self.sample_edges = {}
+        self.packet_edges = []
+        self.ready_edges = {}
+        self.metrics = {}
+
+    def command(self, code, argument):
+        super().command(code, argument)
+        if code == model.COMMAND_CORE_RESET:
+            self.part += 1
+
+    def sample(self, data):
+        self.sample_edges[self.part, len(self.ring)] = self.cycle
+        super().sample(data)
+
+    def packet(self, data):
+        self.packet_edges.append((self.part, self.cycle, (data >> 44) & 0xF))
+        super().packet(data)
+
+    def run_block(self, block):
+        self.ready_edges[self.part, block] = self.cycle
+        aligned = self.aligned
+        self.aligned = True
+        super().run_block(block)
+        self.aligned = aligned
+        self.metrics[self.part, block] = self.blocks[-1].metrics
+
+
+def nominal_edges(count):
+    return [model.SAMPLE_SPACING * offset for offset in range(count)]
+
+
+def slack_of(edges):
+    """The slack of sample_edges that puts every sample at its edge in `edges`."""
+    slack = {}
+    for offset in range(1, len(edges)):
+        extra = edges[offset] - edges[offset - 1] - model.SAMPLE_SPACING
+        if extra:
+            slack[offset] = extra
+    return slack
+
+
+def show_pilot(runner, part, pilot, block, lag):
+    """Print the lags of `block` where `pilot` passes the threshold and stop unless its peak is at `lag`."""
+    channel0, channel1 = runner.metrics[part, block][pilot]
+    above = [d for d in range(QUARTER) if max(channel0[d], channel1[d]) >= RESET_THRESHOLD]
+    sums = [m0 + m1 for m0, m1 in zip(channel0, channel1)]
+    peak = max(range(QUARTER), key=lambda d: sums[d])
+    print(f"  part {part}: {PILOT_NAMES[pilot]} pilot in block {block}: above threshold at lags {above}, "
+          f"peak at lag {peak} (ring sample {at(block, peak)}, metric {sums[peak]})")
+    if peak != lag or peak not in above:
+        raise SystemExit(f"part {part}: {PILOT_NAMES[pilot]} peak of block {block} at lag {peak}, {lag} intended")
+
+
+def pilot_read_meets(write_edges):
+    """Writes that meet a pilot read of a block made ready at edge 0 with the sequencer idle, for
+    channel 0 and channel 1. A write that meets a read moves that read and every later one."""
+    reads = list(range(model.FIRST_PILOT_READ, model.FIRST_PILOT_READ + 256))
+    reads += list(range(model.LAST_PILOT_READ - 255, model.LAST_PILOT_READ + 1))
+    meets = [0, 0]
+    for edge in sorted(write_edges):
+        if edge in reads:
+            position = reads.index(edge)
+            meets[position // 256] += 1
+            reads[position:] = [read + 1 for read in reads[position:]]
+    return meets
+
+
+def restart(scenario):
+    # Settle and read the counters, then reset the core and enable detection again
+    scenario.finish()
+    scenario.command(model.COMMAND_CORE_RESET, 4)
+    scenario.pause(10)
+    scenario.write(model.ADDRESS_CONTROL, 1)
+    scenario.cycles_since_sample = None
+
+
+def pair_open_window():
+    scenario, pilots, spectra = opening(
+        "pair_open_window", "top pilot at ring sample 376 (block 3 lag 120), its window open at the block "
+        "end, bottom at 335 (lag 79): one report, lag 120 delay -41, within 8,704 cycles of block 3's last "
+        "sample", threshold=None)
+    scenario.model_class = TracedModel
+    noise = 40
+    signal = Signal(7 * QUARTER, noise, 130)
+    signal.burst(pilots, at(3, 120), -41, amplitude_for(15, noise))
+    scenario.samples(signal.words())
+    scenario.expect("b3 top lag 120 carried open into b4, bottom lag 79 -> lag 120 -41")
+
+    def inspect(runner):
+        show_pilot(runner, 0, TOP, 3, 120)
+        show_pilot(runner, 0, BOTTOM, 3, 79)
+
+    scenario.inspect = inspect
+    scenario.finish()
+    return scenario
+
+
+def skip_gap():
+    scenario, pilots, spectra = opening(
+        "skip_gap", "lone top pilot in block 5 and lone bottom pilot in block 7 with block 6 skipped, at "
+        "ring samples 622 and 778, then after a core reset at 637 (window open at the block end) and 773: "
+        "no report from either", threshold=None)
+    scenario.model_class = TracedModel
+    noise = 40
+    amplitude = amplitude_for(15, noise)
+
+    # Quarters 6 and 7 come one sample every 14 cycles after their first four samples
+    count = 10 * QUARTER
+    edges = nominal_edges(count)
+    for offset in range(at(7, 4), at(9, 0)):
+        edges[offset] = edges[offset - 1] + 14
+    for offset in range(at(9, 0), count):
+        edges[offset] = edges[offset - 1] + model.SAMPLE_SPACING
+    slack = slack_of(edges)
+
+    starts = ((at(5, 110), at(7, 10)), (at(5, 125), at(7, 5)))
+    for part, (top_start, bottom_start) in enumerate(starts):
+        if part:
+            restart(scenario)
+        signal = Signal(count, noise, 140 + part)
+        signal.add(pilots[TOP], top_start, signal.gains(amplitude))
+        signal.add(pilots[BOTTOM], bottom_start, signal.gains(amplitude))
+        scenario.timed_samples(signal.words(), [], slack)
+    scenario.expect("b5 lag 110 top, b6 skipped, b7 lag 10 bottom -> none; reset; b5 lag 125 top, b6 skipped, "
+                    "b7 lag 5 bottom -> none")
+
+    def inspect(runner):
+        for part, (top_start, bottom_start) in enumerate(starts):
+            ready = [runner.ready_edges[part, block] for block in (5, 6, 7)]
+            print(f"  part {part}: blocks 5, 6 and 7 ready at edges {ready[0]}, {ready[1]} and {ready[2]}, "
+                  f"that is {ready[1] - ready[0]} and {ready[2] - ready[0]} edges after block 5")
+            if not ready[1] - ready[0] < ready[2] - ready[0] < NOMINAL_BLOCK:
+                raise SystemExit(f"part {part}: block 7 is not ready while block 5 runs, so block 6 is not skipped")
+            show_pilot(runner, part, TOP, 5, top_start - at(5, 0))
+            show_pilot(runner, part, BOTTOM, 7, bottom_start - at(7, 0))
+
+            # Check that the skipped block holds nothing the model could detect
+            quiet = max(max(channel) for pilot in runner.metrics[part, 6] for channel in pilot)
+            print(f"  part {part}: largest metric of the skipped block 6: {quiet}")
+            if quiet >= RESET_THRESHOLD:
+                raise SystemExit(f"part {part}: block 6 passes the threshold, the model cannot stand for the skip")
+
+    scenario.inspect = inspect
+    scenario.finish()
+    return scenario
+
+
+def pilot_load():
+    scenario, pilots, spectra = opening(
+        "pilot_load", "the pilot spectra loaded again from edge 1,182 after block 4 is ready, with the top "
+        "pilot at ring sample 366 (block 3 lag 110) and the bottom at 396 (block 4 lag 12), then after a "
+        "core reset the same with the samples due at edges 1,088 to 1,700 sent on the edges from 1,085: "
+        "report lag 110 delay +30 within 8,704 cycles of block 3's last sample and block_cycles at most "
+        "4,352, both times",
+        threshold=None)
+    scenario.model_class = TracedModel
+    noise = 40
+    amplitude = amplitude_for(15, noise)
+    count = 7 * QUARTER
+
+    # Ring sample 639 completes quarter 4 and makes block 4 ready
+    ready = 5 * QUARTER - 1
+
+    # Second part: the samples due at edges 1,088 to 1,700 go on the edges from 1,085 on, in order
+    early = nominal_edges(count)
+    for offset in range(ready + 32, ready + 51):
+        early[offset] = early[ready] + 1085 + offset - (ready + 32)
+
+    for part, edges in enumerate((nominal_edges(count), early)):
+        if part:
+            restart(scenario)
+        signal = Signal(count, noise, 150 + part)
+        signal.burst(pilots, at(3, 110), 30, amplitude)
+
+        # One 0x3 and one 0x4 packet a bin, each on the next edge without a sample
+        busy = {edge - edges[ready] for edge in edges}
+        packets = []
+        edge = 1182
+        for opcode, address, value in pilot_packets(spectra):
+            while edge in busy:
+                edge += 1
+            packets.append((edge, opcode, address, value, None))
+            edge += 1
+        scenario.timed_samples(signal.words(), from_edge(edges[ready], packets), slack_of(edges))
+    scenario.expect("b3 lag 110 / b4 lag 12 -> lag 110 +30 with 241 writes meeting reads; reset; the same "
+                    "with every channel-0 read meeting a write")
+
+    def inspect(runner):
+        for part in (0, 1):
+            origin = runner.ready_edges[part, 4]
+            samples = sorted(edge - origin for (number, index), edge in runner.sample_edges.items()
+                             if number == part and 1000 <= edge - origin <= 1800)
+            packets = [(edge - origin, opcode) for number, edge, opcode in runner.packet_edges
+                       if number == part and edge > origin
+                       and opcode in (model.OPCODE_STAGE_TOP, model.OPCODE_WRITE_BIN)]
+            writes = [edge + model.PILOT_WRITE_DELAY for edge, opcode in packets
+                      if opcode == model.OPCODE_WRITE_BIN]
+            meets = pilot_read_meets(writes)
+            if runner.sample_edges[part, ready] != origin:
+                raise SystemExit(f"part {part}: block 4 is not made ready by ring sample {ready}")
+            print(f"  part {part}: block 4 ready at edge {origin} with ring sample {ready}, which is edge 0 "
+                  f"below; block 3 ready at {runner.ready_edges[part, 3] - origin}, block 5 at "
+                  f"{runner.ready_edges[part, 5] - origin}")
+            print(f"  part {part}: samples at edges {samples}")
+            print(f"  part {part}: {len(packets)} packets at edges {packets[0][0]} to {packets[-1][0]}, "
+                  f"memory writes {writes[0]} to {writes[-1]}")
+            print(f"  part {part}: writes meeting reads {meets[0]} (channel 0) and {meets[1]} (channel 1), "
+                  f"block {NOMINAL_BLOCK + sum(meets)} cycles long")
+            show_pilot(runner, part, TOP, 3, 110)
+            show_pilot(runner, part, BOTTOM, 4, 12)
+
+    scenario.inspect = inspect
+    scenario.finish()
+    return scenario
+
+
 SCENARIOS = {
     "workload": workload,
     "lags": lags,
@@ -1040,6 +1278,9 @@ SCENARIOS = {
     "stall": stall,
     "pilot_write": pilot_write,
     "overrun": overrun,
+    "pair_open_window": pair_open_window,
+    "skip_gap": skip_gap,
+    "pilot_load": pilot_load,
 }
 
 
@@ -1070,9 +1311,11 @@ def describe(word):
 def generate(name):
     scenario = SCENARIOS[name]()
     started = time.time()
-    runner = model.Model(**scenario.model_options)
+    runner = scenario.model_class(**scenario.model_options)
     reports, responses = runner.run(scenario.lines)
     elapsed = time.time() - started
+    if scenario.inspect is not None:
+        scenario.inspect(runner)
 
     # Hold the model to the intended pilot_mixed of every check
     for index, mixed, text in scenario.checks:
