@@ -1043,8 +1043,7 @@ class TracedModel(model.Model):
 
     Detection is run even after samples came faster than the nominal rate. The model refuses that in
     general, since it cannot tell which samples a full write FIFO dropped. The scenarios that use this
-    class send their fast samples outside every block load, so no sample is dropped. The model also
-    runs a block that the design skips, so such a block must hold no metric above the threshold."""
+    class send their fast samples outside every block load, so no sample is dropped."""
 
     def __init__(self, **options):
         super().__init__(keep_metrics=True, **options)
@@ -1067,8 +1066,11 @@ class TracedModel(model.Model):
         self.packet_edges.append((self.part, self.cycle, (data >> 44) & 0xF))
         super().packet(data)
 
-    def run_block(self, block):
+    def block_ready(self, block):
         self.ready_edges[self.part, block] = self.cycle
+        super().block_ready(block)
+
+    def run_block(self, block):
         aligned = self.aligned
         self.aligned = True
         super().run_block(block)
@@ -1185,11 +1187,8 @@ def skip_gap():
             show_pilot(runner, part, TOP, 5, top_start - at(5, 0))
             show_pilot(runner, part, BOTTOM, 7, bottom_start - at(7, 0))
 
-            # Check that the skipped block holds nothing the model could detect
-            quiet = max(max(channel) for pilot in runner.metrics[part, 6] for channel in pilot)
-            print(f"  part {part}: largest metric of the skipped block 6: {quiet}")
-            if quiet >= RESET_THRESHOLD:
-                raise SystemExit(f"part {part}: block 6 passes the threshold, the model cannot stand for the skip")
+            if (part, 6) in runner.metrics:
+                raise SystemExit(f"part {part}: the model ran block 6, which the design skips")
 
     scenario.inspect = inspect
     scenario.finish()
