@@ -59,9 +59,15 @@ SHORTEST_BLOCK = 3500
 
 # Pilot reads of a block that starts with the sequencer idle, in edges after the edge that makes it ready
 FIRST_PILOT_READ = 1185
+CHANNEL1_PILOT_READ = 2512
 LAST_PILOT_READ = 2767
 PILOT_WRITE_DELAY = 2
 STATUS_CLEAR_DELAY = 1
+
+# Pilot events at one edge, in the order they are taken
+PILOT_CLEAR = 0
+PILOT_DEFERRED = 1
+PILOT_REQUEST = 2
 
 RESPONSE_MASK = 0xFFFFFFFF00000000
 REPORT_MASK = 0xFFFFFFFF00000000
@@ -91,6 +97,10 @@ def bitrev8(value):
     for bit in range(8):
         result |= ((value >> bit) & 1) << (7 - bit)
     return result
+
+
+def pilot_sram(pilot_bin):
+    return pilot_bin >> 6
 
 
 def signed(value, bits):
@@ -398,7 +408,7 @@ class Pairing:
 # Pilot reads and writes
 
 class PilotReads:
-    """The pilot reads of one block: first read and the range of the last, in absolute edges.
+    """The pilot reads of one block, in absolute edges.
 
     A block whose start the model cannot time keeps only a lower bound on its first read, and any
     write after that bound is judged unknown until the block has surely finished."""
@@ -407,36 +417,38 @@ class PilotReads:
         self.ready = ready
         self.exact = exact
         self.first = ready + FIRST_PILOT_READ
-        self.last_low = ready + LAST_PILOT_READ
-        self.last_high = ready + LAST_PILOT_READ
+        self.stalls = 0
         self.until = ready + SETTLED_CYCLES
-        self.writes = 0
         self.skipped = False
 
+    @property
+    def last(self):
+        return self.ready + LAST_PILOT_READ + self.stalls
+
+    def sram_read_at(self, edge):
+        """Return the pilot SRAM that the block wants to read at `edge`, or None."""
+        if self.skipped or not self.exact:
+            return None
+        for start in (FIRST_PILOT_READ, CHANNEL1_PILOT_READ):
+            position = edge - self.stalls - self.ready - start
+            if 0 <= position < 256:
+                return pilot_sram(bitrev8(position))
+        return None
+
+    def stall(self, edge):
+        # The read due at `edge` and every later one move one edge on
+        self.stalls += 1
+        if edge == self.first:
+            self.first += 1
+
     def judge(self, edge):
-        """Return 1 when a write at `edge` sets pilot_mixed, 0 when it does not, None when unknown."""
+        """Return 1 when a write landing at `edge` sets pilot_mixed, 0 when it does not, None when unknown."""
         if self.skipped or edge < self.first:
             return 0
         if not self.exact:
-            return None if self.first < edge < self.until else 0
-
-        # A write that meets a read moves that read and every later one by one edge
-        if edge == self.first:
-            self.first += 1
-            self.last_low += 1
-            self.last_high += 1
-            self.writes += 1
-            return 0
-        if edge > self.last_high:
-            return 0
-        self.writes += 1
-        self.last_high += 1
-        if edge < self.last_low:
-            return 1
-        if edge == self.last_low:
-            self.last_low += 1
-            return 1
-        return None
+            # A write due at the bound may still land one edge after it
+            return None if self.first <= edge <= self.until else 0
+        return 1 if self.first < edge <= self.last else 0
 
 
 # Packets, registers and blocks
@@ -499,6 +511,7 @@ class Model:
         self.pilot_mixed = 0
         self.pilot_events = []
         self.pilot_reads = []
+        self.deferred_sram = None
 
     # Input words
 
@@ -597,7 +610,7 @@ class Model:
                 self.check_quiet("pilot write")
             self.pilot_top[address] = self.staged_top
             self.pilot_bottom[address] = bottom
-            self.pilot_events.append((self.cycle + PILOT_WRITE_DELAY, 1))
+            self.pilot_events.append((self.cycle + PILOT_WRITE_DELAY, PILOT_REQUEST, pilot_sram(address)))
 
     def check_quiet(self, what):
         # A change during traffic would apply from a block that the model cannot tell
@@ -614,7 +627,7 @@ class Model:
                 if (value >> flag) & 1:
                     self.flags[flag] = 0 if self.aligned or self.settled() else None
             if (value >> STATUS_PILOT_MIXED) & 1:
-                self.pilot_events.append((self.cycle + STATUS_CLEAR_DELAY, 0))
+                self.pilot_events.append((self.cycle + STATUS_CLEAR_DELAY, PILOT_CLEAR, None))
         elif address == ADDRESS_BLOCK_CYCLES:
             self.block_cycles_cleared = True
 
@@ -657,24 +670,51 @@ class Model:
         exact = self.aligned and (
             previous is None
             or self.cycle - previous.ready >= SETTLED_CYCLES
-            or (previous.exact and self.cycle - previous.ready >= BLOCK_PERIOD + previous.writes))
+            or (previous.exact and self.cycle - previous.ready >= BLOCK_PERIOD + previous.stalls))
 
         # A waiting block is dropped when another becomes ready while the running one still reads
         if previous is not None and not previous.exact and len(self.pilot_reads) >= 2:
             running = self.pilot_reads[-2]
-            if running.exact and previous.ready <= running.last_low and self.cycle <= running.last_low:
+            if running.exact and previous.ready <= running.last and self.cycle <= running.last:
                 previous.skipped = True
 
         self.pilot_reads = [reads for reads in self.pilot_reads if self.cycle < reads.until]
         self.pilot_reads.append(PilotReads(self.cycle, exact))
 
     def pilot_events_until(self, edge):
-        # Take bin writes and flag clears in edge order, a clear ahead of a write at the same edge
-        self.pilot_events.sort()
-        while self.pilot_events and (edge is None or self.pilot_events[0][0] <= edge):
-            event_edge, is_write = self.pilot_events.pop(0)
-            if not is_write:
+        # Take each edge's flag clear first, then the deferred write, then the write due at that edge
+        while self.pilot_events and (edge is None or min(self.pilot_events)[0] <= edge):
+            event_edge = min(self.pilot_events)[0]
+            events = sorted(event for event in self.pilot_events if event[0] == event_edge)
+            self.pilot_events = [event for event in self.pilot_events if event[0] != event_edge]
+            kinds = [kind for _, kind, _ in events]
+            if PILOT_CLEAR in kinds:
                 self.pilot_mixed = 0
+
+            # Find the read due at this edge; the deferred write on its SRAM makes it wait
+            read_sram = None
+            for reads in self.pilot_reads:
+                wanted = reads.sram_read_at(event_edge)
+                if wanted is None:
+                    continue
+                if wanted == self.deferred_sram:
+                    reads.stall(event_edge)
+                else:
+                    read_sram = wanted
+
+            # Land the deferred write, then the request unless its SRAM is busy
+            landed = self.deferred_sram is not None
+            busy = (read_sram, self.deferred_sram)
+            self.deferred_sram = None
+            requests = [sram for _, kind, sram in events if kind == PILOT_REQUEST]
+            assert len(requests) <= 1
+            for sram in requests:
+                if sram in busy:
+                    self.deferred_sram = sram
+                    self.pilot_events.append((event_edge + 1, PILOT_DEFERRED, sram))
+                else:
+                    landed = True
+            if not landed:
                 continue
             verdicts = [reads.judge(event_edge) for reads in self.pilot_reads]
             if 1 in verdicts:

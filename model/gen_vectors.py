@@ -132,13 +132,18 @@ def sample_edges(count, slack=None):
     return edges
 
 
-def stage_at(edge, spectra):
-    return (edge, model.OPCODE_STAGE_TOP, 0, pack16(*spectra[TOP][0]), None)
+# Bin 64 lies in pilot SRAM 1, which the first and last reads of a block (bins 0 and 255) leave free
+FREE_BIN = 64
 
 
-def bin_write_at(write_edge, spectra):
-    """The 0x4 packet that rewrites bin 0 with its own value at memory edge `write_edge`."""
-    return (write_edge - model.PILOT_WRITE_DELAY, model.OPCODE_WRITE_BIN, 0, pack16(*spectra[BOTTOM][0]), None)
+def stage_at(edge, spectra, pilot_bin=0):
+    return (edge, model.OPCODE_STAGE_TOP, 0, pack16(*spectra[TOP][pilot_bin]), None)
+
+
+def bin_write_at(write_edge, spectra, pilot_bin=0):
+    """The 0x4 packet that rewrites `pilot_bin` with its own value, due at memory edge `write_edge`."""
+    return (write_edge - model.PILOT_WRITE_DELAY, model.OPCODE_WRITE_BIN, pilot_bin,
+            pack16(*spectra[BOTTOM][pilot_bin]), None)
 
 
 def clear_at(edge):
@@ -748,11 +753,11 @@ def config():
     words = signal.words(at(9, 0), at(12, 0))
     ready = scenario.ready_offsets(len(words))[0]
     packets = from_edge(sample_edges(len(words))[ready], [
-        stage_at(1100, spectra),
-        bin_write_at(1185, spectra),
-        status_at(1195, 0, "detection off: write meeting r(1) = 1185"),
-        bin_write_at(2768, spectra),
-        status_at(2771, 1, "detection off: write meeting r(512), moved to 2768"),
+        stage_at(1100, spectra, FREE_BIN),
+        bin_write_at(1185, spectra, FREE_BIN),
+        status_at(1195, 0, "detection off: write beside r(1) = 1185"),
+        bin_write_at(2767, spectra, FREE_BIN),
+        status_at(2771, 1, "detection off: write beside r(512) = 2767"),
         clear_at(2774),
         status_at(2777, 0, "plain clear"),
     ])
@@ -918,25 +923,25 @@ def pilot_write():
     scenario.write(model.ADDRESS_STATUS, 1 << model.STATUS_PILOT_MIXED)
     scenario.check_status(0, "plain clear")
 
-    # Rewrite bin 0 at the read edges of four blocks. Each block becomes ready 40 edges later than the
-    # nominal rate gives, so that the one before has finished even when writes moved its reads.
+    # Rewrite single bins at the read edges of four blocks. Each block becomes ready 40 edges later than
+    # the nominal rate gives, so that the one before has finished even when deferred writes moved its reads.
     quiet = Signal(5 * QUARTER, noise, 111)
     ready = scenario.ready_offsets(5 * QUARTER)
     slack = {offset: 40 for offset in ready[1:]}
     edges = sample_edges(5 * QUARTER, slack)
     first, second, third, fourth = (edges[offset] for offset in ready[:4])
     packets = from_edge(first, [
-        stage_at(1100, new_spectra),
-        bin_write_at(1184, new_spectra),
-        bin_write_at(1185, new_spectra),
-        status_at(1195, 0, "writes at r(1) - 1 and at r(1) = 1185"),
-        bin_write_at(2769, new_spectra),
-        status_at(2775, 0, "write at r(512) + 1 = 2769 after the first read moved"),
-        bin_write_at(3502, new_spectra),
+        stage_at(1100, new_spectra, FREE_BIN),
+        bin_write_at(1184, new_spectra, FREE_BIN),
+        bin_write_at(1185, new_spectra, FREE_BIN),
+        status_at(1195, 0, "writes at r(1) - 1 and beside r(1) = 1185"),
+        bin_write_at(2769, new_spectra, FREE_BIN),
+        status_at(2775, 0, "write at r(512) + 2 = 2769"),
+        bin_write_at(3502, new_spectra, FREE_BIN),
         status_at(3510, 0, "write at 3502, between blocks"),
     ])
     packets += from_edge(second, [
-        bin_write_at(0, new_spectra),
+        bin_write_at(0, new_spectra, FREE_BIN),
         status_at(5, 0, "write at edge 0 of the next block"),
         stage_at(1100, new_spectra),
         bin_write_at(1186, new_spectra),
@@ -955,7 +960,7 @@ def pilot_write():
     packets += from_edge(third, [
         stage_at(1100, new_spectra),
         bin_write_at(2767, new_spectra),
-        status_at(2770, 1, "write meeting r(512) = 2767"),
+        status_at(2770, 1, "write beside r(512) = 2767"),
         clear_at(2773),
         status_at(2776, 0, "plain clear"),
     ])
@@ -965,7 +970,7 @@ def pilot_write():
         status_at(2772, 0, "write at r(512) + 1 = 2768"),
     ])
     scenario.timed_samples(quiet.words(), packets, slack)
-    scenario.expect("pilot_mixed: 1 from the rewrite, cleared; unchanged at 1184, 1185, 2769 after a move, "
+    scenario.expect("pilot_mixed: 1 from the rewrite, cleared; unchanged at 1184, 1185, 2769, "
                     "3502 and the next edge 0; set at 1186 and 1502 against a clear at its edge; "
                     "cleared after 1602; set at 2767; unchanged at 2768")
 

@@ -26,6 +26,7 @@ module bpd_input (
   output logic        pilot_wr_valid,
   output logic [7:0]  pilot_wr_bin,
   output logic [63:0] pilot_wr_word,
+  input  logic        pilot_wr_active,
   output logic        detect_enable,
   output logic [14:0] threshold,
   output logic [7:0]  fraction,
@@ -64,12 +65,16 @@ module bpd_input (
     if (!rst_n) begin
       word_valid <= 1'b0;
       word_tag   <= 1'b0;
-      word       <= '0;
     end else begin
       word_valid <= in_valid;
       word_tag   <= in_tag;
-      word       <= {in_i0, in_q0, in_i1, in_q1};
     end
+  end
+
+  // The word feeds the pilot SRAM pins through the write request, so it has no
+  // reset and loads at every edge.
+  always_ff @(posedge clk) begin
+    word <= {in_i0, in_q0, in_i1, in_q1};
   end
 
   // Decode the word
@@ -391,7 +396,7 @@ module bpd_input (
       overrun_flag        <= sample_dropped | (overrun_flag & ~status_clear[0]);
       report_dropped_flag <= report_dropped | (report_dropped_flag & ~status_clear[1]);
       block_skipped_flag  <= block_skipped | (block_skipped_flag & ~status_clear[2]);
-      pilot_mixed_flag    <= (pilot_wr_valid & pilot_mixing) | (pilot_mixed_flag & ~status_clear[4]);
+      pilot_mixed_flag    <= (pilot_wr_active & pilot_mixing) | (pilot_mixed_flag & ~status_clear[4]);
     end
   end
 
@@ -457,24 +462,26 @@ module bpd_input (
   end
 
   // Stage and write pilot bins
+  // Every register here reaches the pilot SRAM pins, so the core reset clears
+  // them only at a clock edge. The bin and word load at every edge, which keeps
+  // a packet taken just before the reset whole or drops it entirely.
   logic [31:0] staged_top;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       staged_top     <= '0;
       pilot_wr_valid <= 1'b0;
-      pilot_wr_bin   <= '0;
-      pilot_wr_word  <= '0;
     end else begin
       if (pilot_stage) begin
         staged_top <= data;
       end
       pilot_wr_valid <= pilot_write;
-      if (pilot_write) begin
-        pilot_wr_bin  <= address;
-        pilot_wr_word <= {data, staged_top};
-      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    pilot_wr_bin  <= address;
+    pilot_wr_word <= {data, staged_top};
   end
 
 endmodule

@@ -6,6 +6,7 @@ module bpd_pilot (
   input  logic        wr_valid,
   input  logic [7:0]  wr_bin,
   input  logic [63:0] wr_word,
+  output logic        wr_active,
   input  logic        rd_en,
   input  logic [7:0]  rd_bin,
   output logic        rd_stall,
@@ -13,31 +14,60 @@ module bpd_pilot (
   output logic [63:0] rd_word
 );
 
-  // Give the single port to the write
-  logic read_taken;
+  // Defer a write that meets a read or the deferred write on its SRAM
+  // These registers drive the SRAM pins, so none of them has an asynchronous
+  // reset. The deferred write is cleared through wr_valid, which the core reset
+  // clears at the next edge, so a request already made still lands whole.
+  logic        deferred_valid;
+  logic [7:0]  deferred_bin;
+  logic [63:0] deferred_word;
+  logic        write_blocked;
+  logic        write_now;
 
-  assign rd_stall   = wr_valid;
-  assign read_taken = rd_en & ~wr_valid;
+  assign rd_stall      = deferred_valid & (deferred_bin[7:6] == rd_bin[7:6]);
+  assign write_blocked = (rd_en & (rd_bin[7:6] == wr_bin[7:6])) | (deferred_valid & (deferred_bin[7:6] == wr_bin[7:6]));
+  assign write_now     = wr_valid & ~write_blocked;
+  assign wr_active     = write_now | deferred_valid;
+
+  always_ff @(posedge clk) begin
+    deferred_valid <= wr_valid & write_blocked;
+    deferred_bin   <= wr_bin;
+    deferred_word  <= wr_word;
+  end
 
   // Place bin k in word k mod 64 of SRAM k div 64
   logic [63:0] ram_rdata [4];
   logic [63:0] read_data [4];
 
   for (genvar ram = 0; ram < 4; ram++) begin : g_pilot
-    logic       ram_write;
-    logic       ram_read;
-    logic [5:0] ram_address;
+    logic        deferred_write;
+    logic        request_write;
+    logic        ram_read;
+    logic [5:0]  ram_address;
+    logic [63:0] ram_wdata;
 
-    assign ram_write   = wr_valid & (wr_bin[7:6] == ram[1:0]);
-    assign ram_read    = read_taken & (rd_bin[7:6] == ram[1:0]);
-    assign ram_address = wr_valid ? wr_bin[5:0] : rd_bin[5:0];
+    assign deferred_write = deferred_valid & (deferred_bin[7:6] == ram[1:0]);
+    assign request_write  = write_now & (wr_bin[7:6] == ram[1:0]);
+    assign ram_read       = rd_en & (rd_bin[7:6] == ram[1:0]);
+
+    always_comb begin
+      if (deferred_write) begin
+        ram_address = deferred_bin[5:0];
+      end else if (request_write) begin
+        ram_address = wr_bin[5:0];
+      end else begin
+        ram_address = rd_bin[5:0];
+      end
+    end
+
+    assign ram_wdata = deferred_write ? deferred_word : wr_word;
 
     sram_pilot u_ram (
       .clk   (clk),
-      .en    (ram_write | ram_read),
-      .write (ram_write),
+      .en    (deferred_write | request_write | ram_read),
+      .write (deferred_write | request_write),
       .addr  (ram_address),
-      .wdata (wr_word),
+      .wdata (ram_wdata),
       .rdata (ram_rdata[ram])
     );
 
@@ -60,7 +90,7 @@ module bpd_pilot (
       select_pending <= '0;
       select         <= '0;
     end else begin
-      read_pending   <= read_taken;
+      read_pending   <= rd_en;
       rd_valid       <= read_pending;
       select_pending <= rd_bin[7:6];
       select         <= select_pending;
@@ -70,7 +100,7 @@ module bpd_pilot (
   assign rd_word = read_data[select];
 
   // Check the sequencer's side of the stall
-  assert property (@(posedge clk) disable iff (!rst_n) !(rd_en && wr_valid))
-    else $error("pilot read issued in a pilot write cycle");
+  assert property (@(posedge clk) disable iff (!rst_n) !(rd_en && rd_stall))
+    else $error("pilot read issued against the deferred write on its SRAM");
 
 endmodule

@@ -324,7 +324,7 @@ module bpd_seq
     endcase
   end
 
-  // Hold the front of the issue pipeline while a pilot write takes the pilot memory
+  // Hold the front of the issue pipeline while the deferred pilot write takes the SRAM of the next read
   assign stall = pilot_read_q && pilot_rd_stall;
   assign advance = !stall;
   assign issue_go = issue_descriptor.valid && !stall;
@@ -462,15 +462,29 @@ module bpd_seq
     end
   end
 
-  // Issue register and pilot read
+  // Issue register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_descriptor <= '0;
-      pilot_read_q <= 1'b0;
-      pilot_rd_bin <= 8'd0;
     end else if (advance) begin
       issue_descriptor <= next_descriptor;
+    end
+  end
+
+  // Pilot read
+  // These registers reach the pilot SRAM pins, so the core reset clears the
+  // read request at a clock edge and the bin has no reset. The stall that holds
+  // them comes from registers without reset too.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pilot_read_q <= 1'b0;
+    end else if (advance) begin
       pilot_read_q <= next_descriptor.valid && next_descriptor.kind == PHASE_PRODUCT;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
       pilot_rd_bin <= reverse8((LANES == 1) ? next_descriptor.count[8:1] : next_descriptor.count[7:0]);
     end
   end

@@ -79,6 +79,7 @@ module mesa_bpd
   logic        pilot_wr_valid;
   logic [7:0]  pilot_wr_bin;
   logic [63:0] pilot_wr_word;
+  logic        pilot_wr_active;
   logic        detect_enable;
   logic [14:0] threshold;
   logic [7:0]  fraction;
@@ -119,6 +120,7 @@ module mesa_bpd
     .pilot_wr_valid     (pilot_wr_valid),
     .pilot_wr_bin       (pilot_wr_bin),
     .pilot_wr_word      (pilot_wr_word),
+    .pilot_wr_active    (pilot_wr_active),
     .detect_enable      (detect_enable),
     .threshold          (threshold),
     .fraction           (fraction),
@@ -165,16 +167,17 @@ module mesa_bpd
   logic [63:0] pilot_rd_word;
 
   bpd_pilot u_pilot (
-    .clk      (clk_core),
-    .rst_n    (core_rst_n),
-    .wr_valid (pilot_wr_valid),
-    .wr_bin   (pilot_wr_bin),
-    .wr_word  (pilot_wr_word),
-    .rd_en    (pilot_rd_en),
-    .rd_bin   (pilot_rd_bin),
-    .rd_stall (pilot_rd_stall),
-    .rd_valid (pilot_rd_valid),
-    .rd_word  (pilot_rd_word)
+    .clk       (clk_core),
+    .rst_n     (core_rst_n),
+    .wr_valid  (pilot_wr_valid),
+    .wr_bin    (pilot_wr_bin),
+    .wr_word   (pilot_wr_word),
+    .wr_active (pilot_wr_active),
+    .rd_en     (pilot_rd_en),
+    .rd_bin    (pilot_rd_bin),
+    .rd_stall  (pilot_rd_stall),
+    .rd_valid  (pilot_rd_valid),
+    .rd_word   (pilot_rd_word)
   );
 
   // Sequencer
