@@ -158,6 +158,13 @@ check-clock-guards: | $(FLOW_DIR)/logs
 		echo "check-clock-guards: $$(grep -m1 'FLOW FAIL' $(FLOW_DIR)/logs/clock_guard_$$case.out)"; \
 	done; echo "check-clock-guards: all 3 guards stopped on their planted faults, as they must"
 
+# Asynchronous resets in the cones of the pilot SRAM inputs and of the station time register
+STA ?= sta
+.PHONY: check-reset-cones
+check-reset-cones: $(FLOW_DIR)/1_synth.v
+	set -o pipefail; NETLIST=$(FLOW_DIR)/1_synth.v $(STA) -no_init -no_splash -exit scripts/check_reset_cones.tcl \
+		| tee $(FLOW_DIR)/logs/check_reset_cones.log
+
 # Clock tree and SRAM hold figures, one session per corner because several loaded corners mix them
 DB ?= $(FLOW_DIR)/11_cts.odb
 SPEF ?=

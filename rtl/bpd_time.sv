@@ -60,6 +60,13 @@ module bpd_time (
     .rst_n_out (tref_running)
   );
 
+  // Register the reset view at core edges
+  logic tref_running_core;
+
+  always_ff @(posedge clk_core) begin
+    tref_running_core <= tref_running;
+  end
+
   // Count core edges since the reference reset was last seen
   logic [1:0] quiet_edges;
   logic       time_ready;
@@ -74,13 +81,15 @@ module bpd_time (
     end
   end
 
-  // Take a count only if the reset view was inactive at both synchronizer
-  // edges and at this one. A reset can clear the counter just before a core
-  // edge while the view still reads inactive there, but it reads active one
-  // edge later.
+  // The counter clears as soon as rst_tref_n falls, and the first synchronizer
+  // stage can take a mix of old and cleared bits at the next core edge, which a
+  // load at the third edge would take. The registered view changes only at core
+  // edges and reads low from the second edge after the fall at the latest, so a
+  // load takes a count sampled before the fall or none. The quiet count keeps a
+  // count sampled in reset from being taken after the release.
   logic time_update;
 
-  assign time_update = tref_running & quiet_edges[1];
+  assign time_update = tref_running_core & quiet_edges[1];
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
