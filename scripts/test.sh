@@ -55,9 +55,11 @@ if step global_place make global-place FLOW_DIR="$flow_dir"; then
     step early signoff_step signoff/mesa_bpd.toml build/test_early_signoff.log \
         --early "$flow_dir/7_global.odb" -j "$jobs" --out build/signoff-early
     step floorplan make check-floorplan-global FLOW_DIR="$flow_dir"
+    step reset_cones make check-reset-cones FLOW_DIR="$flow_dir"
 else
     blocked early global_place
     blocked floorplan global_place
+    blocked reset_cones global_place
 fi
 
 echo "test: $passed passed, $failed failed in $SECONDS s"
