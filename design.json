@@ -76,9 +76,7 @@
       "+test=stall",
       "+test=pilot_write",
       "+test=overrun",
-      "+test=pair_open_window",
-      "+test=skip_gap",
-      "+test=pilot_load"
+      "+test=block_edges"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1132,33 +1132,22 @@ def restart(scenario):
     scenario.cycles_since_sample = None
 
 
-def pair_open_window():
-    scenario, pilots, spectra = opening(
-        "pair_open_window", "top pilot at ring sample 376 (block 3 lag 120), its window open at the block "
-        "end, bottom at 335 (lag 79): one report, lag 120 delay -41, within 8,704 cycles of block 3's last "
-        "sample", threshold=None)
-    scenario.model_class = TracedModel
+def pair_open_window(scenario, pilots, first):
+    """Part `first`: the top pilot's window still open at the end of block 3, its partner at lag 79."""
     noise = 40
     signal = Signal(7 * QUARTER, noise, 130)
     signal.burst(pilots, at(3, 120), -41, amplitude_for(15, noise))
     scenario.samples(signal.words())
-    scenario.expect("b3 top lag 120 carried open into b4, bottom lag 79 -> lag 120 -41")
 
     def inspect(runner):
-        show_pilot(runner, 0, TOP, 3, 120)
-        show_pilot(runner, 0, BOTTOM, 3, 79)
+        show_pilot(runner, first, TOP, 3, 120)
+        show_pilot(runner, first, BOTTOM, 3, 79)
 
-    scenario.inspect = inspect
-    scenario.finish()
-    return scenario
+    return inspect
 
 
-def skip_gap():
-    scenario, pilots, spectra = opening(
-        "skip_gap", "lone top pilot in block 5 and lone bottom pilot in block 7 with block 6 skipped, at "
-        "ring samples 622 and 778, then after a core reset at 637 (window open at the block end) and 773: "
-        "no report from either", threshold=None)
-    scenario.model_class = TracedModel
+def skip_gap(scenario, pilots, first):
+    """Parts `first` and `first` + 1: lone pilots in blocks 5 and 7 with block 6 skipped."""
     noise = 40
     amplitude = amplitude_for(15, noise)
 
@@ -1172,18 +1161,16 @@ def skip_gap():
     slack = slack_of(edges)
 
     starts = ((at(5, 110), at(7, 10)), (at(5, 125), at(7, 5)))
-    for part, (top_start, bottom_start) in enumerate(starts):
-        if part:
-            restart(scenario)
-        signal = Signal(count, noise, 140 + part)
+    for number, (top_start, bottom_start) in enumerate(starts):
+        restart(scenario)
+        signal = Signal(count, noise, 140 + number)
         signal.add(pilots[TOP], top_start, signal.gains(amplitude))
         signal.add(pilots[BOTTOM], bottom_start, signal.gains(amplitude))
         scenario.timed_samples(signal.words(), [], slack)
-    scenario.expect("b5 lag 110 top, b6 skipped, b7 lag 10 bottom -> none; reset; b5 lag 125 top, b6 skipped, "
-                    "b7 lag 5 bottom -> none")
 
     def inspect(runner):
-        for part, (top_start, bottom_start) in enumerate(starts):
+        for number, (top_start, bottom_start) in enumerate(starts):
+            part = first + number
             ready = [runner.ready_edges[part, block] for block in (5, 6, 7)]
             print(f"  part {part}: blocks 5, 6 and 7 ready at edges {ready[0]}, {ready[1]} and {ready[2]}, "
                   f"that is {ready[1] - ready[0]} and {ready[2] - ready[0]} edges after block 5")
@@ -1195,20 +1182,12 @@ def skip_gap():
             if (part, 6) in runner.metrics:
                 raise SystemExit(f"part {part}: the model ran block 6, which the design skips")
 
-    scenario.inspect = inspect
-    scenario.finish()
-    return scenario
+    return inspect
 
 
-def pilot_load():
-    scenario, pilots, spectra = opening(
-        "pilot_load", "the pilot spectra loaded again from edge 1,182 after block 4 is ready, with the top "
-        "pilot at ring sample 366 (block 3 lag 110) and the bottom at 396 (block 4 lag 12), then after a "
-        "core reset the same with the samples due at edges 1,088 to 1,700 sent on the edges from 1,085: "
-        "report lag 110 delay +30 within 8,704 cycles of block 3's last sample and block_cycles at most "
-        "4,352, both times",
-        threshold=None)
-    scenario.model_class = TracedModel
+def pilot_load(scenario, pilots, spectra, first):
+    """Parts `first` and `first` + 1: a full pilot load against block 4's reads, at the nominal rate
+    and with the samples due at edges 1,088 to 1,700 sent on the edges from 1,085."""
     noise = 40
     amplitude = amplitude_for(15, noise)
     count = 7 * QUARTER
@@ -1221,10 +1200,9 @@ def pilot_load():
     for offset in range(ready + 32, ready + 51):
         early[offset] = early[ready] + 1085 + offset - (ready + 32)
 
-    for part, edges in enumerate((nominal_edges(count), early)):
-        if part:
-            restart(scenario)
-        signal = Signal(count, noise, 150 + part)
+    for number, edges in enumerate((nominal_edges(count), early)):
+        restart(scenario)
+        signal = Signal(count, noise, 150 + number)
         signal.burst(pilots, at(3, 110), 30, amplitude)
 
         # One 0x3 and one 0x4 packet a bin, each on the next edge without a sample
@@ -1237,20 +1215,19 @@ def pilot_load():
             packets.append((edge, opcode, address, value, None))
             edge += 1
         scenario.timed_samples(signal.words(), from_edge(edges[ready], packets), slack_of(edges))
-    scenario.expect("b3 lag 110 / b4 lag 12 -> lag 110 +30 with 241 writes meeting reads; reset; the same "
-                    "with every channel-0 read meeting a write")
 
     def inspect(runner):
-        for part in (0, 1):
+        for number in (0, 1):
+            part = first + number
             origin = runner.ready_edges[part, 4]
-            samples = sorted(edge - origin for (number, index), edge in runner.sample_edges.items()
-                             if number == part and 1000 <= edge - origin <= 1800)
-            packets = [(edge - origin, opcode) for number, edge, opcode in runner.packet_edges
-                       if number == part and edge > origin
+            samples = sorted(edge - origin for (index, _), edge in runner.sample_edges.items()
+                             if index == part and 1000 <= edge - origin <= 1800)
+            packets = [(edge - origin, opcode) for index, edge, opcode in runner.packet_edges
+                       if index == part and edge > origin
                        and opcode in (model.OPCODE_STAGE_TOP, model.OPCODE_WRITE_BIN)]
-            writes = [edge + model.PILOT_WRITE_DELAY for edge, opcode in packets
-                      if opcode == model.OPCODE_WRITE_BIN]
-            meets = pilot_read_meets(writes)
+            requests = [edge + model.PILOT_WRITE_DELAY for edge, opcode in packets
+                        if opcode == model.OPCODE_WRITE_BIN]
+            meets = pilot_read_meets(requests)
             if runner.sample_edges[part, ready] != origin:
                 raise SystemExit(f"part {part}: block 4 is not made ready by ring sample {ready}")
             print(f"  part {part}: block 4 ready at edge {origin} with ring sample {ready}, which is edge 0 "
@@ -1258,11 +1235,38 @@ def pilot_load():
                   f"{runner.ready_edges[part, 5] - origin}")
             print(f"  part {part}: samples at edges {samples}")
             print(f"  part {part}: {len(packets)} packets at edges {packets[0][0]} to {packets[-1][0]}, "
-                  f"memory writes {writes[0]} to {writes[-1]}")
-            print(f"  part {part}: writes meeting reads {meets[0]} (channel 0) and {meets[1]} (channel 1), "
-                  f"block {NOMINAL_BLOCK + sum(meets)} cycles long")
+                  f"write requests due at {requests[0]} to {requests[-1]}")
+            print(f"  part {part}: requests due at an edge of a read, {meets[0]} in channel 0 and {meets[1]} in "
+                  f"channel 1, where a read that yields to every such write would make the block "
+                  f"{NOMINAL_BLOCK + sum(meets)} cycles long")
             show_pilot(runner, part, TOP, 3, 110)
             show_pilot(runner, part, BOTTOM, 4, 12)
+
+    return inspect
+
+
+def block_edges():
+    scenario, pilots, spectra = opening(
+        "block_edges", "part 0: top pilot at ring sample 376 (block 3 lag 120), its window open at the block "
+        "end, bottom at 335 (lag 79), one report lag 120 delay -41; parts 1 and 2: lone top pilot in block 5 "
+        "and lone bottom pilot in block 7 with block 6 skipped, at ring samples 622 and 778, then 637 (window "
+        "open at the block end) and 773, no report; parts 3 and 4: the pilot spectra loaded again from edge "
+        "1,182 after block 4 is ready, top pilot at ring sample 366 (block 3 lag 110) and bottom at 396 "
+        "(block 4 lag 12), at the nominal rate and then with the samples due at edges 1,088 to 1,700 sent on "
+        "the edges from 1,085, report lag 110 delay +30 within 8,704 cycles of block 3's last sample and "
+        "block_cycles at most 4,352; each part after a core reset",
+        threshold=None)
+    scenario.model_class = TracedModel
+    checks = [pair_open_window(scenario, pilots, 0), skip_gap(scenario, pilots, 1),
+              pilot_load(scenario, pilots, spectra, 3)]
+    scenario.expect("b3 top lag 120 carried open into b4, bottom lag 79 -> lag 120 -41; reset; b5 lag 110 top, "
+                    "b6 skipped, b7 lag 10 bottom -> none; reset; b5 lag 125 top, b6 skipped, b7 lag 5 bottom "
+                    "-> none; reset; b3 lag 110 / b4 lag 12 -> lag 110 +30 with a full pilot load; reset; the "
+                    "same with the samples packed ahead of the load")
+
+    def inspect(runner):
+        for check in checks:
+            check(runner)
 
     scenario.inspect = inspect
     scenario.finish()
@@ -1282,9 +1286,7 @@ SCENARIOS = {
     "stall": stall,
     "pilot_write": pilot_write,
     "overrun": overrun,
-    "pair_open_window": pair_open_window,
-    "skip_gap": skip_gap,
-    "pilot_load": pilot_load,
+    "block_edges": block_edges,
 }
 
 
