@@ -1132,16 +1132,18 @@ def restart(scenario):
     scenario.cycles_since_sample = None
 
 
-def pair_open_window(scenario, pilots, first):
-    """Part `first`: the top pilot's window still open at the end of block 3, its partner at lag 79."""
+def pair_open_window(scenario, pilots, first, top_lag=120, delay=-41):
+    """Part `first`: one pilot's window still open at the end of block 3, its partner 41 lags before it."""
+    if first:
+        restart(scenario)
     noise = 40
-    signal = Signal(7 * QUARTER, noise, 130)
-    signal.burst(pilots, at(3, 120), -41, amplitude_for(15, noise))
+    signal = Signal(7 * QUARTER, noise, 130 + first)
+    signal.burst(pilots, at(3, top_lag), delay, amplitude_for(15, noise))
     scenario.samples(signal.words())
 
     def inspect(runner):
-        show_pilot(runner, first, TOP, 3, 120)
-        show_pilot(runner, first, BOTTOM, 3, 79)
+        show_pilot(runner, first, TOP, 3, top_lag)
+        show_pilot(runner, first, BOTTOM, 3, top_lag + delay)
 
     return inspect
 
@@ -1254,15 +1256,17 @@ def block_edges():
         "1,182 after block 4 is ready, top pilot at ring sample 366 (block 3 lag 110) and bottom at 396 "
         "(block 4 lag 12), at the nominal rate and then with the samples due at edges 1,088 to 1,700 sent on "
         "the edges from 1,085, report lag 110 delay +30 within 8,704 cycles of block 3's last sample and "
-        "block_cycles at most 4,352; each part after a core reset",
+        "block_cycles at most 4,352; part 5: part 0 with the pilots swapped, bottom at 376 with its window open "
+        "and top at 335, one report lag 79 delay +41; each part after a core reset",
         threshold=None)
     scenario.model_class = TracedModel
     checks = [pair_open_window(scenario, pilots, 0), skip_gap(scenario, pilots, 1),
-              pilot_load(scenario, pilots, spectra, 3)]
+              pilot_load(scenario, pilots, spectra, 3), pair_open_window(scenario, pilots, 5, 79, 41)]
     scenario.expect("b3 top lag 120 carried open into b4, bottom lag 79 -> lag 120 -41; reset; b5 lag 110 top, "
                     "b6 skipped, b7 lag 10 bottom -> none; reset; b5 lag 125 top, b6 skipped, b7 lag 5 bottom "
                     "-> none; reset; b3 lag 110 / b4 lag 12 -> lag 110 +30 with a full pilot load; reset; the "
-                    "same with the samples packed ahead of the load")
+                    "same with the samples packed ahead of the load; reset; b3 bottom lag 120 carried open into b4, top lag "
+                    "79 -> lag 79 +41")
 
     def inspect(runner):
         for check in checks:

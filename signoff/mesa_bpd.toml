@@ -47,7 +47,7 @@ reason = "station time Gray count from the clk_tref domain, one bit changes per 
 scheme = "reset"
 from = ["rst_core_n", "rst_tref_n"]
 modes = ["func"]
-reason = "asynchronous resets, asserted at once and released through reset synchronizers"
+reason = "asynchronous resets, asserted at once and released through reset synchronizers; no flop with an asynchronous reset drives a pilot SRAM pin and no flop reset by rst_tref_n feeds the station time register, which make check-reset-cones proves on the synthesized netlist"
 
 [[crossing]]
 scheme = "other"
@@ -60,3 +60,34 @@ reason = "scan_mode bypasses the reset synchronizers in the shift mode, so the r
 top = "mesa_bpd_scan_tb"
 files = ["tb/mesa_bpd_scan_tb.sv"]
 plusargs = ["+test=scan_reset"]
+
+# Faults of the pilot_mixed flag and of the block-edge rules that the drawn mutants seldom reach
+[[fault]]
+patch = "tests/faults/flag_window_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flag_window_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flag_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+name = "flag_no_reset"
+patch = "tests/faults/flag_no_reset.patch"
+command = "scripts/xcheck.sh"
+says = "XCHECK FAIL"
+
+[[fault]]
+patch = "tests/faults/late_block_end_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gap_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/write_holds_read.patch"
+fails = "bench"

@@ -53,7 +53,7 @@ reason = "station time Gray count from the clk_tref domain, one bit changes per 
 scheme = "reset"
 from = ["rst_core_n", "rst_tref_n"]
 modes = ["func"]
-reason = "asynchronous resets, asserted at once and released through reset synchronizers"
+reason = "asynchronous resets, asserted at once and released through reset synchronizers; no flop with an asynchronous reset drives a pilot SRAM pin and no flop reset by rst_tref_n feeds the station time register, which make check-reset-cones proves on the synthesized netlist"
 
 [[crossing]]
 scheme = "other"
