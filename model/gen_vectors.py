@@ -196,6 +196,10 @@ class Scenario:
         elif code == model.COMMAND_IGNORED_EDGE:
             self.drop_next = True
 
+    def parts(self):
+        """Core resets so far, which is the number of the part that the next reset starts."""
+        return sum(1 for _, command, _, data in self.lines if command and data & 0xF == model.COMMAND_CORE_RESET)
+
     def pause(self, cycles=PAUSE):
         self.next_gap = cycles
 
@@ -450,7 +454,8 @@ def sixth_maximum(pilots, spectra, threshold, echo_gap):
 
 
 def boundary():
-    scenario, pilots, spectra = opening("boundary", "pairs and windows across block boundaries", threshold=900)
+    scenario, pilots, spectra = opening("boundary", "pairs and windows across block boundaries, then after core resets a window open "
+                                        "at the block end and its partner 41 lags before it, either way round", threshold=900)
     noise = 40
     amplitude = amplitude_for(15, noise)
     signal = Signal(21 * QUARTER, noise, 30)
@@ -492,6 +497,11 @@ def boundary():
     scenario.samples(stretch.words())
     scenario.expect(f"fraction {fraction}: sixth rising maximum in b23 at lag {lag}, {margin} above the "
                     f"second threshold; bottom at b24")
+
+    # A pilot whose window is open at the block end, and its partner 41 lags before it, either way round
+    traced(scenario, [pair_open_window(scenario, pilots, 120, -41), pair_open_window(scenario, pilots, 79, 41)])
+    scenario.expect("reset; b3 top lag 120 carried open into b4, bottom lag 79 -> lag 120 -41; reset; b3 bottom "
+                    "lag 120 carried open into b4, top lag 79 -> lag 79 +41")
     scenario.finish()
     return scenario
 
@@ -894,7 +904,9 @@ def stall():
 
 
 def pilot_write():
-    scenario, pilots, spectra = opening("pilot_write", "identical pilot rewrites in traffic, then new pilots")
+    scenario, pilots, spectra = opening("pilot_write", "identical pilot rewrites in traffic, then new pilots, then after core resets a "
+                                        "full pilot load against a block's reads, at the nominal rate and with the "
+                                        "samples packed ahead of the load")
     noise = 80
     amplitude = amplitude_for(10, noise)
     signal = Signal(14 * QUARTER, noise, 110)
@@ -1000,12 +1012,18 @@ def pilot_write():
     scenario.timed_samples(fast.words(), packets, slack)
     scenario.expect(f"blocks ready at 0, {skipped} and {last}: the second is skipped, a write at 3200 "
                     f"leaves pilot_mixed at 0")
+
+    # A full pilot load against a block's reads
+    traced(scenario, [pilot_load(scenario, pilots, spectra)])
+    scenario.expect("reset; b3 lag 110 / b4 lag 12 -> lag 110 +30 with a full pilot load; reset; the same with "
+                    "the samples packed ahead of the load")
     scenario.finish()
     return scenario
 
 
 def overrun():
-    scenario, pilots, spectra = opening("overrun", "write FIFO and output FIFO overflow", enable=False)
+    scenario, pilots, spectra = opening("overrun", "write FIFO and output FIFO overflow, then after core resets lone pilots on either "
+                                        "side of a skipped block", enable=False)
     scenario.model_options["stall_on_read"] = True
     noise = 200
     signal = Signal(700, noise, 120)
@@ -1030,6 +1048,11 @@ def overrun():
     scenario.cycles_since_sample = None
     scenario.samples(after.words())
     scenario.expect("overrun and report_dropped set, cleared; after a reset lag 60 +25")
+
+    # Lone pilots on either side of a skipped block
+    traced(scenario, [skip_gap(scenario, pilots)])
+    scenario.expect("reset; b5 lag 110 top, b6 skipped, b7 lag 10 bottom -> none; reset; b5 lag 125 top, b6 "
+                    "skipped, b7 lag 5 bottom -> none")
     scenario.finish()
     return scenario
 
@@ -1043,12 +1066,8 @@ PILOT_NAMES = ("top", "bottom")
 
 
 class TracedModel(model.Model):
-    """The reference model, also recording the edge of every word and block, part by part (a core
-    reset starts a new part).
-
-    Detection is run even after samples came faster than the nominal rate. The model refuses that in
-    general, since it cannot tell which samples a full write FIFO dropped. The scenarios that use this
-    class send their fast samples outside every block load, so no sample is dropped."""
+    """The reference model, also recording the edge of every word, every block's readiness and every
+    run block's metrics, part by part (a core reset starts a new part)."""
 
     def __init__(self, **options):
         super().__init__(keep_metrics=True, **options)
@@ -1076,10 +1095,7 @@ class TracedModel(model.Model):
         super().block_ready(block)
 
     def run_block(self, block):
-        aligned = self.aligned
-        self.aligned = True
         super().run_block(block)
-        self.aligned = aligned
         self.metrics[self.part, block] = self.blocks[-1].metrics
 
 
@@ -1132,12 +1148,13 @@ def restart(scenario):
     scenario.cycles_since_sample = None
 
 
-def pair_open_window(scenario, pilots, first, top_lag=120, delay=-41):
-    """Part `first`: one pilot's window still open at the end of block 3, its partner 41 lags before it."""
-    if first:
-        restart(scenario)
+def pair_open_window(scenario, pilots, top_lag, delay):
+    """After a core reset, one pilot's window still open at the end of block 3 and its partner 41 lags
+    before it."""
+    restart(scenario)
+    first = scenario.parts()
     noise = 40
-    signal = Signal(7 * QUARTER, noise, 130 + first)
+    signal = Signal(7 * QUARTER, noise, 130 + (top_lag < 100))
     signal.burst(pilots, at(3, top_lag), delay, amplitude_for(15, noise))
     scenario.samples(signal.words())
 
@@ -1148,8 +1165,8 @@ def pair_open_window(scenario, pilots, first, top_lag=120, delay=-41):
     return inspect
 
 
-def skip_gap(scenario, pilots, first):
-    """Parts `first` and `first` + 1: lone pilots in blocks 5 and 7 with block 6 skipped."""
+def skip_gap(scenario, pilots):
+    """Two parts after core resets: lone pilots in blocks 5 and 7 with block 6 skipped."""
     noise = 40
     amplitude = amplitude_for(15, noise)
 
@@ -1163,6 +1180,7 @@ def skip_gap(scenario, pilots, first):
     slack = slack_of(edges)
 
     starts = ((at(5, 110), at(7, 10)), (at(5, 125), at(7, 5)))
+    first = scenario.parts() + 1
     for number, (top_start, bottom_start) in enumerate(starts):
         restart(scenario)
         signal = Signal(count, noise, 140 + number)
@@ -1187,9 +1205,9 @@ def skip_gap(scenario, pilots, first):
     return inspect
 
 
-def pilot_load(scenario, pilots, spectra, first):
-    """Parts `first` and `first` + 1: a full pilot load against block 4's reads, at the nominal rate
-    and with the samples due at edges 1,088 to 1,700 sent on the edges from 1,085."""
+def pilot_load(scenario, pilots, spectra):
+    """Two parts after core resets: a full pilot load against block 4's reads, at the nominal rate and
+    with the samples due at edges 1,088 to 1,700 sent on the edges from 1,085."""
     noise = 40
     amplitude = amplitude_for(15, noise)
     count = 7 * QUARTER
@@ -1202,8 +1220,13 @@ def pilot_load(scenario, pilots, spectra, first):
     for offset in range(ready + 32, ready + 51):
         early[offset] = early[ready] + 1085 + offset - (ready + 32)
 
+    first = scenario.parts() + 1
     for number, edges in enumerate((nominal_edges(count), early)):
         restart(scenario)
+
+        # Load the standard pilots while the ring is empty, since an earlier part may have changed them
+        if number == 0:
+            scenario.pilots(spectra)
         signal = Signal(count, noise, 150 + number)
         signal.burst(pilots, at(3, 110), 30, amplitude)
 
@@ -1247,34 +1270,15 @@ def pilot_load(scenario, pilots, spectra, first):
     return inspect
 
 
-def block_edges():
-    scenario, pilots, spectra = opening(
-        "block_edges", "part 0: top pilot at ring sample 376 (block 3 lag 120), its window open at the block "
-        "end, bottom at 335 (lag 79), one report lag 120 delay -41; parts 1 and 2: lone top pilot in block 5 "
-        "and lone bottom pilot in block 7 with block 6 skipped, at ring samples 622 and 778, then 637 (window "
-        "open at the block end) and 773, no report; parts 3 and 4: the pilot spectra loaded again from edge "
-        "1,182 after block 4 is ready, top pilot at ring sample 366 (block 3 lag 110) and bottom at 396 "
-        "(block 4 lag 12), at the nominal rate and then with the samples due at edges 1,088 to 1,700 sent on "
-        "the edges from 1,085, report lag 110 delay +30 within 8,704 cycles of block 3's last sample and "
-        "block_cycles at most 4,352; part 5: part 0 with the pilots swapped, bottom at 376 with its window open "
-        "and top at 335, one report lag 79 delay +41; each part after a core reset",
-        threshold=None)
+def traced(scenario, checks):
+    """Run `scenario` on the recording model and hold each part to its intended input."""
     scenario.model_class = TracedModel
-    checks = [pair_open_window(scenario, pilots, 0), skip_gap(scenario, pilots, 1),
-              pilot_load(scenario, pilots, spectra, 3), pair_open_window(scenario, pilots, 5, 79, 41)]
-    scenario.expect("b3 top lag 120 carried open into b4, bottom lag 79 -> lag 120 -41; reset; b5 lag 110 top, "
-                    "b6 skipped, b7 lag 10 bottom -> none; reset; b5 lag 125 top, b6 skipped, b7 lag 5 bottom "
-                    "-> none; reset; b3 lag 110 / b4 lag 12 -> lag 110 +30 with a full pilot load; reset; the "
-                    "same with the samples packed ahead of the load; reset; b3 bottom lag 120 carried open into b4, top lag "
-                    "79 -> lag 79 +41")
 
     def inspect(runner):
         for check in checks:
             check(runner)
 
     scenario.inspect = inspect
-    scenario.finish()
-    return scenario
 
 
 SCENARIOS = {
@@ -1290,7 +1294,6 @@ SCENARIOS = {
     "stall": stall,
     "pilot_write": pilot_write,
     "overrun": overrun,
-    "block_edges": block_edges,
 }
 
 
