@@ -5,10 +5,9 @@ Mesa-BPD (``mesa_bpd``) is a hardened block on IHP SG13G2 with ten kit SRAMs
 inside it. One copy sits on the demodulator ASIC, between the front end,
 which abuts its north edge, and the demodulator, which lies across a channel.
 You place it as a macro from its abstract LEF, time it at the chip from its
-Liberty views and stream its GDS into the chip's. It comes in three
-steppings with the same outline and pins: the base (stepping A), the ECO
-revision (stepping B) with the same function, and stepping C, which adds the
-``pilot_mixed`` status flag in metal alone (see Revisions). What the ports
+Liberty views and stream its GDS into the chip's. It comes in two
+revisions with the same outline, pins and function: the base and the ECO
+revision (see Revisions). What the ports
 carry, the packets, the registers and the reset behaviour are specified in
 the interface document (Mesa-BPD interface). The floorplan and clocking
 behind these notes are in the plan (Mesa-BPD plan, sections Floorplan and
@@ -165,6 +164,13 @@ core is in reset ``rpt_valid`` is low and no word on the sample stream is
 taken. While the station time is in reset the core keeps the last good time
 and marks new stamps invalid.
 
+A core reset may fall during a pilot write. The registers that drive the pilot
+SRAM pins have no asynchronous reset, so the reset cannot split a write: a
+0x4 packet taken at edge p is written whole if ``rst_core_n`` is still high at
+edge p + 1, and not at all if it fell before. Pilot memory otherwise keeps its
+contents, so you load the pilot spectra once after power-up, and again only
+when they change.
+
 ``scan_mode`` high bypasses both synchronizers, so the resets then act
 directly on the flops. Hold ``scan_mode`` low in functional operation, and
 hold both resets still while a tester shifts.
@@ -240,16 +246,15 @@ Views
 -----
 
 Build the views with ``make views`` once the layout and its sign-off run
-exist. It builds the base and the ECO revision, and ``make views REVISION=base``,
-``REVISION=eco`` or ``REVISION=c`` builds one (``make signoff`` builds all three). The base reads ``build/flow/14_final.*`` and
+exist. It builds the base and the ECO revision, and ``make views REVISION=base``
+or ``REVISION=eco`` builds one (``make signoff`` builds both). The base reads ``build/flow/14_final.*`` and
 ``build/signoff/mesa_bpd/parasitics/``, the ECO revision
 ``build/flow/15_eco.*`` and ``build/signoff/mesa_bpd_eco/parasitics/``.
 ``FLOW_DIR``, ``SIGNOFF_ROOT`` and ``VIEWS_ROOT`` move those folders, and
 ``THREADS`` sets the threads of each OpenROAD session. A missing input
 stops the build before the old views are removed, and a failed write or a
 file without its expected content stops it at that step. The views land in
-``build/views/base/``, ``build/views/eco/`` and ``build/views/c/`` (stepping C
-reads ``build/flow/16_c.*`` and ``build/signoff/mesa_bpd_c/parasitics/``):
+``build/views/base/`` and ``build/views/eco/``:
 
 ==================================  ============================================================
 File                                Contents
@@ -352,7 +357,7 @@ Revisions
 ---------
 
 Both revisions ship. The base signs off under the chip's present policy, and
-the ECO revision under its stepping-B policy, which raises the hold margin
+the ECO revision under its final policy, which raises the hold margin
 after chip-level clock correlation and tightens transitions for the
 station's 15-year life.
 
@@ -372,36 +377,3 @@ the pins, the flops, the clock trees and their gates are frozen, so both
 revisions have the same abstract and you can exchange their views without
 changing the chip's floorplan. The ECO may add up to 3% of the instances and move up to
 3% of them.
-
-Stepping C
-----------
-
-Stepping C is a metal-only change of the ECO revision. It adds bit 4 of
-``status``, ``pilot_mixed``, which tells the demodulator's software that a
-detection may come from a block correlated against a mix of old and new pilot
-bins (Mesa-BPD interface, section Pilot writes during a block). Steppings A
-and B read that bit as 0, and nothing else in the interface changes.
-
-=======================  ===========================================================
-Item                     Stepping C against stepping B
-=======================  ===========================================================
-Layout                   ``16_c``, the spares rewired on ``15_eco``'s database
-Constraints              ``constraints/eco/``, as stepping B
-Outline, pins, abstract  unchanged, so stepping B's LEF and floorplan stay valid
-Cells                    none added, removed, resized or moved, fillers included
-Clock trees              unchanged; the two spare flops it uses were already leaves
-Masks                    Metal1 to Metal5 and Via1 to Via4 change (all nine);
-                         front-end layers and TopVia1 to TopMetal2 do not
-Liberty views            new, since ``rpt_data[4]``'s register has two more gates
-                         in front of it and the tapped nets carry one more load
-Scan                     the chains as in stepping B; the patterns must be
-                         generated again (see below)
-=======================  ===========================================================
-
-It uses 16 spare cells of clusters 45, 57, 62, 67, 69 and 79, among them two
-flip-flops. Those flip-flops are not on the scan chains and keep their clock
-and reset in the test modes, so in a scan test they take values that the
-patterns do not know. A capture with a status read packet in the input word
-can then load the flag into ``resp_data[4]``. Generate stepping C's patterns
-with ``spare_45_flop`` and ``spare_62_flop`` as non-scan cells of unknown
-state, and do not reuse stepping B's patterns on stepping C.

@@ -44,8 +44,8 @@ channels. The stream's nominal rate is one sample every 34 cycles (4.0 Msps).
 Samples may come back to back, and the eight-entry write FIFO absorbs up to
 eight samples while a block load holds the ring. A sample that finds the FIFO
 full is dropped and sets ``overrun``. Over the long term the stream must not
-carry more than 128 samples per 4,352 cycles, or blocks are skipped (see
-``block_skipped``).
+carry more than 128 samples per 4,352 cycles (8,704 with ``LANES`` = 1), or
+blocks are skipped (see ``block_skipped``).
 
 Configuration packets
 ---------------------
@@ -65,12 +65,11 @@ others                                  ignored
 
 Bits 43:40 are ignored. A pilot bin value is ``{I[15:0], Q[15:0]}`` of the
 conjugate spectrum, Q15, bin 0 to 255 in natural frequency order. Each 0x4
-packet writes one 64-bit word of the pilot memory in the cycle after it is
-taken. If that cycle meets a read of the pilot memory by the product phase,
-the write is done and the read is repeated one cycle later. A block in
-progress may therefore use old and new bins. The staged top value is kept
-until the next 0x3 packet and survives any number of 0x4 packets. A core reset
-clears it to 0, while pilot memory keeps its contents through a core reset.
+packet writes one 64-bit word of the pilot memory, normally at the second edge
+after it is taken (see Pilot writes during a block). The staged top value is
+kept until the next 0x3 packet and survives any number of 0x4 packets. A core
+reset clears it to 0, while pilot memory keeps its contents through a core
+reset.
 
 Registers
 ---------
@@ -80,8 +79,11 @@ Address  Name               Access  Reset        Contents
 =======  =================  ======  ===========  ===============================================================
 0x00     ``id``             R       0x4D425044   block identifier
 0x01     ``control``        RW      0            bit 0 ``detect_enable``
-0x02     ``threshold``      RW      0x0800       bits 14:0, per-channel metric threshold
-0x03     ``fraction``       RW      0x80         bits 7:0, peak fraction in 1/256 (0x80 is one half)
+0x02     ``threshold``      RW      0x0800       bits 14:0, per-channel metric threshold: a lag is above when a
+                                                 channel metric is at least this value
+0x03     ``fraction``       RW      0x80         bits 7:0, peak fraction in 1/256 (0x80 is one half): the pick is
+                                                 the earliest above lag whose pilot metric is at least
+                                                 floor(peak x fraction / 256)
 0x04     ``window``         RW      48           bits 6:0, pairing window in samples
 0x05     ``echo_gap``       RW      8            bits 3:0, lags below threshold that a window bridges
 0x10     ``status``         R/W1C   0            sticky flags, see below; writing 1 clears a flag
@@ -92,10 +94,14 @@ Address  Name               Access  Reset        Contents
 =======  =================  ======  ===========  ===============================================================
 
 A write to an unnamed or read-only address does nothing. A read of an unnamed
-address returns 0. Unused bits read 0. A register write takes effect at the
-next block's peak pass for ``threshold``, ``fraction``, ``window`` and
-``echo_gap``, which are sampled when a peak pass starts. ``detect_enable`` is
-also sampled then. Disabling detection drops every open window and held peak.
+address returns 0. Unused bits read 0. A write taken at edge q changes its
+register at edge q + 1, so a read taken at edge q + 1 or later returns the new
+value. ``threshold``, ``fraction``, ``window``, ``echo_gap`` and
+``detect_enable`` are sampled when a block's peak pass starts. With the edges
+numbered as in Pilot writes during a block, a write taken at edge 3,841 of a
+block or earlier (7,426 with ``LANES`` = 1, one edge later for each read that
+waits for a pilot write) acts on that block's peak pass, and a later one from
+the next block on. Disabling detection drops every open window and held peak.
 
 ========  ==================  ===================================================================
 Bit       Name                Set when
@@ -105,53 +111,63 @@ Bit       Name                Set when
 2         ``block_skipped``   a ready block was dropped because another became ready first
 3         ``time_invalid``    (not sticky) the station time is not valid now
 4         ``pilot_mixed``     a 0x4 packet wrote the pilot memory between a block's first and last
-                              pilot read (stepping C; steppings A and B read 0)
+                              pilot read
 ========  ==================  ===================================================================
 
 Pilot writes during a block
 ---------------------------
 
-Stepping C sets ``pilot_mixed`` when a block may have correlated against a mix
-of old and new pilot bins. Steppings A and B behave the same in every other
-respect and read bit 4 of ``status`` as 0.
-
 Number the rising edges of ``clk_core`` from the edge that takes the sample
 completing a ring quarter, which makes a block ready (edge 0). A block reads
 the pilot memory 512 times: 256 reads for channel 0, then 256 for channel 1.
-With the sequencer idle and the write FIFO empty at edge 0, as at the nominal
-sample rate, and with no write meeting a read, channel 0 reads on the
-consecutive edges 1,185 to 1,440 and channel 1 on the edges 2,512 to 2,767.
-A 0x4 packet taken at edge p writes the memory at edge p + 2, whether or not
-the value changes the bin. A write at an edge where a read is due is done, and
-that read and every later read of the block move one edge later. A read and a
-write never share an edge.
+Read n of each channel (n = 0 to 255) takes bin bitrev8(n), where bitrev8
+reverses the eight bits of n. With the sequencer idle and the write FIFO empty
+at edge 0, as at the nominal sample rate, channel 0 reads on the consecutive
+edges 1,185 to 1,440 and channel 1 on the edges 2,512 to 2,767. With
+``LANES`` = 1 each read takes two consecutive edges, channel 0 reads on the
+edges 2,209 to 2,720 and channel 1 on the edges 4,816 to 5,327.
 
-The flag is set by a write at edge w when the same block has a read before w
-and a read after w. So, for a block whose reads fall at edges r(1) to r(512):
+The pilot memory is four SRAMs, and bin b lies in SRAM b div 64, so
+consecutive reads visit the four SRAMs in turn. A 0x4 packet taken at edge p
+requests a write at edge p + 2. The write is done at that edge unless the
+edge reads the same SRAM or a deferred write takes it. The write is then
+deferred and done at edge p + 3. A read and a write of different SRAMs share
+an edge, and at most one write is deferred at a time. A read waits one edge,
+and every later read of the block with it, only when a deferred write takes
+its SRAM. With two lanes this needs 0x4 packets for bins of one SRAM (equal
+bits 7:6) taken on four consecutive edges, so an ordinary load, a 0x3 and a
+0x4 packet for each bin, never delays a read. With ``LANES`` = 1 a single
+write can make the second read of a bin wait one edge. Each wait moves the
+rest of the block and its end one edge later.
+
+A block in progress may use old and new bins, and ``pilot_mixed`` is set when
+it may have done so. A write done at edge w sets the flag when the same block
+has a read before w and a read at w or later. So, for a block whose reads
+fall at edges r(1) to r(512):
 
 =====================================================  =================
-Write                                                  ``pilot_mixed``
+Write done at edge w                                   ``pilot_mixed``
 =====================================================  =================
-before r(1), or meeting the first read (w = 1,185)     unchanged
-at r(1) + 1 (the first edge after the first read)      set
-meeting any later read, the last one included          set
-at r(512) + 1 or later, or between blocks              unchanged
+w at or before r(1)                                    unchanged
+after r(1), up to and including r(512)                 set
+after r(512), or between blocks                        unchanged
 =====================================================  =================
 
-With no earlier write meeting a read, a write that meets the last read at
-edge 2,767 moves that read to 2,768 and sets the flag. A block that is skipped (``block_skipped``) never reads the
-pilot memory, and writes during the time it would have taken follow the reads
-of the block that does run. ``detect_enable`` does not change the rule, since
-blocks run and read the pilot memory with detection off.
+A request due at r(1) for a bin of SRAM 0 (bins 0 to 63) is deferred to
+r(1) + 1 and sets the flag, and one due at r(512) for a bin of SRAM 3 (bins
+192 to 255) is deferred to r(512) + 1 and leaves it unchanged. A block that
+is skipped (``block_skipped``) never reads the pilot memory, and writes during
+the time it would have taken follow the reads of the block that does run.
+``detect_enable`` does not change the rule, since blocks run and read the
+pilot memory with detection off.
 
 ``pilot_mixed`` is sticky and cleared by writing 1 to bit 4 of ``status``. A
-status write taken at edge q clears at edge q + 1, so a clear packet taken at
-edge p + 1, right behind a 0x4 packet taken at edge p, acts at the same edge as
-that packet's write. If the write sets the flag, the
-set wins and the flag stays 1. A status read taken at edge p + 2 or later
-returns the flag with that write counted. A core reset clears the flag and
-ends the block in progress, so a write after the reset is counted only
-against the first block that starts after it.
+clear that acts at the edge of a write that sets the flag leaves it set. A
+status read taken at edge p + 2 or later returns the flag with the write of a
+0x4 packet taken at edge p counted, or at edge p + 3 or later when that write
+was deferred. A core reset clears the flag and ends the block in progress,
+so a write after the reset is counted only against the first block that
+starts after it.
 
 Report stream
 -------------
@@ -161,7 +177,9 @@ A word is transferred on a rising edge of ``clk_core`` with ``rpt_valid`` and
 and stay stable while ``rpt_ready`` is low. Words leave in the order in which
 they were queued. The output FIFO holds eight words behind the output
 register. A report or a response that finds it full is dropped and sets
-``report_dropped``. Detection keeps running while the stream is stalled.
+``report_dropped``. The response to a read taken at edge P joins the output
+FIFO at edge P + 2, and a word that leaves at that edge makes no room for it.
+Detection keeps running while the stream is stalled.
 
 Detection report (bit 63 set)
 
@@ -187,6 +205,11 @@ Bits     Field           Contents
 31:0     value           the register's contents in the cycle the packet was taken
 =======  ==============  ===================================================================
 
+A block that runs while a waiting block is dropped (``block_skipped``) decides
+its pair without waiting for the next block: its strongest pair is reported
+at once, and it keeps no peak and no open window for the block that runs
+next. No report pairs peaks from both sides of a skipped block.
+
 A status read while the stream is stalled is answered with the status of the
 cycle in which the packet was taken, queued behind the earlier words. A report
 and a response that are ready in the same cycle are both queued, the report
@@ -210,8 +233,14 @@ synchronizer in their own clock domain.
 ``rst_core_n``
     Clears the core: ring index, quarter powers and times, the write FIFO, the
     sequencer, the peak and pairing state, the output FIFO and the registers
-    (to their reset values, so ``detect_enable`` is 0). Pilot memory and the
-    clk_tref domain are not affected. While the core is in reset ``rpt_valid``
+    (to their reset values, so ``detect_enable`` is 0). It also clears the
+    core's copy of the station time to 0, so a time kept through a station
+    time reset is lost, and ``time_invalid`` is set and stamps are marked
+    invalid until the sixth rising edge of ``clk_core`` after ``rst_core_n``
+    rises. Pilot memory and the clk_tref domain are not affected. A 0x4 packet
+    taken at edge p is written whole if ``rst_core_n`` is still high at edge
+    p + 1, and not at all if it fell before that edge. While the core is in
+    reset ``rpt_valid``
     is low and no word on the sample stream is taken. After ``rst_core_n``
     rises, the first word taken is the one sampled at the third rising edge of
     ``clk_core`` (the two synchronizer edges, then one more). The first block
@@ -222,8 +251,14 @@ synchronizer in their own clock domain.
     synchronizer, which asserts as soon as ``rst_tref_n`` falls. From then until
     four ``clk_core`` cycles after the synchronizer releases, the core keeps the
     last good station time, marks new stamps invalid (``time_valid`` 0) and
-    shows ``time_invalid`` in ``status``. A count captured during a reset is
-    never taken as valid. After that the restarted count is used.
+    shows ``time_invalid`` in ``status``. The last good time is the count
+    taken at the first or second rising edge of ``clk_core`` after
+    ``rst_tref_n`` falls, so ``station_time`` can still change at those edges
+    while ``time_invalid`` already reads 1. A count captured while
+    ``rst_tref_n`` is low is never taken as valid. After that the restarted
+    count is used. ``time_invalid`` does not show a stopped ``clk_tref``: the
+    time then keeps its last count, 0 after a station time reset, marked
+    valid.
 
 After either reset no port holds an unknown value, and no report can come
 from an SRAM word that was never written: no block starts before 256 samples

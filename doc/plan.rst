@@ -99,7 +99,11 @@ It becomes ready when quarter ``b`` is complete and quarter ``b-1`` has been
 written since the last core reset, so the first block after a reset starts
 after 256 samples. The sequencer starts a ready block as soon as it is idle.
 If a second block becomes ready while one waits, the waiting block is dropped
-and the ``block_skipped`` status bit is set. The ring is read only by the load
+and the ``block_skipped`` status bit is set. The block that runs while a block
+is dropped, from its start to the end of its peak pass, is then followed by a
+gap: its lags and those of the next block that runs are not consecutive, so it
+carries no window into that block and holds no peak for it (see Held peaks and
+Decision). The ring is read only by the load
 (the first 128 cycles of a block), so a block may start up to one block period
 late without losing samples.
 
@@ -210,7 +214,8 @@ Pilot metric
 Search windows
     Each pilot has its own windows (a lag in the top pilot's window says
     nothing about the bottom pilot). Lag ``d`` is *above* for pilot ``p`` when
-    ``m_p,0(d) >= threshold`` or ``m_p,1(d) >= threshold``. Lags are visited in
+    ``m_p,0(d) >= threshold`` or ``m_p,1(d) >= threshold``, so "at least" is
+    taken where the reference paper says "exceeds". Lags are visited in
     order across block boundaries. A closed window opens at an above lag. An
     open window takes every following lag. It closes after ``echo_gap + 1``
     consecutive lags that are not above, or once it has taken 64 lags counted
@@ -241,7 +246,11 @@ Open window at the block end
     the seventh's value and is otherwise the newest kept maximum that reaches
     ``t2``. When a carried window closes, its pick is taken from the carried
     maxima if one reaches ``t2``, and otherwise from the second pass of the
-    new block.
+    new block. In the new block the window is judged with that block's
+    registers: a run of lags that are not above that already reaches the new
+    ``echo_gap`` closes it at its next such lag, and ``t2`` uses the new
+    ``fraction``. A window open at the end of a block that a gap follows is
+    dropped.
 
 Pairing
 -------
@@ -259,10 +268,14 @@ Positions
     lies there) has position ``d``.
 
 Held peaks
-    After a block, its unreported peaks whose picks lie at lag ``128 - window``
-    or later are held for the next block, since their partners may be in it,
-    and so are both peaks of a deferred pair (see Decision). Peaks held from
-    the block before are then dropped.
+    A peak is late when a partner may still come after the block: its pick lies
+    at lag ``128 - window`` or later, or the other pilot has a window open at
+    the block end and the pick lies at lag ``F - window`` or later, where ``F``
+    is that window's first lag. That window's pick can lie anywhere from ``F``
+    on, and since a window takes at most 64 lags, ``F`` is at least 64. After a
+    block, its unreported late peaks are held for the next block, and so are
+    both peaks of a deferred pair (see Decision). Peaks held from the block
+    before are then dropped. A block that a gap follows holds no peak.
 
 Pair search
     After the second pass the unit examines every top and bottom peak among
@@ -273,9 +286,10 @@ Pair search
 
 Decision
     The strongest pair is reported unless both of its peaks lie in the current
-    block and one of them is at lag ``128 - window`` or later. Such a pair is
-    held with the other held peaks and decided after the next block, so a
-    stronger partner that arrives in the next block can still win. A reported
+    block and one of them is late (see Held peaks). Such a pair is held with
+    the other held peaks and decided after the next block, so a stronger
+    partner that arrives in the next block can still win. A block that a gap
+    follows defers nothing and reports its strongest pair at once. A reported
     peak is removed and never reported again. At most one pair is reported per
     block. With detection disabled, no window, peak or pair is kept.
 
@@ -314,7 +328,10 @@ Banks
 Pilot memory
     Bin ``k`` of both pilots lies in word ``k mod 64`` of pilot SRAM
     ``k div 64``: top pilot I in bits 31:16 and Q in bits 15:0, bottom pilot I
-    in bits 63:48 and Q in bits 47:32.
+    in bits 63:48 and Q in bits 47:32. Each pilot SRAM has its own controls,
+    so a product read of one SRAM and a write of another share a cycle. The
+    product reads bin ``bitrev8(n)`` for position ``n``, so consecutive reads
+    visit the four SRAMs in turn.
 
 Bank ports
     Every SRAM output is registered at the SRAM's pins. The crossbar then has
@@ -387,13 +404,35 @@ Total                                                                           
 
 The pair search (64 cycles) runs after the peak pass and overlaps the next
 block's load. The lane pipeline is shorter than 64 cycles, so a stage's last
-result is written before the same transform's next stage starts. A pilot write
-that meets a product read takes the pilot SRAM, and the product step waits one
-cycle. The ``block_cycles`` status register holds the longest block since
-reset, from the start of its load to the end of its peak pass.
+result is written before the same transform's next stage starts. The
+``block_cycles`` status register holds the longest block since reset, from the
+start of its load to the end of its peak pass: 4,097 cycles.
 
-With ``LANES`` = 1 the same order issues one butterfly or product a cycle and
-takes about 7,700 cycles, within the 8,704 cycles of a 2.0 Msps block.
+Pilot writes
+    A pilot write takes its SRAM in a cycle in which the product does not read
+    it. A write due in a cycle that reads its SRAM, or that a deferred write
+    takes, waits one cycle in the deferred write register, and since reads
+    visit the four SRAMs in turn, that SRAM is free in the next cycle. The
+    product step waits one cycle only when the deferred write falls on the
+    SRAM that it reads, which needs 0x4 packets for one SRAM on four
+    consecutive cycles. An ordinary pilot load, a 0x3 and a 0x4 packet for
+    each bin, therefore never lengthens a block, while before the write slots
+    a full load in traffic took the block to 4,353 cycles. The interface
+    gives the edges (section Pilot writes during a block).
+
+Pilot mixing flag
+    The sequencer keeps a window register that a pilot read sets and that
+    clears once channel 1's last read is taken, which is the first cycle after
+    the product phase with no read request left. A write done while the window
+    is open sets ``pilot_mixed``. The window stays open between the two
+    channels' reads, since ``channel`` turns to 1 in the same cycle as the
+    phase turns to channel 1's products.
+
+With ``LANES`` = 1 the same order issues one butterfly or product a cycle,
+reads each pilot bin on two consecutive cycles and takes 7,681 cycles from
+the load to the end of the peak pass (run 19a), within the 8,704 cycles of a
+2.0 Msps block. A single pilot write can then make the second read of a bin
+wait one cycle.
 
 Report latency
     A block's last sample arrives as the block becomes ready. A pair inside the
@@ -548,6 +587,23 @@ Clock gates (``sg13g2_slgcp_1``)
 sit in the lanes, the detection unit, peak search, pairing, the ring write
 FIFO and the output FIFO, with ``scan_en`` on their test enable. Every gate
 also opens while its reset is asserted.
+
+Both resets assert asynchronously, at any time. A register that the core
+reset clears at once must therefore not drive a pilot SRAM input, since the
+clear could fall in the SRAM's setup window and write a partly cleared word to
+a partly cleared address, which nothing would ever rewrite. The registers
+that reach the pilot SRAM pins (the write request, the deferred write, the
+read request and its bin) have no asynchronous reset. Their strobes are
+cleared by the synchronized reset at a clock edge, and their address and data
+registers load at every edge from registers that have no reset either, so a
+0x4 packet taken just before a reset is written whole or not at all. In the
+same way the station time register loads on an enable taken from a
+``clk_core`` register of the station time reset's synchronizer output, which
+changes only at core edges, so a count is loaded whole or not at all. Before
+the reset, the last load takes a count sampled before the counter cleared.
+``make check-reset-cones`` holds both rules on the synthesized netlist: no
+flop with an asynchronous reset in the cone of a pilot SRAM input, and no flop
+that ``rst_tref_n`` resets in the cone of the station time register.
 
 The clock tree is built to 150 ps of slew at the typical corner at every
 clock pin, SRAMs included. Its masters are sized to that slew, not to the
@@ -785,7 +841,7 @@ Using a spare
 ECO revision
 ------------
 
-The ECO revision re-closes the routed base to the chip's stepping-B policy:
+The ECO revision re-closes the routed base to the chip's final margins:
 60 ps of hold uncertainty in every mode and a 0.6 ns transition limit. The
 outline, macros, pins, flops, the clock tree and its gates stay as in the
 base. The ECO may add up to 3% of the base's instances and move up to 3%,
@@ -847,249 +903,3 @@ hold at 60 ps +0.028 ns at slow and +0.025 ns at fast, no slew or load miss,
 705 cells added (1.0%), 269 moved (0.38%) and hold cells at 0.66% of cell
 area. Sizing alone took the base's worst path from -0.555 to +0.105 ns with
 nine upsized cells.
-
-Stepping C
-----------
-
-Stepping C adds the ``pilot_mixed`` status flag (bit 4 of ``status``, see the
-interface document, section Pilot writes during a block) as a metal-only
-change of stepping B. The base layers, every cell and filler in its place, the
-clock tree, the pins and the grid above Metal5 stay as stepping B has them.
-The change uses 16 spare cells of six clusters, rewires their inputs and
-outputs on Metal1 to Metal5, and routes only the nets whose pins change.
-
-Logical patch
-    No tool derives the patch, and a fresh synthesis of the new RTL shares
-    only register names with stepping B's final netlist. The patch is
-    therefore written as the next state of each new or changed register over
-    register outputs and nets of stepping B. Each tapped net was identified
-    by simulating its driving cone over every value of its register inputs
-    against the function named below. The sign-off equivalence check then
-    proves the patched layout against stepping C's resynthesised RTL.
-
-    ====================  =======================================================
-    Register              Next state in stepping C
-    ====================  =======================================================
-    ``window``            ``rd_en | (window & ~close)``
-    ``mixed``             ``(pilot_wr_valid & window_next) | (mixed & ~clear)``
-    ``resp_data[4]``      ``next_B | (register_read & status_address & mixed)``
-    ====================  =======================================================
-
-    Here ``close = channel & ~pilot_read_q & (phase != PRODUCT)`` and
-    ``clear = status_write & data[4]``. The set term uses ``window_next``
-    rather than ``window & ~close``. The two agree whenever
-    ``pilot_wr_valid`` is high, because ``rd_en`` is
-    ``pilot_read_q & ~pilot_wr_valid``. ``next_B`` is the next state of
-    ``resp_data[4]`` in stepping B, which holds the register unless a read
-    packet is taken and then loads the read value with bit 4 at 0 for the
-    status address. ``register_read`` (tapped as its complement) is that load
-    enable, and the response register loads whether or not the report stream
-    is stalled.
-
-    The window closes on the sequencer's own order. The product phase issues
-    channel 1's last read request in the edge that moves ``phase`` to the
-    inverse phase, so ``pilot_read_q`` stays high, with ``phase`` no longer
-    the product phase, until that read is taken. ``pilot_read_q`` falls at
-    the next edge, which is the first edge with ``close`` high. ``channel``
-    turns to 1 in the same edge as ``phase`` turns to the product phase for
-    channel 1, so ``close`` stays low in the gap between the channels, and
-    ``channel`` returns to 0 only when the next block starts, after
-    ``window`` has fallen. The testbench's cases at the last read, one with a
-    write meeting it and one at the edge after it, hold this order, and the
-    planted fault that closes the window at the last request fails them.
-
-    ===================  ======================  ======================================================
-    Tap                  Net                     Function in stepping B
-    ===================  ======================  ======================================================
-    read request         ``u_seq.pilot_read_q``  register output
-    not product phase    ``_20519_``             ``phase != PRODUCT``
-    channel zero         ``_20469_``             ``~channel``
-    no read taken        ``_44474_``             ``~rd_en``
-    pilot write          ``net9225``             ``pilot_wr_valid``, its buffer tree near the sequencer
-    status write         ``_44551_``             register write packet to address 0x10
-    data bit 4           ``net8666``             ``word[4]``, its buffer tree north of the status flags
-    status address       ``net12398``            packet address is 0x10, a buffer of ``_28126_``
-    no register read     ``net1993``             ``~register_read``
-    response bit 4       ``_03611_``             ``next_B``
-    reset, sequencer     ``net6460``             core reset tree (``core_rst_n`` through buffers)
-    reset, status flags  ``net6576``             core reset tree (``core_rst_n`` through buffers)
-    ===================  ======================  ======================================================
-
-    The gates map onto the spare kinds as below. An OR is the mux with one
-    data input on the high tie, and a NAND is the AND-OR-invert or the
-    OR-AND-invert with one input on the low tie. ``eco/stepping_c_logic.txt``
-    holds this table and ``eco/stepping_c_spares.txt`` the spare of each
-    gate, from which ``scripts/eco_c_patch.py`` writes the connection file
-    ``eco/stepping_c_connections.txt`` that the layout stage reads.
-
-    ==================  =====  ============  ========================================================
-    Gate                Kind   Spare         Inputs
-    ==================  =====  ============  ========================================================
-    request_or_product  mux2   ``spare_45``  S not product phase, A0 high, A1 read request
-    window_keep_n       oai21  ``spare_45``  A1 channel zero, A2 request_or_product, B1 window
-    window_next         nand2  ``spare_45``  no read taken, window_keep_n
-    window              flop   ``spare_45``  D window_next, RESET_B reset (sequencer)
-    mixed_set_n         aoi21  ``spare_45``  A1 pilot write, A2 window_next, B1 low
-    mixed_set           inv    ``spare_45``  mixed_set_n, driving the first long hop
-    mixed_set_n_1       inv    ``spare_57``  mixed_set, driving the second long hop
-    mixed_clear_n       nand2  ``spare_69``  status write, data bit 4
-    mixed_keep_n        nand2  ``spare_62``  mixed, mixed_clear_n
-    mixed_next          oai21  ``spare_62``  A1 mixed_set_n_1, A2 low, B1 mixed_keep_n
-    mixed               flop   ``spare_62``  D mixed_next, RESET_B reset (status flags)
-    mixed_n             inv    ``spare_62``  mixed, driving the way to the response register
-    mixed_far           inv    ``spare_67``  mixed_n
-    mixed_read_n        nand2  ``spare_79``  status address, mixed_far
-    response_bit4_n     inv    ``spare_79``  response bit 4
-    response_bit4_next  oai21  ``spare_79``  A1 no register read, A2 mixed_read_n, B1 response_bit4_n
-    ==================  =====  ============  ========================================================
-
-Spare choice
-    A spare can be used only if its pins can be reached without moving any
-    other wire. Stepping B's router ran other nets' Metal2 over the spares'
-    open outputs, since nothing connected to them. ``scripts/spare_access.py``
-    therefore counts, on stepping B's DEF, the Via1 landings on each spare
-    pin that clear every other net's Metal2 by the spacing rule. The first
-    choice of run 18b used the ``buf_2`` outputs of clusters 57 and 62 and the
-    flip-flop and inverter outputs of cluster 69, none of which has a free
-    landing, and the strict routing stage stopped on them. The choice below
-    uses only pins with free landings.
-
-    The sequencer's taps lie within 80 µm of cluster 45 at (1353, 881) µm,
-    which takes the whole window term and the set term. The set term then
-    crosses to the flag on two strong inverters, cluster 45's and cluster
-    57's at (1493, 1002) µm. The flag and its loop sit in cluster 62 at
-    (1654, 1201) µm, whose flip-flop is reachable and which lies on that way.
-    The clear needs the status write and data bit 4, which meet beside
-    cluster 69 at (1634, 1381) µm, so its NAND is there. The flag reaches
-    ``resp_data[4]`` at (1781, 1484) µm on cluster 62's inverter and cluster
-    67's at (1874, 1360) µm, and the read gate and the two gates in front of
-    ``D`` are in cluster 79 at (1853, 1520) µm. The status address is tapped
-    from ``net12398``, the ``buf_2`` copy of ``_28126_``, because the
-    ``nor3_2`` itself would drive 250 µm more. The product phase is tapped as
-    its complement ``_20519_``, because routing ``_20456_`` again left a
-    spacing violation at one of its own loads in run 18b. Each reset tap is
-    a branch of the core reset tree beside its cluster. The tree's root is
-    ``core_rst_n``, the output of the scan-mode bypass mux behind the reset
-    synchronizer, so both flops reset like their neighbours in every mode,
-    and their recovery and removal are timed with the rest. Each tapped net
-    stays within the fanout limit of 8 (``_20519_`` reaches 8, the others 3
-    to 7). The data bit is tapped from ``net8666``, a buffer of ``word[4]``
-    that already runs from (1454, 1465) µm to the threshold registers at
-    x = 1,770 µm, since ``word[4]`` itself lies in the input strip at
-    x = 776 µm.
-
-Expected wires and timing
-    Net lengths are the half-perimeter of their pins. The figures come from
-    stepping B's placement with placement-estimated parasitics for every net
-    (pessimistic for the existing paths), at 60 ps of hold uncertainty and
-    the 0.6 ns transition limit. Routed figures are in the run record.
-
-    ==========================  ========  =============  =============
-    New net                     Length    Slew, slow     Slew, fast
-    ==========================  ========  =============  =============
-    set term, cluster 45 to 57  265 µm    0.199 ns       0.079 ns
-    set term, cluster 57 to 62  354 µm    0.251 ns       0.097 ns
-    clear, cluster 69 to 62     203 µm    0.438 ns       0.158 ns
-    flag, cluster 62 to 67      382 µm    0.264 ns       0.104 ns
-    flag, cluster 67 to 79      179 µm    0.174 ns       0.064 ns
-    ``resp_data[4]`` input      111 µm    0.409 ns       0.153 ns
-    every other new net         10-32 µm  at most 0.196  at most 0.081
-    ==========================  ========  =============  =============
-
-    ==============================  ===========  ===================
-    Endpoint                        Setup, slow  Hold at 60 ps, fast
-    ==============================  ===========  ===================
-    ``window`` (``spare_45_flop``)  +4.30 ns     +0.26 ns
-    ``mixed`` (``spare_62_flop``)   +1.23 ns     +0.24 ns
-    ``resp_data[4]``                +0.23 ns     +0.42 ns
-    ==============================  ===========  ===================
-
-    The estimate reads every net of the block a little higher than the
-    extraction does (``_44551_``, the status write, reads 0.375 ns here and
-    0.342 ns in stepping B's sign-off), and the routed figures come from the
-    sign-off run of stepping C. In run 18b the clear was first an ``a21oi_1``,
-    estimated at 0.656 ns, and its routed input transition at ``spare_62_nand2``
-    read 0.615 ns at the slow corner, over the 0.6 ns limit. The ``nand2_1``
-    pulls up through one transistor rather than two in series and reads
-    0.438 ns on the same estimate.
-
-    ``resp_data[4]`` had +1.48 ns of setup at slow in stepping B's sign-off,
-    and +0.91 ns in stepping B under the same placement estimate. The patch
-    thus costs that path about 0.68 ns: an inverter and an ``o21ai_1`` at
-    cluster 79, and the two 110 to 120 µm hops there and back. That leaves
-    about +0.8 ns against sign-off's extraction. The tapped nets keep their
-    other loads, whose timing the sign-off run covers with every other
-    endpoint. The shortest new hold paths are the flags' own loops and the
-    tapped registers one or two gates away. The two spare flops hang on
-    leaves ``clknet_leaf_224`` and ``clknet_leaf_253`` of the register tree,
-    and no path of the patch runs from an SRAM or across the tree's SRAM
-    branch. The estimate is no proof of hold on a skew step between leaves,
-    so the routed figures at both corners and in both modes come from the
-    sign-off run of stepping C.
-
-Antennas without diodes
-    The kit allows a cumulative ratio of 200 between the metal area on an
-    input and that input's gate area, and a diode may not be added. Each new
-    input therefore has the budget below, the metal that may hang on it
-    before the driver's diffusion joins, given as length at the minimum
-    width of 0.20 µm on Metal2 to Metal5. The inputs at the far end of the
-    four long nets are ``buf_2`` and ``o21ai_1`` pins with 213 µm and
-    279 µm of budget, against runs of 210 to 364 µm. Hung whole on the gate,
-    three of them would exceed it (ratios of 246, 341 and 252). They hold
-    because the driver's diffusion joins the run on the same layer as the
-    run itself, which it does for a run that rises from Metal1 at both ends
-    and has no jumper above it. Long runs go on Metal2 to Metal4. Every input
-    on a tapped net is checked too, since each tapped net is routed whole
-    again. The stage rejects any antenna violation
-    rather than repairing it. The remedies are another spare ``buf_2`` from
-    a cluster near the way (46, 39 or 59 for the set term) that splits the
-    net, or a layer rule in the stage that keeps the run off the layer above
-    its ends.
-
-    ==================================  ==========  ======
-    Input                               Gate area   Budget
-    ==================================  ==========  ======
-    ``buf_2`` A                         0.2132 µm²  213 µm
-    ``nand2_1`` and ``a21oi_1`` inputs  0.2418 µm²  242 µm
-    ``o21ai_1`` inputs                  0.2790 µm²  279 µm
-    ``mux2_1`` A0 and A1                0.2262 µm²  226 µm
-    ``mux2_1`` S                        0.4069 µm²  407 µm
-    ``inv_2`` A                         0.4836 µm²  484 µm
-    flop D                              0.2262 µm²  226 µm
-    flop RESET_B                        0.3276 µm²  328 µm
-    ==================================  ==========  ======
-
-Layers and masks
-    The change may alter Metal1 to Metal5 and Via1 to Via4. The spare pins
-    are on Metal1 inside the cells, so Metal1 and Via1 change where a pin
-    leaves its tie, and the routes are expected on Metal2 to Metal4 with
-    Via2 and Via3. Metal5 and Via4 change only if the router uses them. No
-    front-end layer, no Metal1 rail and nothing on TopVia1, TopMetal1,
-    TopVia2 or TopMetal2 may change. The sign-off configuration of stepping C
-    holds these frozen against stepping B's database, and a layer-by-layer
-    comparison of the two GDS files lists the masks that did change. The
-    Metal5 straps and every other special net are held net by net too,
-    since the stage compares every net's wiring with stepping B's. The block
-    draws no metal fill, so none is redrawn.
-
-Test coverage
-    The two spare flops are not on the scan chains. They keep their clock
-    and reset in the test modes, so during a scan test they load whatever
-    their inputs make of the shifted values, and neither is controlled nor
-    observed by the chains. The window term, the set repeaters, the clear
-    and the flag's own loop (about 80 of the patch's roughly 110 stuck-at
-    faults) are therefore not tested by scan. The inverter and ``o21ai_1``
-    in front of ``resp_data[4]`` are observed through that scan flop. No
-    ATPG tool is run in this project, so these counts are by inspection.
-    Against the block's roughly 560,000 stuck-at faults the untested part is
-    about 0.015%. In stepping B these cells were already untestable, being
-    tied. The function is covered by the status reads of the testbench and
-    must be covered by a functional test on the tester.
-
-    Stepping B's scan patterns are not valid for stepping C as they stand.
-    In a capture cycle with a register read packet to the status address in
-    the input word, ``resp_data[4]`` captures the flag, whose value the
-    patterns do not know. Stepping C's patterns must be generated with
-    ``spare_45_flop`` and ``spare_62_flop`` as non-scan cells of unknown
-    state, so that such captures are masked. The chains, their order and
-    their lengths are as in stepping B.
