@@ -87,7 +87,9 @@ Address  Name               Access  Reset        Contents
 0x04     ``window``         RW      48           bits 6:0, pairing window in samples
 0x05     ``echo_gap``       RW      8            bits 3:0, lags below threshold that a window bridges
 0x10     ``status``         R/W1C   0            sticky flags, see below; writing 1 clears a flag
-0x11     ``block_cycles``   R/W     0            bits 15:0, longest block since reset; any write clears it
+0x11     ``block_cycles``   R/W     0            bits 15:0, longest block since reset; any write clears it. A block
+                                                 takes 4,097 cycles (7,681 with ``LANES`` = 1), plus one for each
+                                                 read that waits for a pilot write
 0x12     ``block_count``    R       0            blocks completed
 0x13     ``report_count``   R       0            detection reports queued
 0x14     ``station_time``   R       0            station time now (bits 31:0)
