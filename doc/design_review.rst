@@ -743,3 +743,76 @@ Stepping C plan review, second part
      - low
      - Corrected.
      - None.
+
+Design faults after layout
+--------------------------
+
+Five faults were found in the RTL after the block had been laid out. The
+first three lay in the plan's rules as well. Each was mended in the RTL, the
+reference model and the documents, and the block was laid out again. The
+bench parts named below follow a core reset at the end of the named run and
+fail on the RTL before the mends (run 19a).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 66
+     - A top pilot's window still open at lag 127 of block 3 (pick at lag
+       120) and its bottom partner at lag 79: the bottom peak was not held,
+       since only peaks at lag ``128 - window`` or later were, so the pair was
+       never reported. The same with the pilots swapped.
+     - high
+     - A peak is also late when the other pilot's window is open at the block
+       end and the peak lies within ``window`` lags of that window's first
+       lag (plan, Held peaks).
+     - ``test=boundary``, both open-window parts; planted fault
+       ``late_block_end_only``.
+   * - 67
+     - Block 6 skipped between a lone top pilot at lag 110 of block 5 and a
+       lone bottom pilot at lag 10 of block 7: held peaks and an open window
+       crossed the skipped block, and a false pair (delay +28, and +8 through
+       an open window) was reported.
+     - high
+     - A block that runs while a waiting block is dropped carries no window,
+       holds no peak and reports its strongest pair at once (plan, Block
+       start, Held peaks and Decision; interface, Report stream).
+     - ``test=overrun``, both skip parts; planted fault ``gap_ignored``.
+   * - 68
+     - A full pilot load during traffic: every write held the product read,
+       also a write to another SRAM, so the block grew to 4,338 and 4,353
+       cycles and a report left 8,766 cycles after its block.
+     - high
+     - Each pilot SRAM has its own controls, a write whose SRAM is read waits
+       one edge in a deferred register, and a read waits only for a deferred
+       write on its own SRAM (plan, Block schedule; interface, Pilot writes
+       during a block).
+     - ``test=pilot_write``, both load parts, with the bench's limits of one
+       block period for ``block_cycles`` and two for report latency; planted
+       fault ``write_holds_read``.
+   * - 69
+     - A core reset during a pilot write: the write registers, cleared
+       asynchronously, changed the pilot SRAM inputs inside their setup
+       window and could write a partly cleared word to a partly cleared
+       address, which nothing rewrites.
+     - high
+     - Every register that reaches a pilot SRAM pin has no asynchronous
+       reset, strobes clear at a clock edge and words load at every edge
+       (plan, Clocks and test).
+     - ``make check-reset-cones``, part 1, on the synthesized netlist: 82
+       offending flops before the mend, none after (run 19a).
+   * - 70
+     - A station time reset just before a core edge at which the count
+       changes: the load enable of ``station_time`` came from the reset
+       synchronizer's output, which the reset clears at once, so bits could
+       load apart and hold a time that was never counted.
+     - medium
+     - The enable comes from a ``clk_core`` register of the synchronizer's
+       output (plan, Clocks and test; interface, Resets).
+     - ``make check-reset-cones``, part 2: every ``station_time`` flop
+       offending before the mend, none after (run 19a).

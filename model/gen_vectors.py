@@ -973,6 +973,10 @@ def pilot_write():
     ])
     packets += from_edge(third, [
         stage_at(1100, new_spectra),
+        *(bin_write_at(edge, new_spectra) for edge in range(1185, 1192)),
+        status_at(1200, 1, "seven writes of bin 0 due at 1185 to 1191, four reads waiting"),
+        clear_at(1203),
+        status_at(1206, 0, "plain clear"),
         bin_write_at(2767, new_spectra),
         status_at(2770, 1, "write beside r(512) = 2767"),
         clear_at(2773),
@@ -986,7 +990,8 @@ def pilot_write():
     scenario.timed_samples(quiet.words(), packets, slack)
     scenario.expect("pilot_mixed: 1 from the rewrite, cleared; unchanged at 1184, 1185, 2769, "
                     "3502 and the next edge 0; set at 1186 and 1502 against a clear at its edge; "
-                    "cleared after 1602; set at 2767; unchanged at 2768")
+                    "cleared after 1602; set by seven writes of one SRAM from r(1), cleared; set at 2767; "
+                    "unchanged at 2768")
 
     # Skip a block: two blocks become ready while the one before still reads the pilots. The first eight
     # samples keep the nominal spacing, so that the write FIFO never overflows during the running load.
