@@ -641,7 +641,10 @@ class Model:
             self.staged_top = (signed(value >> 16, 16), signed(value, 16))
         elif opcode == OPCODE_WRITE_BIN:
             bottom = (signed(value >> 16, 16), signed(value, 16))
-            if (self.staged_top, bottom) != (self.pilot_top[address], self.pilot_bottom[address]):
+            # With detection off no block in flight reports, and turning detection on waits for
+            # quiet, so every block that reports uses the new bins
+            changed = (self.staged_top, bottom) != (self.pilot_top[address], self.pilot_bottom[address])
+            if changed and self.registers[ADDRESS_CONTROL] & 1:
                 self.check_quiet("pilot write")
             self.pilot_top[address] = self.staged_top
             self.pilot_bottom[address] = bottom

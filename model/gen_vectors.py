@@ -1022,6 +1022,32 @@ def pilot_write():
     traced(scenario, [pilot_load(scenario, pilots, spectra)])
     scenario.expect("reset; b3 lag 110 / b4 lag 12 -> lag 110 +30 with a full pilot load; reset; the same with "
                     "the samples packed ahead of the load")
+
+    # Load new pilots with detection off, half during each channel's reads, so that writes to every SRAM
+    # are deferred, then find a burst of the new pilots
+    restart(scenario)
+    scenario.write(model.ADDRESS_CONTROL, 0)
+    quiet = Signal(5 * QUARTER, noise, 113)
+    edges = sample_edges(5 * QUARTER)
+    origin = edges[scenario.ready_offsets(5 * QUARTER)[0]]
+    busy = {edge - origin for edge in edges}
+    load = pilot_packets(new_spectra)
+    packets = []
+    for start, half in ((1182, load[:256]), (2510, load[256:])):
+        edge = start
+        for opcode, address, value in half:
+            while edge in busy:
+                edge += 1
+            packets.append((edge, opcode, address, value, None))
+            edge += 1
+    scenario.timed_samples(quiet.words(), from_edge(origin, packets))
+    scenario.finish()
+    scenario.write(model.ADDRESS_CONTROL, 1)
+    signal = Signal(6 * QUARTER, noise, 114)
+    signal.burst(new_pilots, at(3, 50), 15, amplitude)
+    scenario.samples(signal.words())
+    scenario.expect("reset; new pilots loaded during both channels' reads with detection off; b3 lag 50 +15 "
+                    "with the new pilots")
     scenario.finish()
     return scenario
 
