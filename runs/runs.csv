@@ -23,3 +23,5 @@ run,commit,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (
 18a,b85a7f2 (run 17e's databases),trace of stepping B's ECO hold cells,,,,,,,,308 hold cells of release 1.2.1: 246 for the ECO stage's 0.05 ns margin on endpoints met at 60 ps, 23 after the transition repair (2 real misses -0.028 and -0.012 ns), 39 in the closing pass; replay of round 1 gives the same 269 cells; about 80 of the 145 extra cells from the longer clock insertion
 18b,4a32ad3 (layouts on run 17e's 15_eco.odb),stepping C patch through routing and sign-off,+0.301 (stepping C),,+0.067 (stepping C func fast at 60 ps),0,0,70675,1263300,16 spares; 40 nets rerouted with every other net held; first spare choice stopped on 4 outputs under stepping B's Metal2; a21oi_1 clear at 0.6146 ns replaced by nand2_1; equivalence against the resynthesised RTL pass; faults 4 of 4 on a build under 3 GB
 18c,cb6a66b and 062f9fa,all three levels in one make signoff (release 1.3),+0.285 (A); +0.303 (B); +0.301 (C),0,+0.074 (A func fast); +0.067 (B and C func fast at 60 ps),0,0,70675,1263300,clean clone at 8 threads in 2 h 48 min; A and B databases equal run 17e's (SHA-256) and their GDS layer by layer; SIGNOFF PASS mesa_bpd (28) and mesa_bpd_eco (29); mesa_bpd_c failed faults (netlist missing from the command's copy) and passed (31) when repeated after 062f9fa; --release 30 (A) and 31 (B)
+19a,8f00d89 to d104bec,RTL mends and their tests (no layout),,,,,,56224,945743,five design faults mended; 3 bench runs fail on the RTL before the mends and pass after; check-reset-cones fails 82 and 2 sources before and passes after; 7 planted faults caught; mutants 86.7% and 85.0%; CI of d104bec passed in 17 min 46 s
+19b,4d1af89 brought to d104bec,base to GDS and its sign-off (release 2.0 candidate),+0.347,,+0.072 (worst over modes and corners),0,0,56214 at synthesis,1268280,clean clone at 8 threads; synthesis to GDS 3 h 31 min; SIGNOFF FAIL mesa_bpd 29 passed (electrical: 7 pins over 0.9 ns and 2 pilot SRAM outputs over 64 fF left by the routed repair); own checks pass; register skew 0.708 ns; ECO revision not finished when recorded
