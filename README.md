@@ -90,7 +90,9 @@ Open items:
 - The ECO revision of run 19b was still in its ECO stage (second round)
   when these records were committed. Its layout and sign-off result are not
   recorded here.
-- No `--release` run was made for release 2.0.
+- No `--release` run was made for release 2.0, and its hand-off views were
+  not built. The integration notes' clock and view figures are still those
+  of releases 1.1 and 1.2.1 (runs 16 and 17e), named there.
 - `signoff/pending` holds the early run's `tool:` row, which covers
   `signoff run --early` alone. It was tried again with signoff 1.6d in CI of
   `d104bec`, where the early run still needs it (a pending row under which
