@@ -27,7 +27,7 @@ SDC_FILES := constraints/mesa_bpd_func.sdc constraints/mesa_bpd_shift.sdc
 FLOW_COMMON := flow/setup.tcl constraints/mesa_bpd_func.sdc
 RUN_OPENROAD = $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(FLOW_DIR)/logs/$(1).log
 
-.PHONY: synth floorplan macros pins scan pdn global-place place stitch spares tree cts groute route repair antenna final gds report check-floorplan check-floorplan-global early flow clean-flow
+.PHONY: synth floorplan macros pins scan pdn global-place place stitch spares tree cts groute route repair close antenna final gds report check-floorplan check-floorplan-global early flow clean-flow
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 macros: $(FLOW_DIR)/3_macros.odb
@@ -43,6 +43,7 @@ cts: $(FLOW_DIR)/11_cts.odb
 groute: $(FLOW_DIR)/12_groute.odb
 route: $(FLOW_DIR)/13_route.odb
 repair: $(FLOW_DIR)/13_repair.odb
+close: $(FLOW_DIR)/13_close.odb
 antenna: $(FLOW_DIR)/13_antenna.odb
 final: $(FLOW_DIR)/14_final.odb
 gds: $(FLOW_DIR)/14_final.gds
@@ -96,7 +97,8 @@ $(eval $(call openroad_stage,11_cts,10_tree.odb,cts))
 $(eval $(call openroad_stage,12_groute,11_cts.odb,groute,flow/groute_balance.tcl flow/clock_balance.tcl))
 $(eval $(call openroad_stage,13_route,12_groute.odb,droute))
 $(eval $(call openroad_stage,13_repair,13_route.odb,repair,flow/extract.tcl))
-$(eval $(call openroad_stage,13_antenna,13_repair.odb,antenna,flow/antenna_pins.tcl))
+$(eval $(call openroad_stage,13_close,13_repair.odb,close,flow/route_buffer.tcl flow/extract.tcl))
+$(eval $(call openroad_stage,13_antenna,13_close.odb,antenna,flow/antenna_pins.tcl))
 $(eval $(call openroad_stage,14_final,13_antenna.odb,final))
 
 # Stream the routed block with the kit's layouts
@@ -264,7 +266,7 @@ eco: $(FLOW_DIR)/15_eco.odb
 eco-gds: $(FLOW_DIR)/15_eco.gds
 
 # Re-close the routed base at the ECO's hold uncertainty and transition limit
-$(eval $(call openroad_stage,15_eco,14_final.odb,eco,flow/extract.tcl flow/antenna_pins.tcl $(ECO_SDC_FILES)))
+$(eval $(call openroad_stage,15_eco,14_final.odb,eco,flow/extract.tcl flow/antenna_pins.tcl flow/route_buffer.tcl $(ECO_SDC_FILES)))
 
 # Stream the ECO's layout
 $(FLOW_DIR)/15_eco.gds: $(FLOW_DIR)/15_eco.odb scripts/stream_gds.py

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] antenna_pins.tcl]
+source [file join [file dirname [info script]] route_buffer.tcl]
 stage_begin eco
 set ::clock_tree_built 1
 set sdc_eco [file normalize constraints/eco/mesa_bpd_func_eco.sdc]
@@ -498,6 +499,42 @@ proc closing_pass {label antenna_nets} {
     }
 }
 
+# Buffer along its routed wire every net that misses a limit and is routed round a macro: at least
+# 300 um of wire and half as long again as its pins' half perimeter. The resizer buffers on a Steiner
+# tree through the macro, and on run 19b's base two rounds of it left such nets over the limits
+# (flow/route_buffer.tcl). The pass adds buffers only, routes the changed nets and extracts the result.
+# It returns the number of buffers added.
+proc detour_pass {label} {
+    global flow_dir
+    set detours {}
+    foreach net [miss_nets $label] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        set length [wire_length $net]
+        if {$length >= [ord::microns_to_dbu 300] && $length >= 1.5 * [pin_span $net]} {
+            lappend detours $net
+        }
+    }
+    if {[llength $detours] == 0} {
+        return 0
+    }
+    step "$label detour buffering"
+    set before [cell_states]
+    set pins_before [net_pins]
+    remove_fillers
+    global_route -start_incremental
+    set added 0
+    foreach net $detours {
+        incr added [llength [buffer_along_route $net sg13g2_buf_8 eco_route_buffer 10 350 150]]
+    }
+    puts "eco: $label: $added buffers on [llength $detours] nets routed round a macro"
+    set antenna_nets [route_changes ${label}_detour $before $pins_before {}]
+    if {$antenna_nets} {
+        antenna_pass ${label}_detour_antenna $flow_dir/reports/15_eco_${label}_detour_antenna.rpt
+    }
+    extract_candidate "round $label detours buffered"
+    return $added
+}
+
 # Print what a round changed against its start
 proc report_round {round start} {
     set added 0
@@ -581,6 +618,9 @@ proc eco_round {round parasitics open} {
     step "round $round route"
     set antenna_nets [route_changes $round $start $pins_before $open]
     extract_candidate "round $round routed"
+    if {[detour_pass $round]} {
+        set antenna_nets 0
+    }
 
     # Close setup, slew and load on the extracted result, or repair the antennas alone
     set closing 0
@@ -610,6 +650,12 @@ foreach corner $corners {
 }
 if {$misses > 0} {
     eco_round 2 15_eco {}
+}
+if {[timing_misses]} {
+    detour_pass final
+}
+if {[timing_misses]} {
+    fail "[timing_misses] slew and capacitance misses after the last round"
 }
 if {[sta::worst_slack -max -corner slow] < 0.0} {
     fail [format "setup %.3f ns at slow after the last round" [sta::worst_slack -max -corner slow]]
