@@ -531,9 +531,10 @@ cells, because half of a bank's 150 signal pins pass any point of its edge
 and Metal3 and Metal5 give about 2.1 tracks per µm after the straps with a
 50% routing margin (75 / 2.1 = 36 µm). The ends of a macro keep 20 µm, so the
 corridor between the two macros of a row is 40 µm, and the backs keep 10 µm.
-After routing, the antenna stage narrows every pin keep-out to 20 µm, so
-that the few diodes and pin cells it adds find sites within about 20 µm of
-their gates, since the channels beyond the keep-outs are full by then.
+After routing, the routed repair narrows every pin keep-out to 20 µm, so
+that the cells it adds and the antenna stage's diodes and pin cells find
+sites within about 20 µm of their gates, since the channels beyond the
+keep-outs are full by then.
 The pilot channel is 117 µm high: twice the 40 µm keep-out plus rows for the
 262 read registers and the select (about 1,200 cells). Its long east-west
 nets also take about 4,400 µm² of repeaters in placement repair, which
@@ -548,6 +549,33 @@ the north edge is 203 µm: the rings' keep-out plus the input unit (about
 7,000 cells at 65%). The lane channel between the bank rows takes the rest of
 the height, 649 µm, and opens east into the detection, pairing and report
 area, which fills the east third of the core.
+
+Nets routed round a macro
+    The SRAMs block Metal1 to Metal4 over their whole area and the grid
+    holds TopMetal1, so a net with pins on two sides of an SRAM row is
+    routed round the end of the macro. The resizer sizes and buffers on a
+    Steiner tree of the pin places, which runs straight through the macro,
+    so it cannot see that length. In run 19b the routed repair left five
+    such nets over the limits, each routed about 1.5 mm with its pins 170 to
+    415 µm apart: two outputs of pilot SRAM 2 whose read registers were
+    placed north of the macro (its pins face south), two read registers of
+    pilot SRAM 2 north of it that feed logic south of it, and
+    ``pilot_wr_word[20]`` from the input strip past ring 0 and bank 2.
+
+    The stage ``13_close`` follows the routed repair. It buffers each net that
+    still misses a slew, capacitance or fanout limit along its routed wire
+    (``flow/route_buffer.tcl``). The first ``sg13g2_buf_8`` goes 10 µm from
+    the driver along the wire, then one every 350 µm, with none within 150 µm
+    of the farthest load. Each load is fed by the last buffer before the
+    point where its own wire leaves the path to the farthest load. The
+    legalizer moves each buffer to the nearest free site. The changed nets
+    are routed again and extracted, for up to three rounds, and a miss that
+    is left stops the stage. The ECO stage does the same after each round
+    for nets that miss its limits and are routed round a macro: at least
+    300 µm of wire, and half as long again as their pins' half perimeter.
+    The cause is not removed. Placement has no rule that keeps an SRAM's
+    read registers on its pin side, or a net's buffers on its route's side
+    of a macro.
 
 Pins
     The sample stream stands on the north edge over the west half, west to
@@ -881,12 +909,17 @@ since a new buffer on a routed net is sized on a wire estimate and its
 reroute can double the load. It then repairs transitions to 0.6 ns and hold
 at 60 ps, with every sequential master barred and the clock nets untouched,
 legalizes only the new and resized cells, and routes the changed nets
-again. If the extracted result still misses setup, slew or load, a closing
-pass repeats the repair on the extracted parasitics. Antennas are repaired
+again. Nets that then miss a limit and are routed round a macro are
+buffered along their routed wire (section Floorplan, Nets routed round a
+macro), routed again and extracted. If the extracted result still misses
+setup, slew or load, a closing pass repeats the repair on the extracted
+parasitics. Antennas are repaired
 after routing, as in the base's antenna stage: a diode beside each violating
 gate, a buffer past the keep-out for an SRAM input, and the changed nets
 routed again. The stage stops, writing no database, on any antenna net,
-routing violation, unrouted net or setup miss at the slow corner. An own
+routing violation, unrouted net or setup miss at the slow corner, and on
+any slew or load miss left after the last round, once nets routed round a
+macro have been buffered. An own
 check then holds every macro's place and orientation and every flop's
 master and place to the base, and a budget check counts the added and moved
 instances, the hold-buffer share and setup at every corner.
