@@ -27,7 +27,7 @@ SDC_FILES := constraints/mesa_bpd_func.sdc constraints/mesa_bpd_shift.sdc
 FLOW_COMMON := flow/setup.tcl constraints/mesa_bpd_func.sdc
 RUN_OPENROAD = $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(FLOW_DIR)/logs/$(1).log
 
-.PHONY: synth floorplan macros pins scan pdn global-place place stitch spares tree cts groute route repair close antenna final gds report check-floorplan check-floorplan-global early flow clean-flow
+.PHONY: synth floorplan macros pins scan pdn global-place place stitch spares tree cts groute route repair antenna close final gds report check-floorplan check-floorplan-global early flow clean-flow
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 macros: $(FLOW_DIR)/3_macros.odb
@@ -97,9 +97,9 @@ $(eval $(call openroad_stage,11_cts,10_tree.odb,cts))
 $(eval $(call openroad_stage,12_groute,11_cts.odb,groute,flow/groute_balance.tcl flow/clock_balance.tcl))
 $(eval $(call openroad_stage,13_route,12_groute.odb,droute))
 $(eval $(call openroad_stage,13_repair,13_route.odb,repair,flow/extract.tcl))
-$(eval $(call openroad_stage,13_close,13_repair.odb,close,flow/route_buffer.tcl flow/extract.tcl))
-$(eval $(call openroad_stage,13_antenna,13_close.odb,antenna,flow/antenna_pins.tcl))
-$(eval $(call openroad_stage,14_final,13_antenna.odb,final))
+$(eval $(call openroad_stage,13_antenna,13_repair.odb,antenna,flow/antenna_pins.tcl))
+$(eval $(call openroad_stage,13_close,13_antenna.odb,close,flow/route_buffer.tcl flow/extract.tcl))
+$(eval $(call openroad_stage,14_final,13_close.odb,final))
 
 # Stream the routed block with the kit's layouts
 $(FLOW_DIR)/14_final.gds: $(FLOW_DIR)/14_final.odb scripts/stream_gds.py

@@ -562,15 +562,19 @@ Nets routed round a macro
     pilot SRAM 2 north of it that feed logic south of it, and
     ``pilot_wr_word[20]`` from the input strip past ring 0 and bank 2.
 
-    The stage ``13_close`` follows the routed repair. It buffers each net that
-    still misses a slew, capacitance or fanout limit along its routed wire
+    The stage ``13_close`` comes last before the final database, after the
+    routed repair and the antenna stage, whose diodes add load (in run 20a,
+    with the stage before the antenna stage, a pilot SRAM 3 output ended
+    0.45 fF over its limit). It buffers each net that still misses a slew,
+    capacitance or fanout limit along its routed wire
     (``flow/route_buffer.tcl``). The first ``sg13g2_buf_8`` goes 10 µm from
     the driver along the wire, then one every 350 µm, with none within 150 µm
     of the farthest load. Each load is fed by the last buffer before the
     point where its own wire leaves the path to the farthest load. The
     legalizer moves each buffer to the nearest free site. The changed nets
-    are routed again and extracted, for up to three rounds, and a miss that
-    is left stops the stage. The ECO stage does the same after each round
+    are routed again, checked against the antenna rule and extracted, for up
+    to three rounds, and a miss that is left, a routing violation or an
+    antenna net stops the stage. The ECO stage does the same after each round
     for nets that miss its limits and are routed round a macro: at least
     300 µm of wire, and half as long again as their pins' half perimeter.
     The cause is not removed. Placement has no rule that keeps an SRAM's

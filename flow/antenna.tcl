@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] antenna_pins.tcl]
 stage_begin antenna
 set ::clock_tree_built 1
-load_checkpoint $flow_dir/13_close.odb
+load_checkpoint $flow_dir/13_repair.odb
 set_routing_layers -signal $signal_layers -clock Metal4-Metal5
 set block [ord::get_db_block]
 

@@ -1,11 +1,15 @@
-# Closing the electrical limits on the repaired block
+# Closing the electrical limits on the routed block
 #
 # The routed repair sizes and buffers on placement estimates, which run straight through the SRAMs. A
 # net routed round a macro then keeps its miss: on run 19b two rounds left seven pins over 0.9 ns and two
-# pilot SRAM outputs at 204 fF against 64 fF, all on nets routed round a macro. This stage buffers each
-# net that misses along its routed wire (flow/route_buffer.tcl), routes the changed nets again and
-# extracts the result, for up to three rounds. A slew, capacitance or fanout miss left after the last
-# round stops the stage. CLOSE_ROUNDS sets the number of rounds; 0 checks the repaired block alone.
+# pilot SRAM outputs at 204 fF against 64 fF, all on nets routed round a macro. This stage comes last
+# before the final database, after the antenna stage, since that stage's diodes add load: in run 20a,
+# with this stage before it, a pilot SRAM 3 output that this stage had seen under its limit ended at
+# 64.45 fF against 64. It buffers each net that misses a limit along its routed wire
+# (flow/route_buffer.tcl), routes the changed nets again, checks the antenna rule and extracts the
+# result, for up to three rounds. A slew, capacitance or fanout miss left after the last round, a
+# routing violation or a net over the antenna rule stops the stage. CLOSE_ROUNDS sets the number of
+# rounds; 0 checks the block alone.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] route_buffer.tcl]
@@ -13,7 +17,7 @@ stage_begin close
 set ::clock_tree_built 1
 
 read_libraries
-read_db $flow_dir/13_repair.odb
+read_db $flow_dir/13_antenna.odb
 set_parasitics
 set_routing_layers -signal $signal_layers -clock Metal4-Metal5
 foreach cell $dont_use_cells {
@@ -72,11 +76,11 @@ proc close_misses {label} {
     return $nets
 }
 
-extract $flow_dir/13_repair.odb 13_close_0
+extract $flow_dir/13_antenna.odb 13_close_0
 read_constraints $sdc_func
 flow_mode
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
-set nets [close_misses repaired]
+set nets [close_misses routed]
 
 set round 0
 while {[llength $nets] && $round < $rounds} {
@@ -164,8 +168,10 @@ while {[llength $nets] && $round < $rounds} {
     step "round $round detailed route"
     detailed_route -output_drc $flow_dir/reports/13_close_${round}_drc.rpt -verbose 1
     set violations [detailed_route_num_drvs]
-    if {$violations} {
-        fail "round $round: $violations routing violations after detailed routing"
+    set antenna_nets [check_antennas -report_file $flow_dir/reports/13_close_${round}_antenna.rpt]
+    puts "close: round $round: $violations routing violations, $antenna_nets nets over the antenna rule"
+    if {$violations || $antenna_nets} {
+        fail "round $round: $violations routing violations and $antenna_nets antenna nets after detailed routing"
     }
     write_db $flow_dir/13_close_$round.odb
     extract $flow_dir/13_close_$round.odb 13_close_$round

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 stage_begin final
 read_libraries
-read_db $flow_dir/13_antenna.odb
+read_db $flow_dir/13_close.odb
 
 # Check the routed database before writing it out
 global_connect
