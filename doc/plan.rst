@@ -551,9 +551,9 @@ the height, 649 µm, and opens east into the detection, pairing and report
 area, which fills the east third of the core.
 
 Nets routed round a macro
-    The SRAMs block Metal1 to Metal4 over their whole area and the grid
-    holds TopMetal1, so a net with pins on two sides of an SRAM row is
-    routed round the end of the macro. The resizer sizes and buffers on a
+    The router finds no way across an SRAM's body and the grid holds
+    TopMetal1, so a net with pins on two sides of an SRAM row is routed
+    round the end of the macro. The resizer sizes and buffers on a
     Steiner tree of the pin places, which runs straight through the macro,
     so it cannot see that length. In run 19b the routed repair left five
     such nets over the limits, each routed about 1.5 mm with its pins 170 to

@@ -1,0 +1,97 @@
+Run 20: release 2.0, the routed block closed along its wires
+=============================================================
+
+Run 19b's base failed ``electrical`` on nine pins that the routed repair
+left: seven over 0.9 ns and two outputs of pilot SRAM 2 at 204 and 199 fF
+against 64 fF. This run finds their cause, adds a closing stage for it, and
+builds and signs off the base and the ECO revision again.
+
+Cause
+-----
+
+The nine pins lie on five nets, each routed about 1.5 mm while its pins
+are 170 to 415 µm apart (the closing stage's own listing on run 19b's
+repaired block)::
+
+    close: repaired:   pilot_wr_word\[20\], 1568 um routed, pins 415 um apart
+    close: repaired:   u_pilot.read_data\[2\]\[3\], 1506 um routed, pins 329 um apart
+    close: repaired:   u_pilot.read_data\[2\]\[2\], 1495 um routed, pins 292 um apart
+    close: repaired:   u_pilot.g_pilot\[2\].u_ram.rdata\[13\], 1512 um routed, pins 214 um apart
+    close: repaired:   u_pilot.g_pilot\[2\].u_ram.rdata\[7\], 1572 um routed, pins 170 um apart
+
+Pilot SRAM 2 stands at x = 10 to 795 µm, y = 193 to 257 µm, with its pins on
+its south edge. Its read registers for bits 7 and 13 were placed north of it
+(``u_pilot.read_data[2][13]_reg`` at 54, 295 µm), so the wire from
+``A_DOUT[7]`` runs east along the south edge on Metal3 to x = 798 µm, north
+on Metal4 just past the macro's east end, and back west along the
+north edge (the DEF of run 19b's final database): 1.57 mm of wire. The router
+found no way across the macro's body, and the grid holds TopMetal1. The other
+three nets run round bank 2 and ring 0, or round pilot SRAM 2, in the same
+way. The routed repair sizes and buffers on a Steiner tree of the pin
+places, which runs straight through the macro: it put a buffer
+(``wire11883``) beside the read register for ``A_DOUT[7]`` and a buffer
+chain for ``pilot_wr_word[20]`` whose first buffer sat 400 µm away across
+two macros, and its second round saw the same misses and again changed
+nothing that the router could not undo.
+
+The placement cause, read registers on the far side of their SRAM, is not
+removed in this run.
+
+Closing stage
+-------------
+
+``flow/route_buffer.tcl`` reads a net's routed wire as a graph (segment
+ends, segments split where another end lies on them, and the nodes on one
+pin's shape joined, since the router may run a net through a pin). It
+follows the wire from the driver and puts a ``sg13g2_buf_8`` 10 µm from the
+driver along the wire, then one every 350 µm, none within 150 µm of the
+farthest load. Each load goes to the last buffer before the point where its
+own wire leaves the path to the farthest load. The legalizer moves each
+buffer to the nearest free site.
+
+``flow/close.tcl`` (stage ``13_close``) buffers in that way every net with a
+slew, capacitance or fanout miss, routes the changed nets, checks the
+antenna rule, extracts and counts again, for up to three rounds, and stops
+on any miss, routing violation or antenna net left. The ECO stage
+(``flow/eco.tcl``) gets a detour pass after each round's route: the nets
+that miss its limits with at least 300 µm of wire, half as long again as
+their pins' half perimeter, are buffered the same way. It also stops on any
+slew or load miss left after its last round.
+
+Seen to fail: with ``CLOSE_ROUNDS=0`` on run 19b's repaired block the stage
+counted the 9 misses on 5 nets and stopped::
+
+    FLOW FAIL: 5 nets still miss a slew, capacitance or fanout limit after 0 rounds, see reports/13_close_*_checks.rpt
+
+A first trial of three rounds on the same block closed four of the five
+nets in its first round and stopped in its second: the wire of ``A_DOUT[7]``
+reached three of its loads only across a diode's pin, so the graph did not
+reach them. The pin join above was added for it.
+
+Run 20a: closing before the antenna stage
+-----------------------------------------
+
+A clean clone of ``3604e05`` with the build folder of run 19b copied in, at
+8 threads::
+
+    make signoff SIGNOFF_RECORD=--record THREADS=8
+
+Every stage up to the routed repair kept run 19b's content stamps and was
+not redone. The closing stage (then between the routed repair and the
+antenna stage) took 17.9 min: one round, 22 buffers on the five nets, the
+farthest legalized 102 µm from its place on the wire, 29 nets routed
+again, and no miss left on its own extraction. The antenna stage (23.3 min)
+added 19 diodes and 4 SRAM pin buffers in two rounds, as in run 19b.
+
+Sign-off of the base::
+
+    SIGNOFF FAIL mesa_bpd (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, record
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_pilot.g_pilot[3].u_ram.u_macro/A_DOUT[51] 64.45 fF (at most 64)
+
+No slew is over 0.9 ns. The antenna stage had routed again after the
+closing stage and added load that nothing checked. The closing stage was
+therefore moved after the antenna stage, so that it is the last stage to
+change the layout, and given its antenna check (``1b7adce``). Setup
++0.348 ns, hold +0.072 ns, 63.61 mW. The ECO stage of run 20a ran on this
+base as a trial of the detour pass only and is not a release candidate.
