@@ -98,7 +98,7 @@ $(eval $(call openroad_stage,12_groute,11_cts.odb,groute,flow/groute_balance.tcl
 $(eval $(call openroad_stage,13_route,12_groute.odb,droute))
 $(eval $(call openroad_stage,13_repair,13_route.odb,repair,flow/extract.tcl))
 $(eval $(call openroad_stage,13_antenna,13_repair.odb,antenna,flow/antenna_pins.tcl))
-$(eval $(call openroad_stage,13_close,13_antenna.odb,close,flow/route_buffer.tcl flow/extract.tcl))
+$(eval $(call openroad_stage,13_close,13_antenna.odb,close,flow/route_buffer.tcl flow/close_check.tcl flow/extract.tcl))
 $(eval $(call openroad_stage,14_final,13_close.odb,final))
 
 # Stream the routed block with the kit's layouts

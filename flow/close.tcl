@@ -7,7 +7,8 @@
 # with this stage before it, a pilot SRAM 3 output that this stage had seen under its limit ended at
 # 64.45 fF against 64. It buffers each net that misses a limit along its routed wire
 # (flow/route_buffer.tcl), routes the changed nets again, checks the antenna rule and extracts the
-# result, for up to three rounds. A slew, capacitance or fanout miss left after the last round, a
+# result, for up to three rounds. Misses are counted in a session of its own after each extraction
+# (flow/close_check.tcl). A slew, capacitance or fanout miss left after the last round, a
 # routing violation or a net over the antenna rule stops the stage. CLOSE_ROUNDS sets the number of
 # rounds; 0 checks the block alone.
 
@@ -30,7 +31,7 @@ if {[info exists ::env(CLOSE_ROUNDS)]} {
 }
 
 # Extract a database in a session of its own, since the extractor rewrites the wires that it reads,
-# and read its capacitance scaled by corner as sign-off does
+# and write its capacitance scaled by corner as sign-off does
 set extract_script [file join [file dirname [info script]] extract.tcl]
 proc extract {odb name} {
     file delete $::flow_dir/$name.spef
@@ -54,33 +55,57 @@ proc extract {odb name} {
         set file [open $::flow_dir/${name}_$corner.spef w]
         puts -nonewline $file $corner_text
         close $file
-        read_spef -corner $corner $::flow_dir/${name}_$corner.spef
     }
 }
 
-# The nets of every miss, with the report written and the slack printed
-proc close_misses {label} {
-    set nets [miss_nets $label]
-    set file [open $::flow_dir/reports/13_close_${label}_checks.rpt w]
-    puts -nonewline $file $::miss_report
+# The nets of every miss of a database and its extraction, counted in a session of its own
+# (flow/close_check.tcl), with the report kept and the slack printed
+set check_script [file join [file dirname [info script]] close_check.tcl]
+proc close_misses {label odb spef} {
+    set report $::flow_dir/reports/13_close_${label}_checks.rpt
+    file delete $report
+    set ::env(CHECK_ODB) $odb
+    set ::env(CHECK_SPEF) $::flow_dir/$spef
+    set ::env(CHECK_REPORT) $report
+    set openroad openroad
+    if {[info exists ::env(OPENROAD)]} {
+        set openroad $::env(OPENROAD)
+    }
+    if {[catch {exec $openroad -exit -no_init -threads $::env(THREADS) -log $::flow_dir/logs/13_close_${label}_check.log \
+        $::check_script >& /dev/null}] || ![file exists $report]} {
+        fail "$label: the check of $odb failed, see logs/13_close_${label}_check.log"
+    }
+    set file [open $report]
+    set text [read $file]
     close $file
-    puts "close: $label: $::miss_count slew, capacitance and fanout misses on [llength $nets] nets"
+    if {![regexp {^misses ([0-9]+)\n(.*?)report\n(.*)$} $text -> count slack_lines body]} {
+        fail "$label: $report not read"
+    }
+    set nets [miss_nets_of $label $body]
+    if {$::miss_count != $count} {
+        fail "$label: $::miss_count misses read from $report, which counts $count"
+    }
+    puts "close: $label: $count slew, capacitance and fanout misses on [llength $nets] nets"
     foreach net $nets {
         puts [format "close: %s:   %s, %.0f um routed, pins %.0f um apart" $label [$net getName] \
             [ord::dbu_to_microns [wire_length $net]] [ord::dbu_to_microns [pin_span $net]]]
     }
-    foreach corner $::corners {
-        puts [format "close: %s: %s setup WNS %.3f ns, hold WNS %.3f ns" $label $corner \
-            [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+    set corners_read 0
+    foreach line [split [string trim $slack_lines] \n] {
+        if {![regexp {^slack (\S+) (\S+) (\S+)$} $line -> corner setup hold]} {
+            fail "$label: unread line in $report: $line"
+        }
+        puts "close: $label: $corner setup WNS $setup ns, hold WNS $hold ns"
+        incr corners_read
+    }
+    if {$corners_read != [llength $::corners]} {
+        fail "$label: $corners_read corners in $report"
     }
     return $nets
 }
 
 extract $flow_dir/13_antenna.odb 13_close_0
-read_constraints $sdc_func
-flow_mode
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
-set nets [close_misses routed]
+set nets [close_misses routed $flow_dir/13_antenna.odb 13_close_0]
 
 set round 0
 while {[llength $nets] && $round < $rounds} {
@@ -175,7 +200,7 @@ while {[llength $nets] && $round < $rounds} {
     }
     write_db $flow_dir/13_close_$round.odb
     extract $flow_dir/13_close_$round.odb 13_close_$round
-    set nets [close_misses round_$round]
+    set nets [close_misses round_$round $flow_dir/13_close_$round.odb 13_close_$round]
 }
 
 if {[llength $nets]} {

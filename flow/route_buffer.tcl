@@ -287,7 +287,11 @@ proc buffer_along_route {net master prefix first_um spacing_um tail_um} {
 proc miss_nets {label} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -max_fanout -violators
-    set text [sta::redirect_string_end]
+    return [miss_nets_of $label [sta::redirect_string_end]]
+}
+
+# The same from the text of such a report
+proc miss_nets_of {label text} {
     set nets {}
     set misses 0
     foreach line [split $text \n] {
