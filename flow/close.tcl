@@ -3,12 +3,12 @@
 # The routed repair sizes and buffers on placement estimates, which run straight through the SRAMs. A
 # net routed round a macro then keeps its miss: on run 19b two rounds left seven pins over 0.9 ns and two
 # pilot SRAM outputs at 204 fF against 64 fF, all on nets routed round a macro. This stage comes last
-# before the final database, after the antenna stage, since that stage's diodes add load: in run 20a,
-# with this stage before it, a pilot SRAM 3 output that this stage had seen under its limit ended at
-# 64.45 fF against 64. It buffers each net that misses a limit along its routed wire
+# before the final database, after the antenna stage, so that no stage after it adds load (the antenna
+# stage's diodes do). It buffers each net that misses a limit along its routed wire
 # (flow/route_buffer.tcl), routes the changed nets again, checks the antenna rule and extracts the
-# result, for up to three rounds. Misses are counted in a session of its own after each extraction
-# (flow/close_check.tcl). A slew, capacitance or fanout miss left after the last round, a
+# result, for up to three rounds. Misses are counted after each extraction in a session of its own
+# (flow/close_check.tcl), from OpenSTA's full listing of the worst pins, and a pin within 1% of its
+# limit counts as one. A slew, capacitance or fanout miss left after the last round, a
 # routing violation or a net over the antenna rule stops the stage. CLOSE_ROUNDS sets the number of
 # rounds; 0 checks the block alone.
 

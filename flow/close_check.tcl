@@ -1,9 +1,8 @@
 # Slew, capacitance and fanout misses of a routed database, in a session of its own
 #
-# Read by the closing stage after each extraction. On run 20b the closing stage's own session, which
-# had read three extractions in turn, counted no miss after its second round, while a session of its
-# own on the same database and extraction read pilot SRAM 3's A_DOUT[51] over its 64 fF, as sign-off
-# did (64.43 fF). The stage therefore counts its misses here, on one extraction read once.
+# Read by the closing stage after each extraction. Slew and capacitance come from the full listing of
+# the worst pins (limit_misses in flow/route_buffer.tcl), and a pin within 1% of its limit counts as a
+# miss, so that the stage buffers it.
 
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
@@ -15,11 +14,11 @@ foreach corner $corners {
 read_constraints $sdc_func
 flow_mode
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set text [sta::redirect_string_end]
+
+source [file join [file dirname [info script]] route_buffer.tcl]
+set text [limit_misses 0.01]
 set file [open $::env(CHECK_REPORT) w]
-puts $file "misses [regexp -all {VIOLATED} $text]"
+puts $file "misses [expr {[regexp -all -line { MISS$} $text] + [regexp -all {VIOLATED} $text]}]"
 foreach corner $corners {
     puts $file [format "slack %s %.3f %.3f" $corner [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
 }

@@ -499,7 +499,8 @@ proc closing_pass {label antenna_nets} {
     }
 }
 
-# Buffer along its routed wire every net that misses a limit and is routed round a macro: at least
+# Buffer along its routed wire every net that misses a limit (on the full listing of limit_misses) and
+# is routed round a macro: at least
 # 300 um of wire and half as long again as its pins' half perimeter. The resizer buffers on a Steiner
 # tree through the macro, and on run 19b's base two rounds of it left such nets over the limits
 # (flow/route_buffer.tcl). The pass adds buffers only, routes the changed nets and extracts the result.
@@ -507,7 +508,7 @@ proc closing_pass {label antenna_nets} {
 proc detour_pass {label} {
     global flow_dir
     set detours {}
-    foreach net [miss_nets $label] {
+    foreach net [miss_nets_of $label [limit_misses 0.0]] {
         if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
         set length [wire_length $net]
         if {$length >= [ord::microns_to_dbu 300] && $length >= 1.5 * [pin_span $net]} {
@@ -651,11 +652,14 @@ foreach corner $corners {
 if {$misses > 0} {
     eco_round 2 15_eco {}
 }
-if {[timing_misses]} {
+# Misses come from the full listing here (limit_misses in flow/route_buffer.tcl), since the violator
+# count leaves out a pin a fraction over its limit
+if {[llength [miss_nets_of final [limit_misses 0.0]]]} {
     detour_pass final
 }
-if {[timing_misses]} {
-    fail "[timing_misses] slew and capacitance misses after the last round"
+set left [miss_nets_of final [limit_misses 0.0]]
+if {[llength $left]} {
+    fail "$::miss_count slew, capacitance and fanout misses on [llength $left] nets after the last round"
 }
 if {[sta::worst_slack -max -corner slow] < 0.0} {
     fail [format "setup %.3f ns at slow after the last round" [sta::worst_slack -max -corner slow]]

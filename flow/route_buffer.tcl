@@ -290,12 +290,12 @@ proc miss_nets {label} {
     return [miss_nets_of $label [sta::redirect_string_end]]
 }
 
-# The same from the text of such a report
+# The same from the text of such a report, or of flow/close_check.tcl's, whose lines end in MISS
 proc miss_nets_of {label text} {
     set nets {}
     set misses 0
     foreach line [split $text \n] {
-        if {![string match *VIOLATED* $line]} continue
+        if {![string match *VIOLATED* $line] && ![string match "* MISS" $line]} continue
         incr misses
         set name [lindex $line 0]
         set pins [get_pins -quiet $name]
@@ -310,8 +310,9 @@ proc miss_nets_of {label text} {
         set db_net [sta::sta_to_db_net $net]
         dict set nets [$db_net getName] $db_net
     }
-    if {$misses != [regexp -all {VIOLATED} $text]} {
-        fail "$label: $misses miss lines read, [regexp -all {VIOLATED} $text] in the report"
+    set reported [expr {[regexp -all {VIOLATED} $text] + [regexp -all -line { MISS$} $text]}]
+    if {$misses != $reported} {
+        fail "$label: $misses miss lines read, $reported in the report"
     }
     set ::miss_report $text
     set ::miss_count $misses
@@ -340,4 +341,43 @@ proc pin_span {net} {
         return 0
     }
     return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Slew and capacitance misses read from OpenSTA's full listing of the worst pins, as lines that end in
+# MISS, followed by its list of fanout violators. Its list of violators leaves out a pin that is a
+# fraction over its limit: on run 20b it listed none while the full listing, and the sign-off command,
+# put pilot SRAM 3's A_DOUT[51] over its 64 fF (64.43 fF in sign-off). A pin with less slack than the
+# margin, a fraction of its limit, is a miss. The listing holds the worst 2,000 pins of each kind; if
+# each of them misses, more may be left out, and the stage stops.
+proc limit_misses {margin} {
+    set listed 2000
+    set lines {}
+    foreach kind {-max_slew -max_capacitance} {
+        sta::redirect_string_begin
+        report_check_types $kind -max_count $listed -digits 5 -no_line_splits
+        set text [sta::redirect_string_end]
+        set count 0
+        set misses 0
+        foreach line [split $text \n] {
+            if {![string match *(MET)* $line] && ![string match *(VIOLATED)* $line]} continue
+            if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} [string trim $line] -> pin limit value slack]} {
+                fail "unread line of the $kind listing: $line"
+            }
+            incr count
+            if {$slack < $margin * $limit} {
+                lappend lines "$pin $limit $value $slack MISS"
+                incr misses
+            }
+        }
+        if {$count == 0} {
+            fail "no pins in the $kind listing"
+        }
+        if {$misses == $count && $count == $listed} {
+            fail "all $listed pins of the $kind listing miss, more may be left out"
+        }
+    }
+    sta::redirect_string_begin
+    report_check_types -max_fanout -violators -no_line_splits
+    set fanout [sta::redirect_string_end]
+    return "[join $lines \n]\n$fanout"
 }
