@@ -563,10 +563,9 @@ Nets routed round a macro
     ``pilot_wr_word[20]`` from the input strip past ring 0 and bank 2.
 
     The stage ``13_close`` comes last before the final database, after the
-    routed repair and the antenna stage, whose diodes add load (in run 20a,
-    with the stage before the antenna stage, a pilot SRAM 3 output ended
-    0.45 fF over its limit). It buffers each net that still misses a slew,
-    capacitance or fanout limit along its routed wire
+    routed repair and the antenna stage, so that no stage after it adds
+    load. It buffers each net that still misses a slew, capacitance or
+    fanout limit along its routed wire
     (``flow/route_buffer.tcl``). The first ``sg13g2_buf_8`` goes 10 µm from
     the driver along the wire, then one every 350 µm, with none within 150 µm
     of the farthest load. Each load is fed by the last buffer before the
@@ -574,7 +573,11 @@ Nets routed round a macro
     legalizer moves each buffer to the nearest free site. The changed nets
     are routed again, checked against the antenna rule and extracted, for up
     to three rounds, and a miss that is left, a routing violation or an
-    antenna net stops the stage. The ECO stage does the same after each round
+    antenna net stops the stage. The misses are read in a session of their
+    own from OpenSTA's full listing of the worst pins, and a pin within 1%
+    of its limit counts as a miss: OpenSTA's list of violators leaves out a
+    pin a fraction over its limit, and in run 20b it left out pilot SRAM 3's
+    ``A_DOUT[51]``, which sign-off read at 64.43 fF against 64. The ECO stage does the same after each round
     for nets that miss its limits and are routed round a macro: at least
     300 µm of wire, and half as long again as their pins' half perimeter.
     The cause is not removed. Placement has no rule that keeps an SRAM's

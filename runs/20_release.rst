@@ -89,9 +89,46 @@ Sign-off of the base::
 
     fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_pilot.g_pilot[3].u_ram.u_macro/A_DOUT[51] 64.45 fF (at most 64)
 
-No slew is over 0.9 ns. The antenna stage had routed again after the
-closing stage and added load that nothing checked. The closing stage was
-therefore moved after the antenna stage, so that it is the last stage to
-change the layout, and given its antenna check (``1b7adce``). Setup
-+0.348 ns, hold +0.072 ns, 63.61 mW. The ECO stage of run 20a ran on this
-base as a trial of the detour pass only and is not a release candidate.
+No slew is over 0.9 ns. The pin was not among the closing stage's misses.
+Taking the antenna stage's diodes for its cause, the closing stage was moved
+after the antenna stage, so that it is the last stage to change the layout,
+and given an antenna check (``1b7adce``). Setup +0.348 ns, hold +0.072 ns,
+63.61 mW. The ECO stage of run 20a ran on this base until its first
+detour pass had routed (24 buffers on 6 nets, no routing violation, 10
+antenna nets repaired by its antenna pass) and was then stopped: a trial of
+the detour pass, not a release candidate.
+
+Run 20b: closing after the antenna stage
+----------------------------------------
+
+A clean clone of ``1b7adce`` with run 19b's build folder up to the antenna
+stage copied in, at 8 threads, the same command. The antenna stage kept run
+19b's stamp. The closing stage took two rounds: the first buffered six nets
+(the five above and ``_22413_``, 467 µm routed with 9 loads, over its limit
+after the antenna stage), 23 buffers; the second one more net, the output
+of one of those buffers. Its own count ended at none. Sign-off of the base::
+
+    SIGNOFF FAIL mesa_bpd (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, record
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_pilot.g_pilot[3].u_ram.u_macro/A_DOUT[51] 64.43 fF (at most 64)
+
+The same pin again, with the closing stage after the antenna stage, so the
+diodes were not its cause. A session of its own on the closed block and its
+extraction gave the reason::
+
+    A: count 0                                  (sta::max_capacitance_violation_count)
+    report_check_types -max_capacitance -violators      (lists no pin)
+    report_check_types -max_capacitance -max_count 2
+    u_pilot.g_pilot[3].u_ram.u_macro/A_DOUT[51]    0.06    0.06   -0.00 (VIOLATED)
+    u_pilot.g_pilot[3].u_ram.u_macro/A_DOUT[49]    0.06    0.06    0.00 (MET)
+
+OpenSTA's violator list and count leave out a pin a fraction over its
+limit, and the closing stage, the routed repair and the ECO stage all read
+that list. The net's extracted capacitance was the same in the stage's and
+in the new session's extraction (55.18 fF before the corner's 1.12). The
+closing stage now counts its misses in a session of its own
+(``flow/close_check.tcl``, ``3374e4f``, first written for a cause that
+turned out wrong) from the full listing of the worst 2,000 pins of each
+kind. A pin within 1% of its limit counts as a miss (``d31731f``). The ECO
+stage's detour pass and its final stop read the same listing with no
+margin. Run 20b's ECO stage was stopped in its first round.
