@@ -504,14 +504,14 @@ proc closing_pass {label antenna_nets} {
 # 300 um of wire and half as long again as its pins' half perimeter. The resizer buffers on a Steiner
 # tree through the macro, and on run 19b's base two rounds of it left such nets over the limits
 # (flow/route_buffer.tcl). The pass adds buffers only, routes the changed nets and extracts the result.
-# It returns the number of buffers added.
-proc detour_pass {label} {
+# It returns the number of buffers added. With every set, each signal net that misses is buffered so.
+proc detour_pass {label {every 0}} {
     global flow_dir
     set detours {}
     foreach net [miss_nets_of $label [limit_misses 0.0]] {
         if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
         set length [wire_length $net]
-        if {$length >= [ord::microns_to_dbu 300] && $length >= 1.5 * [pin_span $net]} {
+        if {$every || ($length >= [ord::microns_to_dbu 300] && $length >= 1.5 * [pin_span $net])} {
             lappend detours $net
         }
     }
@@ -654,8 +654,10 @@ if {$misses > 0} {
 }
 # Misses come from the full listing here (limit_misses in flow/route_buffer.tcl), since the violator
 # count leaves out a pin a fraction over its limit
+# A miss left there is buffered along its wire whatever its length, since the resizer's rounds are
+# over and the violator count that they read may not have listed it.
 if {[llength [miss_nets_of final [limit_misses 0.0]]]} {
-    detour_pass final
+    detour_pass final 1
 }
 set left [miss_nets_of final [limit_misses 0.0]]
 if {[llength $left]} {
