@@ -51,18 +51,28 @@ proc input_iterms {net} {
 
 switch -- $case {
     fanout {
-        # Move loads from the next leaf nets onto the first until it drives nine
+        # Move the loads of other leaf nets that lie nearest the first net's driver onto it until it
+        # drives nine. Nearest, so that the column pass has no load across a column to move off again:
+        # on run 20c's tree the next nets' loads included one 885 um away across a column, the pass
+        # moved it to another driver, and the net was back at eight loads.
         set nets [leaf_nets]
         if {[llength $nets] < 3} {
             plant_failed "found [llength $nets] leaf nets"
         }
         set target [lindex $nets 0]
+        lassign [[$target getFirstOutput] getAvgXY] ok x0 y0
+        set candidates {}
         foreach donor [lrange $nets 1 end] {
             foreach iterm [input_iterms $donor] {
-                if {[llength [input_iterms $target]] >= 9} break
-                $iterm disconnect
-                $iterm connect $target
+                lassign [$iterm getAvgXY] ok x y
+                lappend candidates [list [expr {abs($x - $x0) + abs($y - $y0)}] [[$iterm getInst] getName] $iterm]
             }
+        }
+        foreach candidate [lsort -integer -index 0 [lsort -index 1 $candidates]] {
+            if {[llength [input_iterms $target]] >= 9} break
+            set iterm [lindex $candidate 2]
+            $iterm disconnect
+            $iterm connect $target
         }
         if {[llength [input_iterms $target]] != 9} {
             plant_failed "[$target getName] drives [llength [input_iterms $target]] loads, not 9"
