@@ -132,3 +132,45 @@ turned out wrong) from the full listing of the worst 2,000 pins of each
 kind. A pin within 1% of its limit counts as a miss (``d31731f``). The ECO
 stage's detour pass and its final stop read the same listing with no
 margin. Run 20b's ECO stage was stopped in its first round.
+
+Run 20c: the release run
+------------------------
+
+A clean clone of ``d31731f`` with run 20b's build folder copied in, up to the
+antenna stage (run 19b's stamps throughout), at 8 threads::
+
+    make signoff SIGNOFF_RECORD=--record THREADS=8
+
+It started at 08:31. The clone was brought to ``0e51090`` at 08:41, before
+the ECO stage started; that commit changes only ``flow/eco.tcl`` (a miss
+left after the ECO's last round is buffered along its wire before the stage
+stops) and documents. The closing stage took 39.4 min in two rounds. The
+first buffered seven nets, the five of run 19b, ``_22413_`` (467 µm routed,
+9 loads) and pilot SRAM 3's ``rdata[51]`` (243 µm, the pin of run 20b), with
+24 buffers; the second buffered the output net of ``_22413_``'s buffer
+(447 µm, 9 loads) with one more. Its own count then read no miss, with setup
++0.125 ns at slow and hold +0.045 ns at fast on the flow's extraction::
+
+    close: round_2: 0 slew, capacitance and fanout misses on 0 nets
+
+Base
+~~~~
+
+Sign-off in the invocation::
+
+    SIGNOFF PASS mesa_bpd: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Setup +0.347 ns and hold +0.072 ns over both modes and all corners, power
+63.61 mW on the workload, cell area 1,268,900 µm², 4.97 m of wire, 56,214
+cells at synthesis, the bench 16 of 16, the seven planted faults caught,
+gate simulation 24 of 24, mutants and coverage passed. ``--record`` rewrote
+the base's rows of ``runs/signoff.csv``.
+
+The own checks that follow in ``make signoff`` stopped at
+``check-clock-guards``: its fanout case plants a ninth load on a tree net and
+requires the column pass to stop on it, but one of the loads that it took
+lay 885 µm away across a column, the pass moved that load to another driver,
+and the net was back at eight loads, so the guard had nothing to stop on.
+The planted fault now takes the loads nearest the net's driver
+(``483c463``). The own checks were then run by hand on the same build, at 4
+threads, beside the ECO stage.

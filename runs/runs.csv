@@ -25,3 +25,6 @@ run,commit,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (
 18c,cb6a66b and 062f9fa,all three levels in one make signoff (release 1.3),+0.285 (A); +0.303 (B); +0.301 (C),0,+0.074 (A func fast); +0.067 (B and C func fast at 60 ps),0,0,70675,1263300,clean clone at 8 threads in 2 h 48 min; A and B databases equal run 17e's (SHA-256) and their GDS layer by layer; SIGNOFF PASS mesa_bpd (28) and mesa_bpd_eco (29); mesa_bpd_c failed faults (netlist missing from the command's copy) and passed (31) when repeated after 062f9fa; --release 30 (A) and 31 (B)
 19a,8f00d89 to d104bec,RTL mends and their tests (no layout),,,,,,56224,945743,five design faults mended; 3 bench runs fail on the RTL before the mends and pass after; check-reset-cones fails 82 and 2 sources before and passes after; 7 planted faults caught; mutants 86.7% and 85.0%; CI of d104bec passed in 17 min 46 s
 19b,4d1af89 brought to d104bec,base to GDS and its sign-off (release 2.0 candidate),+0.347,,+0.072 (worst over modes and corners),0,0,56214 at synthesis,1268280,clean clone at 8 threads; synthesis to GDS 3 h 31 min; SIGNOFF FAIL mesa_bpd 29 passed (electrical: 7 pins over 0.9 ns and 2 pilot SRAM outputs over 64 fF left by the routed repair); own checks pass; register skew 0.708 ns; ECO revision not finished when recorded
+20a,3604e05,closing stage before the antenna stage and base sign-off,+0.348,,+0.072 (worst over modes and corners),0,0,56214 at synthesis,1268800,run 19b's build to the routed repair; closing stage 17.9 min (22 buffers on 5 nets routed round a macro); SIGNOFF FAIL mesa_bpd 29 passed (electrical: pilot SRAM 3 A_DOUT[51] 64.45 fF against 64); ECO stage stopped after its first detour pass (trial)
+20b,1b7adce,closing stage after the antenna stage and base sign-off,+0.347,,+0.072 (worst over modes and corners),0,0,56214 at synthesis,1268800,run 19b's build to the antenna stage; closing stage two rounds; SIGNOFF FAIL mesa_bpd 29 passed (electrical: the same pin at 64.43 fF; OpenSTA's violator list left it out); ECO stage stopped in its first round
+20c,d31731f brought to 0e51090,base and ECO revision (release 2.0),+0.347,,+0.072 (worst over modes and corners),0,0,56214 at synthesis,1268900,run 19b's build to the antenna stage; closing stage 39.4 min in two rounds (25 buffers on 8 nets); SIGNOFF PASS mesa_bpd 30 passed; own checks pass (clock guards after 483c463); register skew 0.709 ns

@@ -15,17 +15,21 @@ Each run that decided something has a record in `runs/`.
 
 ![Routed layout](doc/layout_routed.png)
 
-The routed base of run 19b (release 2.0): SRAM rows on the west side, the
+The routed base of run 20c (release 2.0): SRAM rows on the west side, the
 lane channel between the bank rows, detection and pairing logic in the east.
 Power straps are hidden. The global-route congestion map is
 `doc/congestion_groute.png`.
 
 ## Status
 
-**The release 2.0 candidate is run 19b, built at commit `d104bec`**
-(`runs/19b_release.rst`). It is a new layout of the mended RTL (`runs/19a_design_faults.rst`, review rows
-66 to 70), built from synthesis with the same floorplan and flow as release
-1.3, at two levels:
+**Release 2.0 is run 20c, built at commit `d31731f` brought to `0e51090`
+before its ECO stage** (`runs/20_release.rst`). It is a new layout of the
+mended RTL (`runs/19a_design_faults.rst`, review rows 66 to 70), laid out
+from synthesis in run 19b (`runs/19b_release.rst`) with the floorplan and
+flow of release 1.3, and closed by a new stage, `13_close`, which buffers
+along their routed wires the nets that the routed repair left over their
+limits (Mesa-BPD plan, section Floorplan, Nets routed round a macro). It has
+two levels:
 
 | Level | Configuration | Layout | What it is |
 |---|---|---|---|
@@ -61,11 +65,10 @@ layout stages, scripts, planted faults and configuration
 at commit `af21055` (release 1.3), whose Makefile has their targets.
 `runs/signoff.csv` keeps release 1.3's `mesa_bpd_c` rows.
 
-Release 2.0 is not signed off. In the invocation the base passed 29 checks
-and failed `electrical`, and the ECO revision had not finished its ECO stage when these records were committed (release
-section).
+The base is signed off: SIGNOFF PASS, 30 passed, in the invocation of run
+20c. The ECO revision's state is in the release section.
 
-| Workload power | 1.0 (runs 10 and 13) | 1.1 (run 16) | 1.2 (run 17c) | 1.2.1 and 1.3 (runs 17e, 18c) | 2.0, base (run 19b) |
+| Workload power | 1.0 (runs 10 and 13) | 1.1 (run 16) | 1.2 (run 17c) | 1.2.1 and 1.3 (runs 17e, 18c) | 2.0, base (run 20c) |
 |---|---|---|---|---|---|
 | Total | 78.1 mW | 61.8 mW (-21%) | 63.2 mW (-19%) | 63.75 mW (-18%) | 63.61 mW (-19%), target at most 70.0 mW |
 
@@ -78,21 +81,14 @@ Earlier releases, all buildable from their commits (release section):
 
 Open items:
 
-- The base of run 19b fails `electrical`: 7 pins over the 0.9 ns transition
-  limit at the slow corner (worst `wire9529/A`, 1.065 ns, on a scan hop from
-  `u_input.pilot_wr_word[20]_reg` to a ring read register) and two outputs of
-  pilot SRAM 2 over their 64 fF limit (`A_DOUT[13]` 204 fF, `A_DOUT[7]`
-  199 fF). The routed repair stage ended its second round with these 9
-  misses and does not stop on misses left, and the antenna stage after it
-  repairs none. The next layout run needs a repair round for as long as
-  misses remain, and a stage that fails on any miss left. Neither is written
-  yet.
-- The ECO revision of run 19b was still in its ECO stage (second round)
-  when these records were committed. Its layout and sign-off result are not
-  recorded here.
-- No `--release` run was made for release 2.0, and its hand-off views were
-  not built. The integration notes' clock and view figures are still those
-  of releases 1.1 and 1.2.1 (runs 16 and 17e), named there.
+- Release 2.0's `--release` runs and hand-off views: see the release
+  section for what was run. The integration notes' clock and view figures
+  are still those of releases 1.1 and 1.2.1 (runs 16 and 17e), named there.
+- The cause of run 19b's electrical misses is not removed: placement puts
+  two read registers of pilot SRAM 2 north of the macro while its pins face
+  south, and has no rule that keeps an SRAM's read registers on its pin
+  side. The closing stage buffers the nets that run round the macro
+  instead (25 buffers in run 20c).
 - `signoff/pending` holds the early run's `tool:` row, which covers
   `signoff run --early` alone. It was tried again with signoff 1.6d in CI of
   `d104bec`, where the early run still needs it (a pending row under which
@@ -121,6 +117,12 @@ Known weaknesses:
 - Mutant survivors without a better test: 2, 9, 21 and 25 (all modules), for
   the reasons in `runs/03_mutants.rst`, and 95 and 106 (control logic), which were
   not analysed beyond reading the RTL.
+- OpenSTA's violator list leaves out a pin a fraction over its limit (run
+  20b). The closing stage and the ECO stage's last check read the full
+  listing of the worst 2,000 pins instead; the routed repair and the ECO
+  stage's rounds still read the violator list.
+- `flow/close.tcl` repeats the extraction procedure of `flow/repair.tcl`
+  and `flow/eco.tcl`.
 - Every stage of run 19b took two to four times as long as in run 17e, and
   detailed routing started from 35,357 violations. The cause was not traced.
 - The ECO stage's 0.05 ns hold margin sits on timing that reads
@@ -142,34 +144,34 @@ the pilot flag of stepping C and for the five design faults of run 19a
 (review rows 66 to 70); its last change is `7c8474e`. Coverage and both
 mutant bars are met on that RTL with the tests of commit `d104bec`.
 
-Base targets, release 2.0 (run 19b at `d104bec`):
+Base targets, release 2.0 (run 20c; its layout is run 19b's up to the antenna stage):
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Testbench, twelve runs and the scan-reset bench | all pass | 16 of 16 items pass | run 19b, `bench` | met |
-| Longest block | at most 4,352 cycles | 4,097 cycles (`bench_max_block_cycles`) | run 19b, `goals` | met |
-| Report latency | at most 8,704 cycles | 8,524 cycles (`bench_max_report_latency_cycles`) | run 19b, `goals` | met |
-| Coverage, lines and branches | 90% | 99.9% and 99.6% by the design's own bench | run 19b, `coverage` | met |
-| Mutants, all modules | 26 of 30 (85%) | 86.7% | run 19b, `mutants` | met |
-| Mutants, control logic | 14 of 20 (70%) | 90.0% | run 19b, `mutants` | met |
-| Planted faults | each caught | 7 of 7 (the flag's window, clear and reset, the late limit, the skip flag, the write slots) | run 19b, `faults` | met |
-| Gate simulation, synthesis and final netlists | all runs pass | 24 of 24 runs pass | run 19b, `gatesim` | met |
-| Equivalence, RTL match, structure, crossings | pass | pass | run 19b | met |
-| Reset cones of the pilot SRAM inputs and the station time | no asynchronously reset flop | none (155 and 66 startpoint flops) | run 19b, `make check-reset-cones` | met |
-| Cells at first synthesis | about 32,000 (estimate) | 56,214 | run 19b, `size` | over the estimate, under the 64,000 ceiling |
-| Setup, every mode and corner, extracted | no negative slack | worst +0.347 ns | run 19b, `slack` | met |
-| Hold, every mode and corner, extracted | no negative slack | worst +0.072 ns | run 19b, `slack` | met |
-| Slew and load | Liberty's and 0.9 ns | 7 pins over 0.9 ns (worst 1.065 ns, slow), 2 SRAM outputs over 64 fF (worst 204 fF) | run 19b, `electrical` | not met |
-| Routing, LVS, antennas, DRC (main rules) | clean | pass | run 19b | met |
-| Grid, placement, macros, clocks | clean | pass | run 19b | met |
-| Power and static drop | at most 70.0 mW; drop at most 3% | 63.61 mW on the workload, static drop 0.04% | run 19b, `power`, `ir` | met |
-| Scan chains | 7 on `clk_core`, 1 on `clk_tref`, balanced | 1,289 to 1,290 flops and 65 flops; the 77 spare flops on no chain | run 19b, `make check-final` | met |
-| Spare cells | about 1% of the instances, at most 1.5% of the cell area, every flip-flop within about 200 µm of a cluster | 77 clusters, 0.98% of 70,620 instances, 13,412 µm² (1.07%), farthest flip-flop 191.8 µm | run 19b, `make check-final` | met |
-| Scan flush at 25 MHz, final netlist | every chain | 8 of 8 chains pass (Icarus) | run 19b, `make scan-flush` | met |
-| Four-state check after reset | no control output unknown | no unknown output | run 19b, `make xcheck` | met |
-| Register skew, slow corner | aim under 0.5 ns | 0.708 ns (project's clock report; release 1.3: 0.470 ns) | run 19b, `make clock-final` | not met (an aim, not a limit) |
-| SRAM clock lead | about 0.8 ns at the slow corner, with read and write setup met | 0.736 to 0.972 ns (mean 0.872 ns), read setup +0.468 ns, write setup +0.321 ns | run 19b, `make clock-final` | met |
-| Hold-buffer share | under 8% of cell area | 0.67% (517 cells) | run 19b, `make clock-final` | met |
+| Testbench, twelve runs and the scan-reset bench | all pass | 16 of 16 items pass | run 20c, `bench` | met |
+| Longest block | at most 4,352 cycles | 4,097 cycles (`bench_max_block_cycles`) | run 20c, `goals` | met |
+| Report latency | at most 8,704 cycles | 8,524 cycles (`bench_max_report_latency_cycles`) | run 20c, `goals` | met |
+| Coverage, lines and branches | 90% | 99.9% and 99.6% by the design's own bench | run 20c, `coverage` | met |
+| Mutants, all modules | 26 of 30 (85%) | 86.7% | run 20c, `mutants` | met |
+| Mutants, control logic | 14 of 20 (70%) | 90.0% | run 20c, `mutants` | met |
+| Planted faults | each caught | 7 of 7 (the flag's window, clear and reset, the late limit, the skip flag, the write slots) | run 20c, `faults` | met |
+| Gate simulation, synthesis and final netlists | all runs pass | 24 of 24 runs pass | run 20c, `gatesim` | met |
+| Equivalence, RTL match, structure, crossings | pass | pass | run 20c | met |
+| Reset cones of the pilot SRAM inputs and the station time | no asynchronously reset flop | none (155 and 66 startpoint flops) | run 20c, `make check-reset-cones` | met |
+| Cells at first synthesis | about 32,000 (estimate) | 56,214 | run 20c, `size` | over the estimate, under the 64,000 ceiling |
+| Setup, every mode and corner, extracted | no negative slack | worst +0.347 ns | run 20c, `slack` | met |
+| Hold, every mode and corner, extracted | no negative slack | worst +0.072 ns | run 20c, `slack` | met |
+| Slew and load | Liberty's and 0.9 ns | no pin over; worst slew 0.838 ns (`wire11811/A`), worst SRAM output 60.1 fF, slow corner (run 19b: 7 pins over 0.9 ns and 2 SRAM outputs over 64 fF) | run 20c, `electrical` | met |
+| Routing, LVS, antennas, DRC (main rules) | clean | pass | run 20c | met |
+| Grid, placement, macros, clocks | clean | pass | run 20c | met |
+| Power and static drop | at most 70.0 mW; drop at most 3% | 63.61 mW on the workload, static drop 0.039% | run 20c, `power`, `ir` | met |
+| Scan chains | 7 on `clk_core`, 1 on `clk_tref`, balanced | 1,289 to 1,290 flops and 65 flops; the 77 spare flops on no chain | run 20c, `make check-final` | met |
+| Spare cells | about 1% of the instances, at most 1.5% of the cell area, every flip-flop within about 200 µm of a cluster | 77 clusters, 0.98% of 70,645 instances, 13,412 µm² (1.07%), farthest flip-flop 191.8 µm | run 20c, `make check-final` | met |
+| Scan flush at 25 MHz, final netlist | every chain | 8 of 8 chains pass (Icarus) | run 20c, `make scan-flush` | met |
+| Four-state check after reset | no control output unknown | no unknown output | run 20c, `make xcheck` | met |
+| Register skew, slow corner | aim under 0.5 ns | 0.709 ns (project's clock report; release 1.3: 0.470 ns) | run 20c, `make clock-final` | not met (an aim, not a limit) |
+| SRAM clock lead | about 0.8 ns at the slow corner, with read and write setup met | 0.735 to 0.972 ns (mean 0.872 ns), read setup +0.450 ns, write setup +0.321 ns | run 20c, `make clock-final` | met |
+| Hold-buffer share | under 8% of cell area | 0.67% | run 20c, `make clock-final` | met |
 
 The mutant score is that of one draw. The check sets aside and redraws
 mutants that change only idle SRAM pins or scan mode, and a proof that does
