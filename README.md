@@ -178,16 +178,19 @@ mutants that change only idle SRAM pins or scan mode, and a proof that does
 not finish in time counts as a survivor, so the score can move between runs
 of the same RTL and bench.
 
-ECO revision targets, release 2.0: not measured yet (see Open items).
-Release 1.3's ECO revision figures are in `runs/18c_release.rst` and hold
-for release 1.3 only. The routed base timed at the ECO's bars (`make
-eco-figures`, a measurement and not a sign-off) has 609 pins over 0.6 ns
-at the slow corner (release 1.3: 507) and the same two SRAM outputs over
-64 fF.
+ECO revision targets, release 2.0: see the release section for the ECO
+revision's state. Release 1.3's ECO revision figures are in
+`runs/18c_release.rst` and hold for release 1.3 only. The routed base of run
+20c timed at the ECO's bars (`make eco-figures`, a measurement and not a
+sign-off) has 601 pins over 0.6 ns at the slow corner (run 19b: 609; release
+1.3: 507), worst `wire11811/A` at 0.838 ns, and no load over its limit.
 
-CI (`.ci/run`, empty HOME) passed from a clean clone of `d104bec` in
-17 min 46 s (OpenROAD at 4 threads, the sign-off command at 4 jobs, 6 of 6
-test steps, beside run 19b's placement). It runs the vectors check, the
+CI (`.ci/run`, empty HOME) passed from a clean clone of `7a12f13` in
+15 min 17 s (OpenROAD at 4 threads, the sign-off command at 4 jobs, 6 of 6 test
+steps, beside run 20b). The commits after it change the flow's stages after
+global placement, the clock-guard script and documents, which CI does not
+run, and one line of the Makefile (the closing stage's inputs); CI was not
+run again on them. It runs the vectors check, the
 sign-off command's lock, design, bench, coverage and mutant checks, the flow
 through global placement, the early sign-off run, the floorplan check on
 `7_global.odb` and the reset-cone check on the synthesized netlist. Scan
@@ -203,7 +206,7 @@ chains are held to their targets only by `make check-floorplan` on
 | `make check-reset-cones` | on the synthesized netlist: no flop with an asynchronous reset in the cone of a pilot SRAM input, and no flop reset by `rst_tref_n` in the cone of the station time register (OpenSTA) |
 | `make sim` | the testbench runs under Verilator, outside the sign-off command |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
-| `make place`, `make stitch`, `make spares`, `make cts`, `make groute`, `make route`, `make repair`, `make antenna`, `make gds` | the flow up to that stage; each stage restarts only when the content of its inputs changed |
+| `make place`, `make stitch`, `make spares`, `make cts`, `make groute`, `make route`, `make repair`, `make antenna`, `make close`, `make gds` | the flow up to that stage; each stage restarts only when the content of its inputs changed. `make close` buffers along its routed wire each net still over a limit and stops on any miss left (`CLOSE_ROUNDS=0` checks without buffering) |
 | `make eco`, `make signoff-eco` | the ECO stage on the base's routed database, then its GDS, its sign-off run (`signoff/mesa_bpd_eco.toml`) and its frozen and budget checks |
 | `make views` | hand-off views of the base and the ECO revision under `build/views/`: GDS, database, netlist, SPEF and Liberty for each corner, SDC for each mode and corner (one corner a session), abstract LEF, timing reports on those SDC files |
 | `make check-floorplan`, `make check-final` | hold the stitched and the final design to the floorplan and scan targets, and the final design to the spare plan (`make check-spare-faults`, which `check-final` runs, requires that check to fail on six planted faults) |
@@ -217,22 +220,27 @@ from the committed files.
 
 ## Release
 
-Release 2.0 is run 19b (`runs/19b_release.rst`), a new layout of the mended
-RTL, built from a clean clone with
+Release 2.0 is run 20c (`runs/20_release.rst`): the layout of run 19b
+(`runs/19b_release.rst`, a new layout of the mended RTL from synthesis, from
+a clean clone of `4d1af89` brought to `d104bec`) closed by the stage `13_close`. Run 20c
+is a clean clone of `d31731f`, brought to `0e51090` before its ECO stage,
+with run 19b's build folder copied in up to the antenna stage, whose
+stages kept their content stamps and were not redone:
 
     make signoff SIGNOFF_RECORD=--record THREADS=8
 
 | Level | `make signoff` | `--release` |
 |---|---|---|
-| `mesa_bpd` (base) | SIGNOFF FAIL, 29 passed, `electrical` failed | not run |
-| `mesa_bpd_eco` (ECO revision) | not finished when recorded | not run |
+| `mesa_bpd` (base) | SIGNOFF PASS, 30 passed | see below |
+| `mesa_bpd_eco` (ECO revision) | see below | see below |
 
-Because the base's sign-off run failed, that `make` stops once the ECO
-stage has built its layout, and the ECO revision's sign-off run and checks
-are then started by hand on the same build (`make signoff-eco
-SIGNOFF_RECORD=--record THREADS=8`). The base's own checks, which follow its
-sign-off run in `make signoff`, were also run by hand on the same build.
-The clone had `../shared/lock` beside it, so `lock` compared it.
+The own checks after the base's sign-off run stopped at `check-clock-guards`,
+whose planted fanout fault no longer reached the guard on run 19b's tree;
+the fault was mended (`483c463`) and the own checks were run by hand on the
+same build. A layout run from synthesis of one commit was not made for
+release 2.0: the stages up to the antenna stage ran at `d104bec`, and the
+later commits change none of their inputs (the stamps show it). The clone
+had `../shared/lock` beside it, so `lock` compared it.
 
 Release 1.3 is commit `062f9fa`, run 18c (`runs/18c_release.rst`): stepping
 C beside steppings A and B of release 1.2.1. Its stepping C is a metal-only
