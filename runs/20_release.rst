@@ -174,3 +174,32 @@ and the net was back at eight loads, so the guard had nothing to stop on.
 The planted fault now takes the loads nearest the net's driver
 (``483c463``). The own checks were then run by hand on the same build, at 4
 threads, beside the ECO stage.
+
+The base's own checks, by hand on the same build at 4 threads after
+``483c463`` (``make check-final scan-flush xcheck clock-final eco-figures
+pictures check-clock-guards check-reset-cones``, exit 0):
+
+=======================================  =======================================================
+Check                                    Result
+=======================================  =======================================================
+``make check-final``                     all targets met; chains 1,289 to 1,290 flops and 65;
+                                         77 spare clusters, 0.98% of 70,645 instances, farthest
+                                         flip-flop 191.8 µm; the six planted spare faults caught
+``make scan-flush``                      SCAN FLUSH PASS
+``make xcheck``                          XCHECK PASS on the RTL and the final netlist
+``make clock-final``, slow corner        register skew 0.709 ns, SRAM lead 0.735 to 0.972 ns
+                                         (mean 0.872), read setup +0.450 ns, write setup
+                                         +0.321 ns, hold-buffer share 0.67%
+``make check-clock-guards``              all three guards stopped on their planted faults
+``make check-reset-cones``               PASS (155 and 66 startpoint flops)
+``make eco-figures``                     601 pins over 0.6 ns at slow, worst ``wire11811/A``
+                                         0.838 ns; no load over its limit
+=======================================  =======================================================
+
+Sign-off's electrical check on the base: worst slew 0.838 ns
+(``wire11811/A``, slow), worst SRAM output 60.1 fF (pilot SRAM 3's
+``A_DOUT[49]``), worst fanout 8 of 8. Static drop 0.039% (VDD). Coverage
+99.9% of lines and 99.6% of branches by the design's own bench; mutants 86.7%
+(all modules) and 90.0% (control logic).
+
+The layout picture and the congestion map in ``doc/`` are run 20c's.
