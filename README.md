@@ -82,8 +82,9 @@ Earlier releases, all buildable from their commits (release section):
 Open items:
 
 - Release 2.0's `--release` runs and hand-off views: see the release
-  section for what was run. The integration notes' clock and view figures
-  are still those of releases 1.1 and 1.2.1 (runs 16 and 17e), named there.
+  section for what was run. The base's views were built (`make
+  views-base`, run 20c); the integration notes' clock table is still
+  release 1.2.1's (run 17e), named there.
 - The cause of run 19b's electrical misses is not removed: placement puts
   two read registers of pilot SRAM 2 north of the macro while its pins face
   south, and has no rule that keeps an SRAM's read registers on its pin
@@ -231,7 +232,7 @@ stages kept their content stamps and were not redone:
 
 | Level | `make signoff` | `--release` |
 |---|---|---|
-| `mesa_bpd` (base) | SIGNOFF PASS, 30 passed | see below |
+| `mesa_bpd` (base) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed (`-j 4`, own `--out`, on the same build) |
 | `mesa_bpd_eco` (ECO revision) | see below | see below |
 
 The own checks after the base's sign-off run stopped at `check-clock-guards`,
