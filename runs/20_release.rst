@@ -203,3 +203,25 @@ Sign-off's electrical check on the base: worst slew 0.838 ns
 (all modules) and 90.0% (control logic).
 
 The layout picture and the congestion map in ``doc/`` are run 20c's.
+
+The base passed ``--release`` on the same build (``signoff run
+signoff/mesa_bpd.toml --release -j 4 --out build/signoff-release/mesa_bpd``)::
+
+    SIGNOFF PASS mesa_bpd: 31 passed; not applicable: frozen, rebuilt, levels
+
+``make views-base`` (4 threads, 780 s): the reports on the written SDC files
+read +0.125 ns of setup (functional, slow) and +0.045 ns of hold (functional,
+fast) on the kit's Liberty, with no failing endpoint in any mode or corner.
+
+ECO revision
+~~~~~~~~~~~~
+
+The ECO stage started at 09:14 beside the base's sign-off run, on the run
+20c base. Its first round repaired, routed and extracted (17 slew,
+capacitance and fanout misses left by the violator count), then its detour
+pass buffered six nets routed round a macro with 24 buffers, routed them
+and repaired 8 antenna nets (4 misses left, fast hold +0.032 ns at 60 ps),
+and its closing pass repaired the rest (no miss, fast hold +0.050 ns before
+routing) and was routing when this record was committed. Its layout,
+sign-off run, frozen and budget checks, ``--release`` run and views are not
+recorded here.

@@ -66,7 +66,8 @@ at commit `af21055` (release 1.3), whose Makefile has their targets.
 `runs/signoff.csv` keeps release 1.3's `mesa_bpd_c` rows.
 
 The base is signed off: SIGNOFF PASS, 30 passed, in the invocation of run
-20c. The ECO revision's state is in the release section.
+20c, and 31 passed with `--release`. The ECO revision is not signed off: its
+ECO stage had not finished when this was committed (release section).
 
 | Workload power | 1.0 (runs 10 and 13) | 1.1 (run 16) | 1.2 (run 17c) | 1.2.1 and 1.3 (runs 17e, 18c) | 2.0, base (run 20c) |
 |---|---|---|---|---|---|
@@ -233,7 +234,7 @@ stages kept their content stamps and were not redone:
 | Level | `make signoff` | `--release` |
 |---|---|---|
 | `mesa_bpd` (base) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed (`-j 4`, own `--out`, on the same build) |
-| `mesa_bpd_eco` (ECO revision) | see below | see below |
+| `mesa_bpd_eco` (ECO revision) | not run yet: the ECO stage was in the closing pass of its first round when this was committed | not run |
 
 The own checks after the base's sign-off run stopped at `check-clock-guards`,
 whose planted fanout fault no longer reached the guard on run 19b's tree;
