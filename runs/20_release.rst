@@ -222,6 +222,26 @@ capacitance and fanout misses left by the violator count), then its detour
 pass buffered six nets routed round a macro with 24 buffers, routed them
 and repaired 8 antenna nets (4 misses left, fast hold +0.032 ns at 60 ps),
 and its closing pass repaired the rest (no miss, fast hold +0.050 ns before
-routing) and was routing when this record was committed. Its layout,
-sign-off run, frozen and budget checks, ``--release`` run and views are not
-recorded here.
+routing). The stage ended after that one round, in 112 min, with no slew,
+capacitance or fanout miss on the full listing, setup +0.147 ns at slow and
+fast hold +0.043 ns at 60 ps on its own extraction::
+
+    eco: 1022 cells added (287 hold buffers, 8 diodes), 513 resized, 248 moved
+
+The detour pass's buffers: ``pilot_wr_word[19]`` (1,260 µm, 4),
+``net8611`` (2,167 µm, 6), ``pilot_wr_word[41]`` (1,033 µm, 3), ``net8646``
+(2,053 µm, 6), ``u_pilot.read_data[0][3]`` (1,483 µm, 4) and ``_26346_``
+(496 µm, 1).
+
+The invocation had stopped after the base's own checks, so the ECO's
+sign-off run and checks were started on the same build once the stage had
+ended (``make signoff-eco SIGNOFF_RECORD=--record THREADS=8``)::
+
+    SIGNOFF PASS mesa_bpd_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup +0.352 ns and hold +0.073 ns at 60 ps over both modes and all corners,
+63.89 mW. ``make eco-check``: frozen PASS (die, core, 10 macros, 9,177
+flops, latches and clock gates, 1,001 spare cells); budget PASS, 1,022 cells
+added (1.43%), 248 moved (0.35%), hold cells 1.02% of cell area, setup
++0.147/+1.529/+2.171 ns at slow/typical/fast. ``--record`` rewrote the ECO's
+rows of ``runs/signoff.csv``.

@@ -65,9 +65,10 @@ layout stages, scripts, planted faults and configuration
 at commit `af21055` (release 1.3), whose Makefile has their targets.
 `runs/signoff.csv` keeps release 1.3's `mesa_bpd_c` rows.
 
-The base is signed off: SIGNOFF PASS, 30 passed, in the invocation of run
-20c, and 31 passed with `--release`. The ECO revision is not signed off: its
-ECO stage had not finished when this was committed (release section).
+Both levels are signed off: the base with SIGNOFF PASS, 30 passed, in the
+invocation of run 20c and 31 passed with `--release`; the ECO revision with
+SIGNOFF PASS, 30 passed, in `make signoff-eco` on the same build (release
+section).
 
 | Workload power | 1.0 (runs 10 and 13) | 1.1 (run 16) | 1.2 (run 17c) | 1.2.1 and 1.3 (runs 17e, 18c) | 2.0, base (run 20c) |
 |---|---|---|---|---|---|
@@ -180,9 +181,12 @@ mutants that change only idle SRAM pins or scan mode, and a proof that does
 not finish in time counts as a survivor, so the score can move between runs
 of the same RTL and bench.
 
-ECO revision targets, release 2.0: see the release section for the ECO
-revision's state. Release 1.3's ECO revision figures are in
-`runs/18c_release.rst` and hold for release 1.3 only. The routed base of run
+ECO revision, release 2.0 (run 20c): SIGNOFF PASS, 30 passed; setup
++0.352 ns and hold +0.073 ns at 60 ps over both modes and all corners, no
+pin over 0.6 ns, 63.89 mW; 1,022 cells added (1.43%, 287 hold buffers, 8
+diodes, 24 route buffers on 6 nets routed round a macro), 513 resized, 248 moved (0.35%), hold cells 1.02%
+of cell area; macros, flops, clock gates and the 1,001 spare cells frozen
+(`make eco-check`, PASS). The routed base of run
 20c timed at the ECO's bars (`make eco-figures`, a measurement and not a
 sign-off) has 601 pins over 0.6 ns at the slow corner (run 19b: 609; release
 1.3: 507), worst `wire11811/A` at 0.838 ns, and no load over its limit.
@@ -234,7 +238,7 @@ stages kept their content stamps and were not redone:
 | Level | `make signoff` | `--release` |
 |---|---|---|
 | `mesa_bpd` (base) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed (`-j 4`, own `--out`, on the same build) |
-| `mesa_bpd_eco` (ECO revision) | not run yet: the ECO stage was in the closing pass of its first round when this was committed | not run |
+| `mesa_bpd_eco` (ECO revision) | SIGNOFF PASS, 30 passed (`make signoff-eco SIGNOFF_RECORD=--record THREADS=8` on the same build, after the invocation had stopped) | see the run record |
 
 The own checks after the base's sign-off run stopped at `check-clock-guards`,
 whose planted fanout fault no longer reached the guard on run 19b's tree;
