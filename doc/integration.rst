@@ -335,7 +335,10 @@ took 798 s and the ECO's 609 s at 8 threads.
 On release 2.0's base (run 20c) the reports read +0.125 ns of setup
 (functional, slow) where sign-off read +0.347 ns, and +0.045 ns of hold
 (functional, fast) where sign-off read +0.072 ns, with no failing endpoint in
-any mode or corner. The views took 780 s at 4 threads. The clock figures
+any mode or corner. The views took 780 s at 4 threads. On its ECO revision
+they read +0.147 ns of setup (functional, slow) and +0.043 ns of hold at
+60 ps (functional, fast), against +0.352 and +0.073 ns at sign-off, with no
+failing endpoint, in 849 s at 4 threads. The clock figures
 above are still release 1.2.1's; release 2.0's register skew at the slow
 corner is 0.709 ns (``make clock-final``, run 20c), and its Liberty clock
 tree paths were not read out.

@@ -245,3 +245,22 @@ flops, latches and clock gates, 1,001 spare cells); budget PASS, 1,022 cells
 added (1.43%), 248 moved (0.35%), hold cells 1.02% of cell area, setup
 +0.147/+1.529/+2.171 ns at slow/typical/fast. ``--record`` rewrote the ECO's
 rows of ``runs/signoff.csv``.
+
+The ECO revision passed ``--release`` on the same build (``signoff run
+signoff/mesa_bpd_eco.toml --release -j 8 --out
+build/signoff-release/mesa_bpd_eco``)::
+
+    SIGNOFF PASS mesa_bpd_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``make views-eco`` (4 threads, 849 s): +0.147 ns of setup (functional, slow)
+and +0.043 ns of hold at 60 ps (functional, fast) on the kit's Liberty, no
+failing endpoint in any mode or corner.
+
+Not done
+--------
+
+- No layout run from synthesis at one commit: the stages up to the antenna
+  stage are run 19b's (``d104bec``), reused by their content stamps.
+- The placement cause of the detours is not removed.
+- The register skew of 0.709 ns misses the 0.5 ns aim; not traced.
+- CI was not run again after ``7a12f13``.

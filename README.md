@@ -67,8 +67,8 @@ at commit `af21055` (release 1.3), whose Makefile has their targets.
 
 Both levels are signed off: the base with SIGNOFF PASS, 30 passed, in the
 invocation of run 20c and 31 passed with `--release`; the ECO revision with
-SIGNOFF PASS, 30 passed, in `make signoff-eco` on the same build (release
-section).
+SIGNOFF PASS, 30 passed, in `make signoff-eco` on the same build; both passed `--release` (31
+passed each) on that build (release section).
 
 | Workload power | 1.0 (runs 10 and 13) | 1.1 (run 16) | 1.2 (run 17c) | 1.2.1 and 1.3 (runs 17e, 18c) | 2.0, base (run 20c) |
 |---|---|---|---|---|---|
@@ -83,10 +83,10 @@ Earlier releases, all buildable from their commits (release section):
 
 Open items:
 
-- Release 2.0's `--release` runs and hand-off views: see the release
-  section for what was run. The base's views were built (`make
-  views-base`, run 20c); the integration notes' clock table is still
-  release 1.2.1's (run 17e), named there.
+- The integration notes' clock table (Liberty clock tree paths, pin
+  capacitance, register mean) is still release 1.2.1's (run 17e), named
+  there. Release 2.0's views of both levels were built (run 20c), and their
+  timing figures and the slow-corner skew are in the notes.
 - The cause of run 19b's electrical misses is not removed: placement puts
   two read registers of pilot SRAM 2 north of the macro while its pins face
   south, and has no rule that keeps an SRAM's read registers on its pin
@@ -238,7 +238,7 @@ stages kept their content stamps and were not redone:
 | Level | `make signoff` | `--release` |
 |---|---|---|
 | `mesa_bpd` (base) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed (`-j 4`, own `--out`, on the same build) |
-| `mesa_bpd_eco` (ECO revision) | SIGNOFF PASS, 30 passed (`make signoff-eco SIGNOFF_RECORD=--record THREADS=8` on the same build, after the invocation had stopped) | see the run record |
+| `mesa_bpd_eco` (ECO revision) | SIGNOFF PASS, 30 passed (`make signoff-eco SIGNOFF_RECORD=--record THREADS=8` on the same build, after the invocation had stopped) | SIGNOFF PASS, 31 passed (`-j 8`, own `--out`, on the same build) |
 
 The own checks after the base's sign-off run stopped at `check-clock-guards`,
 whose planted fanout fault no longer reached the guard on run 19b's tree;
