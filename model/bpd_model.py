@@ -28,6 +28,9 @@ CONFIG_REGISTERS = {
     ADDRESS_ECHO_GAP: (8, 0xF),
 }
 
+# Largest pairing window that the window register holds
+WINDOW_LIMIT = 64
+
 STATUS_OVERRUN = 0
 STATUS_REPORT_DROPPED = 1
 STATUS_BLOCK_SKIPPED = 2
@@ -657,6 +660,8 @@ class Model:
     def write(self, address, value):
         if address in CONFIG_REGISTERS:
             value &= CONFIG_REGISTERS[address][1]
+            if address == ADDRESS_WINDOW:
+                value = min(value, WINDOW_LIMIT)
             if value != self.registers[address]:
                 self.check_quiet("register write")
             self.registers[address] = value

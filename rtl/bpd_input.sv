@@ -56,6 +56,10 @@ module bpd_input (
 
   localparam logic [31:0] BLOCK_ID = 32'h4D42_5044;
 
+  // A window open at a block end began at lag 65 or later, and the pair unit holds a peak for one block
+  // only, so a pairing window over 65 could lose a pair. Writes above the limit set the limit.
+  localparam logic [6:0] WINDOW_LIMIT = 7'd64;
+
   // Register the ports
   logic        word_valid;
   logic        word_tag;
@@ -369,7 +373,7 @@ module bpd_input (
         ADDRESS_CONTROL:   detect_enable <= data[0];
         ADDRESS_THRESHOLD: threshold     <= data[14:0];
         ADDRESS_FRACTION:  fraction      <= data[7:0];
-        ADDRESS_WINDOW:    pair_window   <= data[6:0];
+        ADDRESS_WINDOW:    pair_window   <= (data[6:0] > WINDOW_LIMIT) ? WINDOW_LIMIT : data[6:0];
         ADDRESS_ECHO_GAP:  echo_gap      <= data[3:0];
         default: ;
       endcase
