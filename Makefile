@@ -373,6 +373,34 @@ check-vectors:
 	diff -r -q tests/cases build/vectors/cases
 	@echo "check-vectors: tests/cases matches model/gen_vectors.py"
 
+# Pilot write slots by k-induction on bpd_pilot alone, with cover traces to show that the
+# constrained streams still reach a wait
+PROOF_DIR ?= $(abspath $(FLOW_DIR)/../pilot_slots)
+PROOF_TIMEOUT ?= 600
+PROOF_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: prove-pilot-slots
+prove-pilot-slots:
+	@for tool in sby yosys yosys-smtbmc yices-smt2; do \
+		command -v $$tool > /dev/null || { echo "prove-pilot-slots: $$tool not found"; echo "prove-pilot-slots: FAIL"; exit 1; }; \
+	done
+	@test -s "$(PROOF_SRAM_LIB)" || { echo "prove-pilot-slots: no $(PROOF_SRAM_LIB)"; echo "prove-pilot-slots: FAIL"; exit 1; }
+	@mkdir -p $(PROOF_DIR)
+	@echo "prove-pilot-slots: prove and cover tasks in $(PROOF_DIR), limit $(PROOF_TIMEOUT) s"
+	@start=$$(date +%s); \
+	timeout $(PROOF_TIMEOUT) sby -f -j 2 --prefix $(PROOF_DIR)/pilot_slots tb/pilot_slots_prove.sby prove cover 2>&1 \
+		| tee $(PROOF_DIR)/sby.log | grep --line-buffered -E "engine_0.*(Checking|Trying|Reached|failed|successful|Status)|DONE"; \
+	status=$${PIPESTATUS[0]}; \
+	for task in prove cover; do \
+		test -e $(PROOF_DIR)/pilot_slots_$$task/PASS || status=$$(( status == 0 ? 1 : status )); \
+	done; \
+	if [ $$status -ne 0 ]; then \
+		grep -E "summary: .*(returned|failed|counterexample)|ERROR" $(PROOF_DIR)/sby.log; \
+		if [ $$status -eq 124 ]; then echo "prove-pilot-slots: timed out after $(PROOF_TIMEOUT) s"; fi; \
+		echo "prove-pilot-slots: FAIL (exit $$status, log $(PROOF_DIR)/sby.log)"; exit 1; \
+	fi; \
+	echo "prove-pilot-slots: PASS in $$(( $$(date +%s) - start )) s"
+
 # Lock, design, bench, coverage and mutants by the sign-off command
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-function
