@@ -208,7 +208,7 @@ signoff: gds
 .PHONY: signoff-base
 signoff-base:
 	$(MAKE) signoff-run
-	$(MAKE) check-final scan-flush xcheck clock-final eco-figures pictures check-clock-guards check-reset-cones
+	$(MAKE) check-final scan-flush xcheck clock-final eco-figures pictures check-clock-guards check-reset-cones prove-pilot-slots
 	$(MAKE) views-base
 
 # The sign-off run is redone when the layout or a tracked input that it reads changes

@@ -44,6 +44,9 @@ signoff_step() {
 # Check the vectors against their generator
 step vectors make check-vectors
 
+# Prove the pilot write slots under the rule for 0x4 packets
+step pilot_slots make prove-pilot-slots
+
 # Run lock, design, bench, coverage and mutants by the sign-off command
 step function signoff_step signoff/mesa_bpd.toml build/test_function_signoff.log \
     --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff-function
