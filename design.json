@@ -75,7 +75,8 @@
       "+test=tref_reset",
       "+test=stall",
       "+test=pilot_write",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=long_window"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1107,6 +1107,7 @@ class TracedModel(model.Model):
         self.packet_edges = []
         self.ready_edges = {}
         self.metrics = {}
+        self.queued_reports = []
 
     def command(self, code, argument):
         super().command(code, argument)
@@ -1128,6 +1129,18 @@ class TracedModel(model.Model):
     def run_block(self, block):
         super().run_block(block)
         self.metrics[self.part, block] = self.blocks[-1].metrics
+
+    def queue(self, stream, output):
+        queued = super().queue(stream, output)
+        if queued and stream is self.reports:
+            self.queued_reports.append((self.part, output))
+        return queued
+
+    def part_reports(self, part):
+        """Lag and delay of every report of `part` that a later core reset did not take back."""
+        kept = [output for index, output in self.queued_reports
+                if index == part and any(output is report for report in self.reports)]
+        return [((output.word >> 55) & 0x7F, model.signed(output.word >> 47, 8)) for output in kept]
 
 
 def nominal_edges(count):
@@ -1312,6 +1325,197 @@ def traced(scenario, checks):
     scenario.inspect = inspect
 
 
+# Pairing window limit
+
+def block_lag(sample):
+    """Block and lag at which a pilot whose first sample is ring sample `sample` correlates."""
+    return sample // QUARTER + 1, sample % QUARTER
+
+
+class Layout:
+    """Pilots placed in one part, the reports (lag, delay) that the part must give and the registers that
+    its blocks use."""
+
+    def __init__(self, signal, pilots, amplitude, threshold=RESET_THRESHOLD, echo_gap=8):
+        self.signal = signal
+        self.pilots = pilots
+        self.amplitude = amplitude
+        self.registers = [(0, threshold, echo_gap)]
+        self.placed = []
+        self.wanted = []
+
+    def retune(self, block, threshold, echo_gap):
+        self.registers.append((block, threshold, echo_gap))
+
+    def pilot(self, pilot, sample, copies=(), span=None):
+        for offset in (0, *copies):
+            self.signal.add(self.pilots[pilot], sample + offset, self.signal.gains(self.amplitude))
+        self.placed.append((pilot, sample, span))
+
+    def pair(self, top, bottom, reported, top_copies=(), bottom_copies=(), top_span=None, bottom_span=None):
+        self.pilot(TOP, top, top_copies, top_span)
+        self.pilot(BOTTOM, bottom, bottom_copies, bottom_span)
+        if reported:
+            self.wanted.append((block_lag(top)[1], bottom - top))
+
+    def windows(self, runner, part, pilot):
+        """Every window of `pilot` in `part` as (first position, last position), a position being
+        QUARTER * block + lag; a window still open after the last block ends at None."""
+        blocks = sorted(block for index, block in runner.metrics if index == part)
+        search = model.PilotSearch(pilot)
+        found = []
+        for block in blocks:
+            threshold, echo_gap = [(t, e) for first, t, e in self.registers if first <= block][-1]
+            channel0, channel1 = runner.metrics[part, block][pilot]
+            above = [m0 >= threshold or m1 >= threshold for m0, m1 in zip(channel0, channel1)]
+            sums = [m0 + m1 for m0, m1 in zip(channel0, channel1)]
+            for window in search.first_pass(block, above, sums, echo_gap):
+                found.append((QUARTER * window.block + window.first_lag, QUARTER * block + window.close_lag))
+        if search.open is not None:
+            found.append((QUARTER * search.open.block + search.open.first_lag, None))
+        return found
+
+    def hold(self, runner, part):
+        """Stop unless every pilot passes the threshold at its lag, opens a window there that takes `span`
+        lags where one is given, and the part gives exactly the wanted reports."""
+        windows = (self.windows(runner, part, TOP), self.windows(runner, part, BOTTOM))
+        for pilot, sample, span in self.placed:
+            block, lag = block_lag(sample)
+            threshold = [t for first, t, e in self.registers if first <= block][-1]
+            channel0, channel1 = runner.metrics[part, block][pilot]
+            position = QUARTER * block + lag
+            first, last = next(((first, last) for first, last in windows[pilot] if first == position),
+                               (None, None))
+            if first is None:
+                taken = "no window opens there"
+            elif last is None:
+                taken = "window open after the last block"
+            else:
+                taken = f"window of {last - first + 1} lags to block {last // QUARTER} lag {last % QUARTER}"
+            print(f"  part {part}: {PILOT_NAMES[pilot]} pilot from ring sample {sample}, block {block} lag {lag}: "
+                  f"channel metrics {channel0[lag]} and {channel1[lag]}, {taken}")
+            if max(channel0[lag], channel1[lag]) < threshold or first is None:
+                raise SystemExit(f"part {part}: {PILOT_NAMES[pilot]} pilot at block {block} lag {lag} opens no "
+                                 f"window at the threshold of {threshold}")
+            if span is not None and (last is None or last - first + 1 != span):
+                raise SystemExit(f"part {part}: {PILOT_NAMES[pilot]} window at block {block} lag {lag} takes "
+                                 f"{last - first + 1} lags, {span} intended")
+        given = runner.part_reports(part)
+        print(f"  part {part}: reports (lag, delay) {given}, wanted {self.wanted}")
+        if given != self.wanted:
+            raise SystemExit(f"part {part}: reports {given}, wanted {self.wanted}")
+
+
+def long_window():
+    scenario = Scenario("long_window", "window writes above 64 read 64; pairs 125 to 127 apart across a block end "
+                        "and 65 to 127 apart in one block give no report, pairs 64 apart across a block end are "
+                        "reported, with the window set to 127 and to 80")
+    pilots, spectra = standard_pilots()
+    scenario.pilots(spectra)
+
+    # Read back writes above, at and below the limit
+    for value in (127, 65, 0xFFFFFFFF, 0x1C1, 64, 63, 0xBF, 0x80, 0):
+        scenario.write(model.ADDRESS_WINDOW, value)
+        scenario.read(model.ADDRESS_WINDOW)
+    scenario.expect("window writes of 127, 65, 0xFFFFFFFF and 0x1C1 read 64; 64 reads 64; 63 and 0xBF read 63; "
+                    "0x80 and 0 read 0")
+
+    noise = 40
+    amplitude = amplitude_for(15, noise)
+    layouts = []
+
+    # Window 127, other registers at reset
+    restart(scenario)
+    scenario.write(model.ADDRESS_WINDOW, 127)
+    signal = Signal(at(30, 0), noise, 160)
+    layout = Layout(signal, pilots, amplitude)
+
+    # Place pairs 125 to 127 apart across a block end, the first at ring samples 376 and 503
+    layout.pair(at(3, 120), at(4, 119), False)
+    layout.pair(at(7, 120), at(6, 121), False)
+    layout.pair(at(9, 122), at(10, 119), False)
+    layout.pair(at(13, 122), at(12, 124), False)
+
+    # Place pairs exactly 64 apart across a block end
+    layout.pair(at(15, 120), at(16, 56), True)
+    layout.pair(at(19, 63), at(18, 127), True)
+
+    # Place pairs in one block, 65 to 127 apart and then 64
+    layout.pair(at(21, 0), at(21, 127), False)
+    layout.pair(at(23, 100), at(23, 5), False)
+    layout.pair(at(25, 20), at(25, 85), False)
+    layout.pair(at(27, 0), at(27, 64), True)
+    scenario.samples(signal.words())
+    layouts.append((scenario.parts(), layout))
+    scenario.expect("reset, window 127: b3 top 120 / b4 bottom 119 none; -127, +125 and -126 across block ends "
+                    "none; b15 120 / b16 56 -> lag 120 +64; b18 bottom 127 / b19 top 63 -> lag 63 -64; +127, "
+                    "-95 and +65 in one block none; b27 lag 0 +64")
+
+    # Window 80, echo gap 15, threshold 1000
+    restart(scenario)
+    scenario.write(model.ADDRESS_WINDOW, 80)
+    scenario.write(model.ADDRESS_ECHO_GAP, 15)
+    scenario.write(model.ADDRESS_THRESHOLD, 1000)
+    echoes = (12, 24, 36, 48, 60)
+    signal = Signal(at(36, 0), noise, 161)
+    layout = Layout(signal, pilots, amplitude, 1000, 15)
+
+    # Keep the later window open for 64 lags with five echoes, in both orders
+    layout.pair(at(3, 127), at(4, 63), True, bottom_copies=echoes, bottom_span=64)
+    layout.pair(at(7, 63), at(6, 127), True, top_copies=echoes, top_span=64)
+
+    # Carry the earlier window with two echoes, then plain pairs 64 apart
+    layout.pair(at(9, 120), at(10, 56), True, top_copies=(12, 24))
+    layout.pair(at(13, 59), at(12, 123), True)
+
+    # Place pairs 70 and 66 apart in one block
+    layout.pair(at(15, 10), at(15, 80), False)
+    layout.pair(at(17, 96), at(17, 30), False)
+
+    # Place more pairs 64 apart across a block end
+    layout.pair(at(20, 121), at(21, 57), True)
+    layout.pair(at(24, 61), at(23, 125), True)
+    layout.pair(at(26, 124), at(27, 60), True, bottom_copies=echoes)
+
+    # Open a window at lag 66 of the block after a pilot at lag 126, 68 apart
+    layout.pair(at(32, 126), at(33, 66), False, bottom_copies=echoes)
+    scenario.samples(signal.words())
+    layouts.append((scenario.parts(), layout))
+    scenario.expect("reset, window 80, echo_gap 15, threshold 1000: b3 top 127 / b4 bottom 63 with five echoes "
+                    "(window open 64 lags) -> lag 127 +64; swapped -> lag 63 -64; b9 top 120 carried by echoes / "
+                    "b10 bottom 56 -> lag 120 +64; b12 bottom 123 / b13 top 59 -> lag 59 -64; +70 and -66 in one "
+                    "block none; b20 121 / b21 57 -> lag 121 +64; b23 bottom 125 / b24 top 61 -> lag 61 -64; "
+                    "b26 124 / b27 60 with echoes -> lag 124 +64; b32 top 126 / b33 bottom 66 with five echoes none")
+
+    # Window 80 on the first example, then window 127 on the second at the same ring positions
+    restart(scenario)
+    scenario.write(model.ADDRESS_WINDOW, 80)
+    signal = Signal(at(12, 0), noise, 162)
+    layout = Layout(signal, pilots, amplitude)
+    layout.pair(at(3, 120), at(4, 119), False)
+    scenario.samples(signal.words(0, at(7, 0)))
+    scenario.pause()
+    scenario.write(model.ADDRESS_WINDOW, 127)
+    scenario.write(model.ADDRESS_ECHO_GAP, 15)
+    scenario.write(model.ADDRESS_THRESHOLD, 1000)
+    layout.retune(6, 1000, 15)
+
+    # Ring samples 1,022 and 1,090 take the ring places of 4,094 and 4,162, since the ring holds 512
+    layout.pair(at(8, 126), at(9, 66), False, bottom_copies=echoes)
+    scenario.samples(signal.words(at(7, 0)))
+    layouts.append((scenario.parts(), layout))
+    scenario.expect("reset, window 80: b3 top 120 / b4 bottom 119 none; window 127, echo_gap 15, threshold 1000: "
+                    "b8 top 126 / b9 bottom 66 with five echoes none")
+    scenario.finish()
+
+    def inspect(runner):
+        for part, entry in layouts:
+            entry.hold(runner, part)
+
+    traced(scenario, [inspect])
+    return scenario
+
+
 SCENARIOS = {
     "workload": workload,
     "lags": lags,
@@ -1325,6 +1529,7 @@ SCENARIOS = {
     "stall": stall,
     "pilot_write": pilot_write,
     "overrun": overrun,
+    "long_window": long_window,
 }
 
 
