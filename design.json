@@ -76,7 +76,8 @@
       "+test=stall",
       "+test=pilot_write",
       "+test=overrun",
-      "+test=long_window"
+      "+test=long_window",
+      "+test=pilot_packets"
     ]
   },
   "spec": "doc/interface.rst",

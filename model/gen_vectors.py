@@ -1107,6 +1107,7 @@ class TracedModel(model.Model):
         self.packet_edges = []
         self.ready_edges = {}
         self.metrics = {}
+        self.block_reads = {}
         self.queued_reports = []
 
     def command(self, code, argument):
@@ -1129,6 +1130,10 @@ class TracedModel(model.Model):
     def run_block(self, block):
         super().run_block(block)
         self.metrics[self.part, block] = self.blocks[-1].metrics
+
+    def open_pilot_reads(self):
+        super().open_pilot_reads()
+        self.block_reads[self.part, len(self.ring) // QUARTER - 1] = self.pilot_reads[-1]
 
     def queue(self, stream, output):
         queued = super().queue(stream, output)
@@ -1516,6 +1521,140 @@ def long_window():
     return scenario
 
 
+# Pilot packet rule
+
+# Ring sample 639 completes quarter 4 and makes block 4 ready, which is edge 0 of every stream below
+STREAM_READY = 5 * QUARTER - 1
+STREAM_FIRST = 1183
+STREAM_LAST = 2768
+STAGE_EDGE = 1165
+
+
+class CycleModel(TracedModel):
+    """The recording model, also expecting block_cycles exactly. Every block of a part must have started
+    with the sequencer idle, so the longest took NOMINAL_BLOCK cycles plus one for each pilot read that
+    waited."""
+
+    def read(self, address):
+        super().read(address)
+        if address != model.ADDRESS_BLOCK_CYCLES:
+            return
+        blocks = [reads for (part, block), reads in self.block_reads.items() if part == self.part]
+        if not blocks:
+            return
+        if not self.settled() or not all(reads.exact and not reads.skipped for reads in blocks):
+            raise SystemExit(f"block_cycles read at cycle {self.cycle} after a block that the model cannot time")
+        response = self.responses[-1]
+        response.word = (address << 32) | (NOMINAL_BLOCK + max(reads.stalls for reads in blocks))
+        response.mask = model.RESPONSE_MASK | 0xFFFFFFFF
+
+
+def free_edges():
+    """Edges from STREAM_FIRST to STREAM_LAST that carry no sample at the nominal rate."""
+    return [edge for edge in range(STREAM_FIRST, STREAM_LAST + 1) if edge % model.SAMPLE_SPACING]
+
+
+def stream_part(scenario, pilots, spectra, seed, writes, stage_bin=None, enable=True):
+    """After a core reset, b3 top lag 110 / b4 bottom lag 12 at the nominal rate with 0x4 packets
+    (edge, bin) carrying each bin's own bottom value, and a 0x3 packet for `stage_bin` ahead of them."""
+    restart(scenario)
+    if not enable:
+        scenario.write(model.ADDRESS_CONTROL, 0)
+    signal = Signal(7 * QUARTER, 40, seed)
+    signal.burst(pilots, at(3, 110), 30, amplitude_for(15, 40))
+    packets = []
+    if stage_bin is not None:
+        packets.append(stage_at(STAGE_EDGE, spectra, stage_bin))
+    for edge, pilot_bin in writes:
+        packets.append((edge, model.OPCODE_WRITE_BIN, pilot_bin, pack16(*spectra[BOTTOM][pilot_bin]), None))
+    origin = nominal_edges(7 * QUARTER)[STREAM_READY]
+    scenario.timed_samples(signal.words(), from_edge(origin, packets))
+    return scenario.parts(), writes
+
+
+def hold_stream(runner, part, writes, wanted):
+    """Stop unless the stream keeps the rule, no read of block 4 waits and the part gives `wanted`."""
+    origin = runner.ready_edges[part, 4]
+    if runner.sample_edges[part, STREAM_READY] != origin:
+        raise SystemExit(f"part {part}: block 4 is not made ready by ring sample {STREAM_READY}")
+    edges = [edge for edge, pilot_bin in writes]
+    srams = sorted({model.pilot_sram(pilot_bin) for edge, pilot_bin in writes})
+    broken = [edge for (edge, pilot_bin), (later, later_bin) in zip(writes, writes[1:])
+              if later == edge + 1 and model.pilot_sram(later_bin) == model.pilot_sram(pilot_bin)]
+    if broken:
+        raise SystemExit(f"part {part}: 0x4 packets for one pilot SRAM on consecutive edges from {broken[0]}")
+
+    # Count requests due at an edge that reads their own SRAM
+    reads = {model.FIRST_PILOT_READ + n: model.pilot_sram(model.bitrev8(n)) for n in range(256)}
+    reads.update({model.CHANNEL1_PILOT_READ + n: model.pilot_sram(model.bitrev8(n)) for n in range(256)})
+    meets = sum(1 for edge, pilot_bin in writes
+                if reads.get(edge + model.PILOT_WRITE_DELAY) == model.pilot_sram(pilot_bin))
+    stalls = runner.block_reads[part, 4].stalls
+    back_to_back = sum(1 for edge, later in zip(edges, edges[1:]) if later == edge + 1)
+    print(f"  part {part}: block 4 ready at edge {origin}, which is edge 0 below; {len(writes)} 0x4 packets to "
+          f"SRAMs {srams} at edges {edges[0]} to {edges[-1]}, {back_to_back} of them on the edge after another")
+    print(f"  part {part}: {meets} requests due at an edge that reads their SRAM, {stalls} reads of block 4 wait")
+    if stalls:
+        raise SystemExit(f"part {part}: {stalls} reads wait under the rule")
+    given = runner.part_reports(part)
+    print(f"  part {part}: reports (lag, delay) {given}, wanted {wanted}")
+    if given != wanted:
+        raise SystemExit(f"part {part}: reports {given}, wanted {wanted}")
+
+
+def packet_rule():
+    scenario = Scenario("pilot_packets", "the densest 0x4 packet streams that keep two packets for one pilot SRAM "
+                        "off consecutive edges, against a block's pilot reads, with no read waiting and "
+                        "block_cycles at 4,097. The rule binds the packet source and not the design, so a design "
+                        "that stalls only on streams that break it passes this run too")
+    scenario.model_class = CycleModel
+    pilots, spectra = standard_pilots()
+    scenario.pilots(spectra)
+    checks = []
+
+    # Rewrite bin 0 on every free edge that does not follow another packet
+    writes = []
+    for edge in free_edges():
+        if not writes or edge > writes[-1][0] + 1:
+            writes.append((edge, 0))
+    checks.append((*stream_part(scenario, pilots, spectra, 170, writes, stage_bin=0), [(110, 30)]))
+    scenario.expect(f"reset; b3 lag 110 / b4 lag 12 with bin 0 rewritten at {len(writes)} edges from "
+                    f"{STREAM_FIRST} to {STREAM_LAST}, never two in a row -> lag 110 +30, block_cycles 4097")
+
+    # Write bin 0 and bins 128 to 135 in turn on every free edge. Detection stays off, because those
+    # eight bins take bin 0's top value while the block reads them.
+    writes = []
+    for number, edge in enumerate(free_edges()):
+        writes.append((edge, 128 + (number // 2) % 8 if number % 2 else 0))
+    checks.append((*stream_part(scenario, pilots, spectra, 171, writes, stage_bin=0, enable=False), [(50, 20)]))
+    scenario.expect(f"reset, detection off; {len(writes)} back-to-back 0x4 packets alternating between bin 0 "
+                    f"and bins 128 to 135 over both channels' reads -> block_cycles 4097")
+
+    # Find a burst with the eight changed bins, whose report metric shows a write that was lost
+    scenario.finish()
+    scenario.write(model.ADDRESS_CONTROL, 1)
+    signal = Signal(at(14, 0), 40, 172)
+    signal.burst(pilots, at(11, 50), 20, amplitude_for(15, 40))
+    scenario.samples(signal.words(at(8, 0)))
+    scenario.expect("detection on with those bins: b11 lag 50 +20")
+
+    # Restore the pilots, then bin 255 on every other free edge
+    scenario.finish()
+    scenario.pilots(spectra)
+    writes = [(edge, 255) for edge in free_edges()[::2]]
+    checks.append((*stream_part(scenario, pilots, spectra, 173, writes, stage_bin=255), [(110, 30)]))
+    scenario.expect(f"pilots restored; reset; bin 255 on every other free edge ({len(writes)} packets) -> "
+                    f"lag 110 +30, block_cycles 4097")
+    scenario.finish()
+
+    def inspect(runner):
+        for part, writes, wanted in checks:
+            hold_stream(runner, part, writes, wanted)
+
+    scenario.inspect = inspect
+    return scenario
+
+
 SCENARIOS = {
     "workload": workload,
     "lags": lags,
@@ -1530,6 +1669,7 @@ SCENARIOS = {
     "pilot_write": pilot_write,
     "overrun": overrun,
     "long_window": long_window,
+    "pilot_packets": packet_rule,
 }
 
 
