@@ -75,7 +75,9 @@
       "+test=tref_reset",
       "+test=stall",
       "+test=pilot_write",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=long_window",
+      "+test=pilot_packets"
     ]
   },
   "spec": "doc/interface.rst",
