@@ -358,7 +358,7 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: sim vectors check-vectors function test
 
-# Fourteen testbench runs under Verilator, outside the sign-off command
+# Thirteen testbench runs under Verilator, outside the sign-off command
 sim:
 	scripts/sim.sh
 

@@ -76,7 +76,6 @@
       "+test=stall",
       "+test=pilot_write",
       "+test=overrun",
-      "+test=long_window",
       "+test=pilot_packets"
     ]
   },

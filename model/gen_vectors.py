@@ -455,7 +455,10 @@ def sixth_maximum(pilots, spectra, threshold, echo_gap):
 
 def boundary():
     scenario, pilots, spectra = opening("boundary", "pairs and windows across block boundaries, then after core resets a window open "
-                                        "at the block end and its partner 41 lags before it, either way round", threshold=900)
+                                        "at the block end and its partner 41 lags before it, either way round, window "
+                                        "writes above 64 that read 64, and pairs at the window of 64 reported across a "
+                                        "block end while pairs further apart are not, with the window set to 127 and "
+                                        "to 80", threshold=900)
     noise = 40
     amplitude = amplitude_for(15, noise)
     signal = Signal(21 * QUARTER, noise, 30)
@@ -499,9 +502,13 @@ def boundary():
                     f"second threshold; bottom at b24")
 
     # A pilot whose window is open at the block end, and its partner 41 lags before it, either way round
-    traced(scenario, [pair_open_window(scenario, pilots, 120, -41), pair_open_window(scenario, pilots, 79, 41)])
+    checks = [pair_open_window(scenario, pilots, 120, -41), pair_open_window(scenario, pilots, 79, 41)]
     scenario.expect("reset; b3 top lag 120 carried open into b4, bottom lag 79 -> lag 120 -41; reset; b3 bottom "
                     "lag 120 carried open into b4, top lag 79 -> lag 79 +41")
+
+    # Window writes over the limit, and pairs just within and beyond it
+    checks.append(window_limit(scenario, pilots))
+    traced(scenario, checks)
     scenario.finish()
     return scenario
 
@@ -1411,18 +1418,16 @@ class Layout:
             raise SystemExit(f"part {part}: reports {given}, wanted {self.wanted}")
 
 
-def long_window():
-    scenario = Scenario("long_window", "window writes above 64 read 64; pairs 125 to 127 apart across a block end "
-                        "and 65 to 127 apart in one block give no report, pairs 64 apart across a block end are "
-                        "reported, with the window set to 127 and to 80")
-    pilots, spectra = standard_pilots()
-    scenario.pilots(spectra)
+def window_limit(scenario, pilots):
+    """Three parts after core resets: window writes read back and pairs with the window at 127, pairs with
+    the window at 80, and pairs at one set of ring places with the window at 80 and then 127."""
+    restart(scenario)
 
     # Read back writes above, at and below the limit
     for value in (127, 65, 0xFFFFFFFF, 0x1C1, 64, 63, 0xBF, 0x80, 0):
         scenario.write(model.ADDRESS_WINDOW, value)
         scenario.read(model.ADDRESS_WINDOW)
-    scenario.expect("window writes of 127, 65, 0xFFFFFFFF and 0x1C1 read 64; 64 reads 64; 63 and 0xBF read 63; "
+    scenario.expect("reset; window writes of 127, 65, 0xFFFFFFFF and 0x1C1 read 64; 64 reads 64; 63 and 0xBF read 63; "
                     "0x80 and 0 read 0")
 
     noise = 40
@@ -1430,7 +1435,6 @@ def long_window():
     layouts = []
 
     # Window 127, other registers at reset
-    restart(scenario)
     scenario.write(model.ADDRESS_WINDOW, 127)
     signal = Signal(at(30, 0), noise, 160)
     layout = Layout(signal, pilots, amplitude)
@@ -1452,7 +1456,7 @@ def long_window():
     layout.pair(at(27, 0), at(27, 64), True)
     scenario.samples(signal.words())
     layouts.append((scenario.parts(), layout))
-    scenario.expect("reset, window 127: b3 top 120 / b4 bottom 119 none; -127, +125 and -126 across block ends "
+    scenario.expect("window 127: b3 top 120 / b4 bottom 119 none; -127, +125 and -126 across block ends "
                     "none; b15 120 / b16 56 -> lag 120 +64; b18 bottom 127 / b19 top 63 -> lag 63 -64; +127, "
                     "-95 and +65 in one block none; b27 lag 0 +64")
 
@@ -1511,14 +1515,12 @@ def long_window():
     layouts.append((scenario.parts(), layout))
     scenario.expect("reset, window 80: b3 top 120 / b4 bottom 119 none; window 127, echo_gap 15, threshold 1000: "
                     "b8 top 126 / b9 bottom 66 with five echoes none")
-    scenario.finish()
 
     def inspect(runner):
         for part, entry in layouts:
             entry.hold(runner, part)
 
-    traced(scenario, [inspect])
-    return scenario
+    return inspect
 
 
 # Pilot packet rule
@@ -1668,7 +1670,6 @@ SCENARIOS = {
     "stall": stall,
     "pilot_write": pilot_write,
     "overrun": overrun,
-    "long_window": long_window,
     "pilot_packets": packet_rule,
 }
 
