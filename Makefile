@@ -358,7 +358,7 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: sim vectors check-vectors function test
 
-# Thirteen testbench runs under Verilator, outside the sign-off command
+# Twelve testbench runs under Verilator, outside the sign-off command
 sim:
 	scripts/sim.sh
 

@@ -75,8 +75,7 @@
       "+test=tref_reset",
       "+test=stall",
       "+test=pilot_write",
-      "+test=overrun",
-      "+test=pilot_packets"
+      "+test=overrun"
     ]
   },
   "spec": "doc/interface.rst",

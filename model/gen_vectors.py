@@ -913,7 +913,9 @@ def stall():
 def pilot_write():
     scenario, pilots, spectra = opening("pilot_write", "identical pilot rewrites in traffic, then new pilots, then after core resets a "
                                         "full pilot load against a block's reads, at the nominal rate and with the "
-                                        "samples packed ahead of the load")
+                                        "samples packed ahead of the load, and the densest 0x4 packet streams that "
+                                        "keep two packets for one pilot SRAM off consecutive edges, with no read "
+                                        "waiting and block_cycles at 4,097")
     noise = 80
     amplitude = amplitude_for(10, noise)
     signal = Signal(14 * QUARTER, noise, 110)
@@ -1026,7 +1028,7 @@ def pilot_write():
                     f"leaves pilot_mixed at 0")
 
     # A full pilot load against a block's reads
-    traced(scenario, [pilot_load(scenario, pilots, spectra)])
+    checks = [pilot_load(scenario, pilots, spectra)]
     scenario.expect("reset; b3 lag 110 / b4 lag 12 -> lag 110 +30 with a full pilot load; reset; the same with "
                     "the samples packed ahead of the load")
 
@@ -1055,6 +1057,10 @@ def pilot_write():
     scenario.samples(signal.words())
     scenario.expect("reset; new pilots loaded during both channels' reads with detection off; b3 lag 50 +15 "
                     "with the new pilots")
+
+    # Dense 0x4 packet streams under the write-slot rule, timed exactly
+    checks.append(packet_streams(scenario, pilots, spectra))
+    traced(scenario, checks, CycleModel)
     scenario.finish()
     return scenario
 
@@ -1326,9 +1332,9 @@ def pilot_load(scenario, pilots, spectra):
     return inspect
 
 
-def traced(scenario, checks):
+def traced(scenario, checks, model_class=TracedModel):
     """Run `scenario` on the recording model and hold each part to its intended input."""
-    scenario.model_class = TracedModel
+    scenario.model_class = model_class
 
     def inspect(runner):
         for check in checks:
@@ -1533,13 +1539,17 @@ STAGE_EDGE = 1165
 
 
 class CycleModel(TracedModel):
-    """The recording model, also expecting block_cycles exactly. Every block of a part must have started
-    with the sequencer idle, so the longest took NOMINAL_BLOCK cycles plus one for each pilot read that
-    waited."""
+    """The recording model, also expecting block_cycles exactly in the parts of `timed_parts`. Every block of
+    such a part must have started with the sequencer idle, so the longest took NOMINAL_BLOCK cycles plus one
+    for each pilot read that waited."""
+
+    def __init__(self, timed_parts=(), **options):
+        super().__init__(**options)
+        self.timed_parts = set(timed_parts)
 
     def read(self, address):
         super().read(address)
-        if address != model.ADDRESS_BLOCK_CYCLES:
+        if address != model.ADDRESS_BLOCK_CYCLES or self.part not in self.timed_parts:
             return
         blocks = [reads for (part, block), reads in self.block_reads.items() if part == self.part]
         if not blocks:
@@ -1556,10 +1566,13 @@ def free_edges():
     return [edge for edge in range(STREAM_FIRST, STREAM_LAST + 1) if edge % model.SAMPLE_SPACING]
 
 
-def stream_part(scenario, pilots, spectra, seed, writes, stage_bin=None, enable=True):
+def stream_part(scenario, pilots, spectra, seed, writes, stage_bin=None, enable=True, reload=False):
     """After a core reset, b3 top lag 110 / b4 bottom lag 12 at the nominal rate with 0x4 packets
-    (edge, bin) carrying each bin's own bottom value, and a 0x3 packet for `stage_bin` ahead of them."""
+    (edge, bin) carrying each bin's own bottom value, and a 0x3 packet for `stage_bin` ahead of them.
+    With `reload` the standard pilots are loaded first, while the ring is empty."""
     restart(scenario)
+    if reload:
+        scenario.pilots(spectra)
     if not enable:
         scenario.write(model.ADDRESS_CONTROL, 0)
     signal = Signal(7 * QUARTER, 40, seed)
@@ -1604,14 +1617,12 @@ def hold_stream(runner, part, writes, wanted):
         raise SystemExit(f"part {part}: reports {given}, wanted {wanted}")
 
 
-def packet_rule():
-    scenario = Scenario("pilot_packets", "the densest 0x4 packet streams that keep two packets for one pilot SRAM "
-                        "off consecutive edges, against a block's pilot reads, with no read waiting and "
-                        "block_cycles at 4,097. The rule binds the packet source and not the design, so a design "
-                        "that stalls only on streams that break it passes this run too")
-    scenario.model_class = CycleModel
-    pilots, spectra = standard_pilots()
-    scenario.pilots(spectra)
+def packet_streams(scenario, pilots, spectra):
+    """Three parts after core resets: the densest 0x4 packet streams that keep two packets for one pilot
+    SRAM off consecutive edges, against block 4's reads, with no read waiting and block_cycles exactly
+    NOMINAL_BLOCK. The rule binds the packet source and not the design, so a design that stalls only on
+    streams that break it passes these parts too. The parts are named in the model's timed_parts, so that
+    CycleModel expects their block_cycles reads exactly."""
     checks = []
 
     # Rewrite bin 0 on every free edge that does not follow another packet
@@ -1619,8 +1630,8 @@ def packet_rule():
     for edge in free_edges():
         if not writes or edge > writes[-1][0] + 1:
             writes.append((edge, 0))
-    checks.append((*stream_part(scenario, pilots, spectra, 170, writes, stage_bin=0), [(110, 30)]))
-    scenario.expect(f"reset; b3 lag 110 / b4 lag 12 with bin 0 rewritten at {len(writes)} edges from "
+    checks.append((*stream_part(scenario, pilots, spectra, 170, writes, stage_bin=0, reload=True), [(110, 30)]))
+    scenario.expect(f"reset; standard pilots; b3 lag 110 / b4 lag 12 with bin 0 rewritten at {len(writes)} edges from "
                     f"{STREAM_FIRST} to {STREAM_LAST}, never two in a row -> lag 110 +30, block_cycles 4097")
 
     # Write bin 0 and bins 128 to 135 in turn on every free edge. Detection stays off, because those
@@ -1647,14 +1658,13 @@ def packet_rule():
     checks.append((*stream_part(scenario, pilots, spectra, 173, writes, stage_bin=255), [(110, 30)]))
     scenario.expect(f"pilots restored; reset; bin 255 on every other free edge ({len(writes)} packets) -> "
                     f"lag 110 +30, block_cycles 4097")
-    scenario.finish()
+    scenario.model_options["timed_parts"] = [part for part, writes, wanted in checks]
 
     def inspect(runner):
         for part, writes, wanted in checks:
             hold_stream(runner, part, writes, wanted)
 
-    scenario.inspect = inspect
-    return scenario
+    return inspect
 
 
 SCENARIOS = {
@@ -1670,7 +1680,6 @@ SCENARIOS = {
     "stall": stall,
     "pilot_write": pilot_write,
     "overrun": overrun,
-    "pilot_packets": packet_rule,
 }
 
 
