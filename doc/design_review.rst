@@ -816,3 +816,28 @@ fail on the RTL before the mends (run 19a).
        output (plan, Clocks and test; interface, Resets).
      - ``make check-reset-cones``, part 2: every ``station_time`` flop
        offending before the mend, none after (run 19a).
+   * - 71
+     - ``window`` = 127, a top pilot at lag 120 of block 3 with its window
+       open at the block end, and its bottom partner at lag 119 of block 4
+       with its window open at that block's end: the top pick was held into
+       block 4 only, the bottom pick was offered in block 5, and the pair
+       (delay +127) was never reported. Every window from 66 to 127 could
+       lose a pair this way.
+     - high
+     - The ``window`` register holds at most 64, and a write of a larger
+       value sets 64 (plan, Window limit; interface, Registers).
+     - ``test=boundary``, the three window-limit parts after its core
+       resets.
+   * - 72
+     - 0x4 packets for bin 0 on every free edge of block 4's reads: each
+       packet found the deferred write of the one before on its SRAM and
+       was deferred in turn, every read of SRAM 0 waited, the block took
+       5,492 cycles and its report left 9,919 cycles after block 3's last
+       sample.
+     - high
+     - Two 0x4 packets for bins of one pilot SRAM must not be taken on
+       consecutive edges (interface, Configuration packets), so a read never
+       waits with two lanes and at most once a read with one lane.
+     - ``test=pilot_write``, the three stream parts after its core resets,
+       at the densest streams that the rule allows; ``make
+       prove-pilot-slots``.

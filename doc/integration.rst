@@ -169,7 +169,10 @@ SRAM pins have no asynchronous reset, so the reset cannot split a write: a
 0x4 packet taken at edge p is written whole if ``rst_core_n`` is still high at
 edge p + 1, and not at all if it fell before. Pilot memory otherwise keeps its
 contents, so you load the pilot spectra once after power-up, and again only
-when they change.
+when they change. A load may run during traffic, as long as two 0x4 packets
+for bins of one pilot SRAM never come on consecutive edges (Mesa-BPD
+interface, section Configuration packets). The usual order, a 0x3 and a 0x4
+packet for each bin, keeps that rule.
 
 ``scan_mode`` high bypasses both synchronizers, so the resets then act
 directly on the flops. Hold ``scan_mode`` low in functional operation, and

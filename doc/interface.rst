@@ -52,6 +52,11 @@ Configuration packets
 
 With ``in_tag`` high the word is a 48-bit packet, ``{in_i0, in_q0, in_i1, in_q1}``.
 Packets may arrive in any cycle, back to back too, and never enter the ring.
+One rule applies to 0x4 packets: two 0x4 packets for bins of one pilot SRAM
+(equal bits 7:6 of the bin) must not be taken on consecutive edges. Within
+this rule no pilot write lengthens a block with two lanes (see Pilot writes
+during a block). An ordinary load, a 0x3 and a 0x4 packet for each bin,
+keeps it, and so do 0x4 packets for different SRAMs back to back.
 
 ==============  ==========  ==========  ===============================================
 Opcode (47:44)  Bits 39:32  Bits 31:0   Action
@@ -84,7 +89,8 @@ Address  Name               Access  Reset        Contents
 0x03     ``fraction``       RW      0x80         bits 7:0, peak fraction in 1/256 (0x80 is one half): the pick is
                                                  the earliest above lag whose pilot metric is at least
                                                  floor(peak x fraction / 256)
-0x04     ``window``         RW      48           bits 6:0, pairing window in samples
+0x04     ``window``         RW      48           bits 6:0, pairing window in samples, at most 64: a write whose
+                                                 bits 6:0 exceed 64 sets 64
 0x05     ``echo_gap``       RW      8            bits 3:0, lags below threshold that a window bridges
 0x10     ``status``         R/W1C   0            sticky flags, see below; writing 1 clears a flag
 0x11     ``block_cycles``   R/W     0            bits 15:0, longest block since reset; any write clears it. A block
@@ -136,11 +142,22 @@ edge reads the same SRAM or a deferred write takes it. The write is then
 deferred and done at edge p + 3. A read and a write of different SRAMs share
 an edge, and at most one write is deferred at a time. A read waits one edge,
 and every later read of the block with it, only when a deferred write takes
-its SRAM. With two lanes this needs 0x4 packets for bins of one SRAM (equal
-bits 7:6) taken on four consecutive edges, so an ordinary load, a 0x3 and a
-0x4 packet for each bin, never delays a read. With ``LANES`` = 1 a single
-write can make the second read of a bin wait one edge. Each wait moves the
-rest of the block and its end one edge later.
+its SRAM. Each wait moves the rest of the block and its end one edge later.
+
+Within the rule for 0x4 packets (see Configuration packets) a write is
+deferred only behind a read of its SRAM, so a read can wait only when the
+edge before it read the same SRAM. With two lanes consecutive reads never
+share an SRAM, so no read waits and a block takes 4,097 cycles whatever the
+packets. With ``LANES`` = 1 each bin is read on two consecutive edges, and a
+write deferred behind the first read can make the second wait. That is at
+most one wait for each of the block's 512 reads, so a block takes at most
+8,193 cycles, within the 8,704 of a block period at 2.0 Msps.
+
+A stream that breaks the rule can keep a deferred write on one SRAM at every
+edge, and each read of that SRAM then waits until the packets pause. For
+example, 0x4 packets for bin 0 on every edge from 1,183 to 2,768 that
+carries no sample, at the nominal sample rate, take the block to 5,492
+cycles (run 21a).
 
 A block in progress may use old and new bins, and ``pilot_mixed`` is set when
 it may have done so. A write done at edge w sets the flag when the same block

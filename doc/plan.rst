@@ -272,10 +272,19 @@ Held peaks
     at lag ``128 - window`` or later, or the other pilot has a window open at
     the block end and the pick lies at lag ``F - window`` or later, where ``F``
     is that window's first lag. That window's pick can lie anywhere from ``F``
-    on, and since a window takes at most 64 lags, ``F`` is at least 64. After a
+    on, and since a window takes at most 64 lags, ``F`` is at least 65. After a
     block, its unreported late peaks are held for the next block, and so are
     both peaks of a deferred pair (see Decision). Peaks held from the block
     before are then dropped. A block that a gap follows holds no peak.
+
+Window limit
+    A peak is held for one block only. A pair whose later window is still
+    open at the end of the block after the earlier peak's is therefore
+    decided a block too late, after the earlier peak was dropped. That
+    window began at lag 65 or later, and the earlier pick lies at lag 127 or
+    before, so such a pair is at least 66 samples apart. The ``window``
+    register therefore holds at most 64, and a write whose bits 6:0 exceed
+    64 sets 64. The specification pairs within 48 samples.
 
 Pair search
     After the second pass the unit examines every top and bottom peak among
@@ -411,14 +420,19 @@ start of its load to the end of its peak pass: 4,097 cycles.
 Pilot writes
     A pilot write takes its SRAM in a cycle in which the product does not read
     it. A write due in a cycle that reads its SRAM, or that a deferred write
-    takes, waits one cycle in the deferred write register, and since reads
-    visit the four SRAMs in turn, that SRAM is free in the next cycle. The
-    product step waits one cycle only when the deferred write falls on the
-    SRAM that it reads, which needs 0x4 packets for one SRAM on four
-    consecutive cycles. An ordinary pilot load, a 0x3 and a 0x4 packet for
-    each bin, therefore never lengthens a block, while before the write slots
-    a full load in traffic took the block to 4,353 cycles. The interface
-    gives the edges (section Pilot writes during a block).
+    takes, waits one cycle in the deferred write register. The product step
+    waits one cycle when the deferred write falls on the SRAM that it reads.
+    The interface does not allow two 0x4 packets for one SRAM on consecutive
+    cycles, so a write is deferred only behind a read of its own SRAM, and
+    since reads visit the four SRAMs in turn, that SRAM is free in the next
+    cycle. No product step then waits, and a block keeps its 4,097 cycles
+    however the pilot memory is written. ``make prove-pilot-slots`` proves
+    on the pilot unit alone, by k-induction, that under the rule a read
+    waits only on the cycle after a read of its own SRAM, and never on two
+    cycles in a row. Without the rule, 0x4 packets for
+    one SRAM on every free cycle keep a deferred write on that SRAM and make
+    each of its reads wait until they pause. The interface gives the edges
+    (section Pilot writes during a block).
 
 Pilot mixing flag
     The sequencer keeps a window register that a pilot read sets and that
@@ -432,7 +446,8 @@ With ``LANES`` = 1 the same order issues one butterfly or product a cycle,
 reads each pilot bin on two consecutive cycles and takes 7,681 cycles from
 the load to the end of the peak pass (run 19a), within the 8,704 cycles of a
 2.0 Msps block. A single pilot write can then make the second read of a bin
-wait one cycle.
+wait one cycle, at most once for each of the 512 reads, so a block takes at
+most 8,193 cycles.
 
 Report latency
     A block's last sample arrives as the block becomes ready. A pair inside the
@@ -440,7 +455,10 @@ Report latency
     pair that crosses into the next block, or one that is deferred, is decided
     after the next block's pair search, about 4,352 + 4,100 = 8,450 cycles
     after the first block's last sample, within the two block periods (8,704
-    cycles) of the specification.
+    cycles) of the specification. With ``LANES`` = 1 the same pair leaves
+    about 8,704 + 7,700 = 16,400 cycles after that sample, and the 512 waits
+    that a block can take keep it within the 17,408 cycles of two block
+    periods at 2.0 Msps.
 
 Size
 ----
