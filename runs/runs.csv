@@ -28,3 +28,4 @@ run,commit,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (
 20a,3604e05,closing stage before the antenna stage and base sign-off,+0.348,,+0.072 (worst over modes and corners),0,0,56214 at synthesis,1268800,run 19b's build to the routed repair; closing stage 17.9 min (22 buffers on 5 nets routed round a macro); SIGNOFF FAIL mesa_bpd 29 passed (electrical: pilot SRAM 3 A_DOUT[51] 64.45 fF against 64); ECO stage stopped after its first detour pass (trial)
 20b,1b7adce,closing stage after the antenna stage and base sign-off,+0.347,,+0.072 (worst over modes and corners),0,0,56214 at synthesis,1268800,run 19b's build to the antenna stage; closing stage two rounds; SIGNOFF FAIL mesa_bpd 29 passed (electrical: the same pin at 64.43 fF; OpenSTA's violator list left it out); ECO stage stopped in its first round
 20c,d31731f brought to 0e51090,base and ECO revision (release 2.0),+0.347 (base); +0.352 (ECO),,+0.072 (base); +0.073 (ECO at 60 ps),0,0,56214 at synthesis,1268900 (base),run 19b's build to the antenna stage; closing stage 39.4 min in two rounds (25 buffers on 8 nets); SIGNOFF PASS mesa_bpd 30 passed; own checks pass (clock guards after 483c463); register skew 0.709 ns; SIGNOFF PASS mesa_bpd_eco 30 passed (1022 cells added incl. 24 route buffers, 248 moved); base --release 31 passed
+21a,5e75255 to 8419477,RTL mend and tests (no layout),,,,,,56394,945890,window register holds at most 64; rule for 0x4 packets on one pilot SRAM; boundary fails on the RTL of 1383ef4 and passes after; the pilot_write stream parts pass on both (the mend is a rule); make prove-pilot-slots proves the write-slot bound by k-induction and fails without the rule
