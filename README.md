@@ -207,8 +207,9 @@ chains are held to their targets only by `make check-floorplan` on
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of this repository, run by CI (`.ci/run`): vectors, sign-off lock, design, bench, coverage and mutants, the flow through global placement, the early sign-off run, the floorplan check on the globally placed design and the reset-cone check on the synthesized netlist |
-| `make signoff` | synthesis through GDS under `build/flow/`, the whole sign-off run, the project's own checks on the final layout (floorplan and scan chains, scan flush, four-state reset check, clock report, ECO figures, pictures, clock-tree guards, reset cones), the base's hand-off views (`make views-base`), then the ECO revision and its checks (`make signoff-eco`) and its views; the ECO stage runs beside the base's sign-off run. It stops on any level whose sign-off run fails |
+| `make test` | the test command of this repository, run by CI (`.ci/run`): vectors, the pilot write-slot proof, sign-off lock, design, bench, coverage and mutants, the flow through global placement, the early sign-off run, the floorplan check on the globally placed design and the reset-cone check on the synthesized netlist |
+| `make signoff` | synthesis through GDS under `build/flow/`, the whole sign-off run, the project's own checks on the final layout (floorplan and scan chains, scan flush, four-state reset check, clock report, ECO figures, pictures, clock-tree guards, reset cones, pilot write-slot proof), the base's hand-off views (`make views-base`), then the ECO revision and its checks (`make signoff-eco`) and its views; the ECO stage runs beside the base's sign-off run. It stops on any level whose sign-off run fails |
+| `make prove-pilot-slots` | proves on `bpd_pilot` alone (SymbiYosys, k-induction) that under the rule for 0x4 packets a pilot read waits only on the edge after a read of its own SRAM and never twice in a row; part of `make test` and `make signoff` |
 | `make check-reset-cones` | on the synthesized netlist: no flop with an asynchronous reset in the cone of a pilot SRAM input, and no flop reset by `rst_tref_n` in the cone of the station time register (OpenSTA) |
 | `make sim` | the testbench runs under Verilator, outside the sign-off command |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
@@ -297,6 +298,7 @@ commit with the same three commands.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 Yosys (with `read_slang`), OpenROAD, KLayout's Python module, Verilator, Icarus
-Verilog, Python 3 with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`. The
+Verilog, SymbiYosys with yosys-smtbmc and Yices, Python 3 with NumPy, and the
+IHP SG13G2 kit under `$PDK_ROOT`. The
 report stage's small picture uses ImageMagick (`magick`). Only `SIGNOFF PASS`
 from `signoff` means signed off.
