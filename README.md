@@ -99,14 +99,21 @@ Open items:
 
 Known weaknesses:
 
-- A read of the pilot memory waits only for a deferred write on its own
-  SRAM, which takes 0x4 packets for one SRAM on four or more consecutive
-  edges. Each such packet can then delay the block by one edge, so a host
-  that sends them without pause during a block's reads can still push it
-  past the block period. Ordinary loads never do.
+- The design neither enforces nor flags the rule for 0x4 packets. A host
+  that breaks it can make every read of one pilot SRAM wait while its
+  packets last, and push a block past the block period (5,492 cycles in run
+  21a), without a sign.
+- That no read waits at two lanes rests on the proof of the pilot unit
+  (`make prove-pilot-slots`) and on the sequencer's read order, which the
+  proof does not cover. The proof does not cover lost writes or write data.
+- The window limit of 64 rests on the argument of the plan (section Window
+  limit) and on the bench's block-end geometries. It is not proved.
 - The bench runs the design at two lanes only. The one-lane read edges and
   block length come from one run of a copy of the bench (run 19a), and the
-  one-lane write-slot rule from a cycle model, not from a simulation.
+  one-lane bound of 512 waits a block from the proof and the read order, not
+  from a simulation.
+- Each planted fault of the bench fails one run only; `flag_window_early`
+  fails `config` alone (run 21a).
 - No bench run has a skip on the very edge that ends a peak pass, which the
   sequencer counts as a gap.
 - A peak held for another pilot's open window can pair in the next block with
@@ -143,9 +150,10 @@ Known weaknesses:
   `flow/tree_columns.tcl`).
 
 RTL freeze: the RTL was frozen at commit `73732c6`. It changed after that for
-the pilot flag of stepping C and for the five design faults of run 19a
-(review rows 66 to 70); its last change is `7c8474e`. Coverage and both
-mutant bars are met on that RTL with the tests of commit `d104bec`.
+the pilot flag of stepping C, for the five design faults of run 19a (review
+rows 66 to 70) and for the window limit of run 21a (review row 71); its last
+change is `5e75255`. Coverage and both mutant bars are met on that RTL with
+the tests of commit `8419477` (run 21a, 86.7% and 90.0%).
 
 Base targets, release 2.0 (run 20c; its layout is run 19b's up to the antenna stage):
 
