@@ -420,18 +420,27 @@ proc add_antenna_cells {report} {
 
 # Repair the antennas of the last detailed route on their own. The diodes and SRAM pin cells go in
 # with every other cell locked, and their nets are routed again from scratch inside one incremental
-# global route, so that the router reaches each diode from its gate on the lowest layers.
+# global route, so that the router reaches each diode from its gate on the lowest layers. The new
+# route can put another gate of a repaired net over the rule (run 21b), so the pass is repeated up
+# to three times on the pins that its own check reports.
 proc antenna_pass {label report} {
-    step "$label antennas"
-    set before [cell_states]
-    set pins_before [net_pins]
-    remove_fillers
-    global_route -start_incremental
-    add_antenna_cells $report
-    set antenna_nets [route_changes $label $before $pins_before {}]
-    if {$antenna_nets} {
-        fail "$label: $antenna_nets antenna nets after the antenna pass"
+    global flow_dir
+    set pass_label $label
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        step "$pass_label antennas"
+        set before [cell_states]
+        set pins_before [net_pins]
+        remove_fillers
+        global_route -start_incremental
+        add_antenna_cells $report
+        set antenna_nets [route_changes $pass_label $before $pins_before {}]
+        if {!$antenna_nets} {
+            return
+        }
+        set report $flow_dir/reports/15_eco_${pass_label}_antenna.rpt
+        set pass_label ${label}_[expr {$pass + 1}]
     }
+    fail "$label: $antenna_nets antenna nets after three antenna passes"
 }
 
 # Write the candidate, extract it and stop on any net that the wires do not reach in full
