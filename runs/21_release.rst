@@ -1,0 +1,104 @@
+Run 21: release 2.1, the window limit laid out
+==============================================
+
+Release 2.1 lays out the RTL of run 21a from synthesis: the ``window``
+register holds at most 64 (review row 71). The rule for 0x4 packets (review
+row 72) changes no RTL. The flow, floorplan and constraints are release
+2.0's, closing stage included.
+
+Run 21b is a clean clone of ``5e75255`` with ``build`` linked to an empty
+folder. Synthesis to placement ran at 8 threads, the later stages at 12::
+
+    make gds THREADS=8          (stopped after the placement stage)
+    make gds THREADS=12
+    make eco-gds THREADS=12
+
+The stamps do not hold the thread count, so the second command took up at
+the stitch stage. Placement at 8 threads takes most of a stage's single
+thread, and 12 threads cut the routing stages. To repeat the run exactly,
+run the same commands at the same thread counts. The clone was brought to
+``4aeb3ec`` (bench parts, proof and documents of run 21a) during the
+antenna stage. The commits between change no input of a layout stage, so
+no stage was redone.
+
+===================  ==========  ==========================
+Stage                Time        Run 19b (release 2.0)
+===================  ==========  ==========================
+synthesis            1.3 min     1.5 min
+floorplan to PDN     0.4 min     0.4 min
+global placement     1.6 min     2.4 min
+placement            35.6 min    33.4 min
+stitch               3.3 min     3.7 min
+congestion map       2.8 min     9.3 min
+spares               2.2 min     3.3 min
+tree                 1.0 min     1.4 min
+clock tree repair    5.6 min     8.8 min
+global route         19.9 min    23.8 min
+detailed route       31.0 min    54.8 min
+routed repair        33.2 min    42.2 min
+antenna              10.1 min    23.5 min
+closing              17.8 min    39.4 min (run 20c)
+final                2.8 min     1.9 min
+===================  ==========  ==========================
+
+Synthesis to GDS took 2 h 50 min (13:03 to 15:53). Synthesis gave 56,394
+cells against run 19b's 56,214. Global routing ended with no overflow
+(Metal2 54.1%, Metal3 48.4%). Its last line, after the antenna pass's
+incremental route, read -0.441 ns of setup against the stage's margin; a
+fresh global route of the saved database read -0.052 ns, on two clock gate
+enables, as run 19b's -0.050 ns. Detailed routing began with 35,162
+violations and ended with none after seven passes. The routed repair began
+at -0.992 ns of setup (TNS -2.124 ns) on its own extraction with 106 slew,
+capacitance and fanout misses, and ended after two rounds at -0.021 ns
+(one endpoint) with six misses. The closing stage found them on six nets
+routed round macros, as in run 19b::
+
+    close: routed:   u_pilot.read_data\[3\]\[3\], 1617 um routed, pins 187 um apart
+    close: routed:   pilot_wr_word\[34\], 1305 um routed, pins 439 um apart
+    close: routed:   pilot_wr_word\[30\], 1361 um routed, pins 402 um apart
+    close: routed:   u_pilot.g_pilot\[2\].u_ram.rdata\[13\], 357 um routed, pins 223 um apart
+    close: routed:   net2030, 559 um routed, pins 540 um apart
+    close: routed:   recip_read_address\[1\], 507 um routed, pins 449 um apart
+
+and closed them in one round with 17 buffers.
+
+Base
+----
+
+Sign-off in ``make signoff-base SIGNOFF_RECORD=--record SIGNOFF_JOBS=4``
+(43.6 min, beside the ECO stage)::
+
+    SIGNOFF PASS mesa_bpd: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+=============================  ===================  ===================
+Figure                         Release 2.0 (20c)    Release 2.1 (21b)
+=============================  ===================  ===================
+setup, worst                   +0.347 ns            +0.124 ns
+hold, worst                    +0.072 ns            +0.041 ns
+worst slew (slow)              0.838 ns             0.862 ns
+worst SRAM output load         60.1 fF              59.4 fF
+workload power                 63.61 mW             64.31 mW
+static drop                    0.039%               0.039%
+cells at synthesis (sign-off)  56,214               56,384
+cell area                      1,268,870 µm²        1,269,757 µm²
+coverage, lines and branches   99.9%, 99.6%         99.9%, 99.8%
+mutants, all and control       86.7%, 90.0%         86.7%, 90.0%
+register skew (clock report)   0.709 ns             0.569 ns
+=============================  ===================  ===================
+
+The worst setup path runs from ``u_seq.pilot_rd_bin[7]_reg`` (the SRAM
+select of the pilot read address) to ``A_ADDR[5]`` of pilot SRAM 2, 0.22 ns
+below release 2.0's worst. Hold is worst at the fast corner on a scan input,
+``u_input.pilot_wr_word[34]_reg`` to ``u_input.fifo_word[6][39]_reg/SCD``. The bench
+reads ``block_cycles`` 4,097 in every run and a longest report latency of
+8,524 cycles, the figures of release 2.0, so the window limit changed no
+figure of the schedule.
+
+Own checks on the same build: ``check-final`` (86 spare clusters, 1.09% of
+the instances, 14,980 µm², farthest flop 192.2 µm; chains of 1,289 to 1,290
+flops and 65), ``check-spare-faults`` (6 of 6), scan flush (8 of 8 chains),
+``xcheck`` (no unknown output) pass. ``clock-final`` reads an SRAM lead of
+0.693 to 1.025 ns (mean 0.894 ns), read setup +0.137 ns and write setup
+-0.016 ns at ``A_ADDR[5]`` of pilot SRAM 2 on the kit's Liberty, where
+sign-off meets setup everywhere. The SRAM lead target asks for both setups
+met, so it is not met on that measure. The hold-buffer share is 0.78%.

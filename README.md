@@ -22,40 +22,35 @@ Power straps are hidden. The global-route congestion map is
 
 ## Status
 
-**Release 2.0 is run 20c, built at commit `d31731f` brought to `0e51090`
-before its ECO stage** (`runs/20_release.rst`). It is a new layout of the
-mended RTL (`runs/19a_design_faults.rst`, review rows 66 to 70), laid out
-from synthesis in run 19b (`runs/19b_release.rst`) with the floorplan and
-flow of release 1.3, and closed by a new stage, `13_close`, which buffers
-along their routed wires the nets that the routed repair left over their
-limits (Mesa-BPD plan, section Floorplan, Nets routed round a macro). It has
-two levels:
+**Release 2.1 is run 21b, a new layout from synthesis of commit `5e75255`,
+with the tests of commit `4aeb3ec`**
+(`runs/21_release.rst`). It changes two things in release 2.0 (review rows
+71 and 72, `runs/21a_window_and_packets.rst`):
+
+- The `window` register holds at most 64, and a write whose bits 6:0
+  exceed 64 sets 64. A peak is held for one block only, and a window open
+  at a block end began at lag 65 or later, so a larger window could lose a
+  pair (Mesa-BPD plan, section Window limit). The specification pairs
+  within 48 samples.
+- Two 0x4 packets for bins of one pilot SRAM must not be taken on
+  consecutive edges (Mesa-BPD interface, section Configuration packets).
+  Within this rule no pilot read waits with two lanes, so a block keeps its
+  4,097 cycles whatever the packets, and `make prove-pilot-slots` proves the
+  write-slot bound on the pilot unit. The RTL is not changed for it.
+
+The flow, floorplan and constraints are release 2.0's, with the closing
+stage `13_close` that buffers along their routed wires the nets that the
+routed repair left over their limits (Mesa-BPD plan, section Floorplan,
+Nets routed round a macro). Release 2.0 mended five faults of release 1.3
+(`runs/19a_design_faults.rst`, review rows 66 to 70). It has two levels:
 
 | Level | Configuration | Layout | What it is |
 |---|---|---|---|
 | Base | `signoff/mesa_bpd.toml` | `14_final` | the block at the base margins |
 | ECO revision | `signoff/mesa_bpd_eco.toml` | `15_eco` | the base re-closed to 60 ps of hold and 0.6 ns of transition |
 
-The mends:
-
-- A pair is no longer lost when one pilot's window is still open at the
-  block end: a peak within the pairing window of that window's first lag is
-  held for the next block (Mesa-BPD plan, section Pairing).
-- A skipped block no longer joins the blocks on either side of it: the
-  block that runs while a waiting block is dropped carries no window, holds
-  no peak and reports its strongest pair at once.
-- Pilot writes have their own slots: each pilot SRAM has its own controls,
-  a write whose SRAM is read waits one edge, and a read waits only for a
-  deferred write on its own SRAM. A full pilot load during traffic leaves
-  the block at 4,097 cycles (it reached 4,353 before).
-- No register with an asynchronous reset drives a pilot SRAM pin, so a core
-  reset during a pilot write writes the word whole or not at all.
-- The station time register loads on an enable that changes only at
-  `clk_core` edges, so a station time reset cannot leave a time that was
-  never counted.
-
-The `pilot_mixed` flag of release 1.3's stepping C is now part of the RTL,
-so no metal-only stepping is needed. Stepping C's patch, connection files,
+The `pilot_mixed` flag of release 1.3's stepping C is part of the RTL, so
+no metal-only stepping is needed. Stepping C's patch, connection files,
 layout stages, scripts, planted faults and configuration
 (`eco/stepping_c*`, `flow/eco_c_*.tcl`, `scripts/eco_c_patch.py`,
 `scripts/c_fault_patches.py`, `scripts/spare_access.py`,
@@ -65,21 +60,23 @@ layout stages, scripts, planted faults and configuration
 at commit `af21055` (release 1.3), whose Makefile has their targets.
 `runs/signoff.csv` keeps release 1.3's `mesa_bpd_c` rows.
 
-Both levels are signed off: the base with SIGNOFF PASS, 30 passed, in the
-invocation of run 20c and 31 passed with `--release`; the ECO revision with
-SIGNOFF PASS, 30 passed, in `make signoff-eco` on the same build; both passed `--release` (31
-passed each) on that build (release section).
+The base is signed off: SIGNOFF PASS, 30 passed, in `make signoff-base` of
+run 21b. The ECO revision's stage was rebuilt at `2aa8289` after its antenna
+pass stopped the first attempt, and its sign-off had not finished when this
+was written (release section).
 
-| Workload power | 1.0 (runs 10 and 13) | 1.1 (run 16) | 1.2 (run 17c) | 1.2.1 and 1.3 (runs 17e, 18c) | 2.0, base (run 20c) |
-|---|---|---|---|---|---|
-| Total | 78.1 mW | 61.8 mW (-21%) | 63.2 mW (-19%) | 63.75 mW (-18%) | 63.61 mW (-19%), target at most 70.0 mW |
+| Workload power | 1.0 (runs 10 and 13) | 1.1 (run 16) | 1.2 (run 17c) | 1.2.1 and 1.3 (runs 17e, 18c) | 2.0, base (run 20c) | 2.1, base (run 21b) |
+|---|---|---|---|---|---|---|
+| Total | 78.1 mW | 61.8 mW (-21%) | 63.2 mW (-19%) | 63.75 mW (-18%) | 63.61 mW (-19%) | 64.31 mW (-18%), target at most 70.0 mW |
 
 Earlier releases, all buildable from their commits (release section):
-**1.3 is run 18c, commit `062f9fa`** (stepping C, `runs/18c_release.rst`);
+**2.0 is run 20c, commit `d31731f` brought to `0e51090`**
+(`runs/20_release.rst`); **1.3 is run 18c, commit `062f9fa`** (stepping C, `runs/18c_release.rst`);
 **1.2.1 is run 17e, commit `b85a7f2`** (`runs/17e_release.rst`); **1.2 is run
 17c, commit `a7ed586`** (`runs/17c_release.rst`); **1.1 is run 16, commit
 `6b78a19`** (`runs/16_release.rst`); **1.0 is run 13, commit `c61d6c7`**
-(`runs/13_release.rst`). Each of them has the five design faults of run 19a.
+(`runs/13_release.rst`). Releases 1.0 to 1.3 have the five design faults of
+run 19a, and every earlier release has the two of run 21a.
 
 Open items:
 
@@ -91,7 +88,13 @@ Open items:
   two read registers of pilot SRAM 2 north of the macro while its pins face
   south, and has no rule that keeps an SRAM's read registers on its pin
   side. The closing stage buffers the nets that run round the macro
-  instead (25 buffers in run 20c).
+  instead (17 buffers on 6 nets in run 21b).
+- The project's clock report reads the write setup of pilot SRAM 2's
+  `A_ADDR[5]` at -0.016 ns on the kit's Liberty at the slow corner (run
+  21b). Sign-off, on its own Liberty copy, reads the same path, from
+  `u_seq.pilot_rd_bin[7]_reg`, as the block's worst at +0.124 ns. The SRAM
+  lead target asks for write setup met, so it is not met on the project's
+  own measure.
 - `signoff/pending` holds the early run's `tool:` row, which covers
   `signoff run --early` alone. It was tried again with signoff 1.6d in CI of
   `d104bec`, where the early run still needs it (a pending row under which
@@ -155,34 +158,35 @@ rows 66 to 70) and for the window limit of run 21a (review row 71); its last
 change is `5e75255`. Coverage and both mutant bars are met on that RTL with
 the tests of commit `8419477` (run 21a, 86.7% and 90.0%).
 
-Base targets, release 2.0 (run 20c; its layout is run 19b's up to the antenna stage):
+Base targets, release 2.1 (run 21b):
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Testbench, twelve runs and the scan-reset bench | all pass | 16 of 16 items pass | run 20c, `bench` | met |
-| Longest block | at most 4,352 cycles | 4,097 cycles (`bench_max_block_cycles`) | run 20c, `goals` | met |
-| Report latency | at most 8,704 cycles | 8,524 cycles (`bench_max_report_latency_cycles`) | run 20c, `goals` | met |
-| Coverage, lines and branches | 90% | 99.9% and 99.6% by the design's own bench | run 20c, `coverage` | met |
-| Mutants, all modules | 26 of 30 (85%) | 86.7% | run 20c, `mutants` | met |
-| Mutants, control logic | 14 of 20 (70%) | 90.0% | run 20c, `mutants` | met |
-| Planted faults | each caught | 7 of 7 (the flag's window, clear and reset, the late limit, the skip flag, the write slots) | run 20c, `faults` | met |
-| Gate simulation, synthesis and final netlists | all runs pass | 24 of 24 runs pass | run 20c, `gatesim` | met |
-| Equivalence, RTL match, structure, crossings | pass | pass | run 20c | met |
-| Reset cones of the pilot SRAM inputs and the station time | no asynchronously reset flop | none (155 and 66 startpoint flops) | run 20c, `make check-reset-cones` | met |
-| Cells at first synthesis | about 32,000 (estimate) | 56,214 | run 20c, `size` | over the estimate, under the 64,000 ceiling |
-| Setup, every mode and corner, extracted | no negative slack | worst +0.347 ns | run 20c, `slack` | met |
-| Hold, every mode and corner, extracted | no negative slack | worst +0.072 ns | run 20c, `slack` | met |
-| Slew and load | Liberty's and 0.9 ns | no pin over; worst slew 0.838 ns (`wire11811/A`), worst SRAM output 60.1 fF, slow corner (run 19b: 7 pins over 0.9 ns and 2 SRAM outputs over 64 fF) | run 20c, `electrical` | met |
-| Routing, LVS, antennas, DRC (main rules) | clean | pass | run 20c | met |
-| Grid, placement, macros, clocks | clean | pass | run 20c | met |
-| Power and static drop | at most 70.0 mW; drop at most 3% | 63.61 mW on the workload, static drop 0.039% | run 20c, `power`, `ir` | met |
-| Scan chains | 7 on `clk_core`, 1 on `clk_tref`, balanced | 1,289 to 1,290 flops and 65 flops; the 77 spare flops on no chain | run 20c, `make check-final` | met |
-| Spare cells | about 1% of the instances, at most 1.5% of the cell area, every flip-flop within about 200 µm of a cluster | 77 clusters, 0.98% of 70,645 instances, 13,412 µm² (1.07%), farthest flip-flop 191.8 µm | run 20c, `make check-final` | met |
-| Scan flush at 25 MHz, final netlist | every chain | 8 of 8 chains pass (Icarus) | run 20c, `make scan-flush` | met |
-| Four-state check after reset | no control output unknown | no unknown output | run 20c, `make xcheck` | met |
-| Register skew, slow corner | aim under 0.5 ns | 0.709 ns (project's clock report; release 1.3: 0.470 ns) | run 20c, `make clock-final` | not met (an aim, not a limit) |
-| SRAM clock lead | about 0.8 ns at the slow corner, with read and write setup met | 0.735 to 0.972 ns (mean 0.872 ns), read setup +0.450 ns, write setup +0.321 ns | run 20c, `make clock-final` | met |
-| Hold-buffer share | under 8% of cell area | 0.67% | run 20c, `make clock-final` | met |
+| Testbench, twelve runs and the scan-reset bench | all pass | 16 of 16 items pass | run 21b, `bench` | met |
+| Longest block | at most 4,352 cycles | 4,097 cycles (`bench_max_block_cycles`) | run 21b, `goals` | met |
+| Report latency | at most 8,704 cycles | 8,524 cycles (`bench_max_report_latency_cycles`) | run 21b, `goals` | met |
+| Coverage, lines and branches | 90% | 99.9% and 99.8% by the design's own bench | run 21b, `coverage` | met |
+| Mutants, all modules | 26 of 30 (85%) | 86.7% | run 21b, `mutants` | met |
+| Mutants, control logic | 14 of 20 (70%) | 90.0% | run 21b, `mutants` | met |
+| Planted faults | each caught | 7 of 7 (the flag's window, clear and reset, the late limit, the skip flag, the write slots) | run 21b, `faults` | met |
+| Pilot write slots under the rule for 0x4 packets | a read waits only after a read of its own SRAM | proved, k-induction depth 4 | run 21b, `make prove-pilot-slots` | met |
+| Gate simulation, synthesis and final netlists | all runs pass | 24 of 24 runs pass | run 21b, `gatesim` | met |
+| Equivalence, RTL match, structure, crossings | pass | pass | run 21b | met |
+| Reset cones of the pilot SRAM inputs and the station time | no asynchronously reset flop | none (155 and 66 startpoint flops) | run 21b, `make check-reset-cones` | met |
+| Cells at first synthesis | about 32,000 (estimate) | 56,384 | run 21b, `size` | over the estimate, under the 64,000 ceiling |
+| Setup, every mode and corner, extracted | no negative slack | worst +0.124 ns | run 21b, `slack` | met |
+| Hold, every mode and corner, extracted | no negative slack | worst +0.041 ns | run 21b, `slack` | met |
+| Slew and load | Liberty's and 0.9 ns | no pin over; worst slew 0.862 ns (`_70814_/A2`), worst SRAM output 59.4 fF, slow corner | run 21b, `electrical` | met |
+| Routing, LVS, antennas, DRC (main rules) | clean | pass | run 21b | met |
+| Grid, placement, macros, clocks | clean | pass | run 21b | met |
+| Power and static drop | at most 70.0 mW; drop at most 3% | 64.31 mW on the workload, static drop 0.039% | run 21b, `power`, `ir` | met |
+| Scan chains | 7 on `clk_core`, 1 on `clk_tref`, balanced | 1,289 to 1,290 flops and 65 flops; the 86 spare flops on no chain | run 21b, `make check-final` | met |
+| Spare cells | about 1% of the instances, at most 1.5% of the cell area, every flip-flop within about 200 µm of a cluster | 86 clusters, 1.09% of 70,855 instances, 14,980 µm² (1.19%), farthest flip-flop 192.2 µm | run 21b, `make check-final` | met |
+| Scan flush at 25 MHz, final netlist | every chain | 8 of 8 chains pass (Icarus) | run 21b, `make scan-flush` | met |
+| Four-state check after reset | no control output unknown | no unknown output | run 21b, `make xcheck` | met |
+| Register skew, slow corner | aim under 0.5 ns | 0.569 ns (project's clock report; release 2.0: 0.709 ns) | run 21b, `make clock-final` | not met (an aim, not a limit) |
+| SRAM clock lead | about 0.8 ns at the slow corner, with read and write setup met | 0.693 to 1.025 ns (mean 0.894 ns), read setup +0.137 ns, write setup -0.016 ns (`A_ADDR[5]` of pilot SRAM 2, on the kit's Liberty) | run 21b, `make clock-final` | not met (write setup) |
+| Hold-buffer share | under 8% of cell area | 0.78% | run 21b, `make clock-final` | met |
 
 The mutant score is that of one draw. The check sets aside and redraws
 mutants that change only idle SRAM pins or scan mode, and a proof that does
@@ -199,12 +203,11 @@ of cell area; macros, flops, clock gates and the 1,001 spare cells frozen
 sign-off) has 601 pins over 0.6 ns at the slow corner (run 19b: 609; release
 1.3: 507), worst `wire11811/A` at 0.838 ns, and no load over its limit.
 
-CI (`.ci/run`, empty HOME) passed from a clean clone of `7a12f13` in
-15 min 17 s (OpenROAD at 4 threads, the sign-off command at 4 jobs, 6 of 6 test
-steps, beside run 20b). The commits after it change the flow's stages after
-global placement, the clock-guard script and documents, which CI does not
-run, and one line of the Makefile (the closing stage's inputs); CI was not
-run again on them. It runs the vectors check, the
+CI (`.ci/run`, empty HOME) passed from a clean clone of `4aeb3ec` in
+20 min 21 s (OpenROAD at 2 threads, the sign-off command at 3 jobs, 7 of 7
+test steps, beside run 21b). The commits after it change the ECO stage's
+antenna pass and documents, which CI does not run, so CI was not
+run again on them. It runs the vectors check, the pilot write-slot proof, the
 sign-off command's lock, design, bench, coverage and mutant checks, the flow
 through global placement, the early sign-off run, the floorplan check on
 `7_global.odb` and the reset-cone check on the synthesized netlist. Scan
