@@ -15,7 +15,7 @@ Each run that decided something has a record in `runs/`.
 
 ![Routed layout](doc/layout_routed.png)
 
-The routed base of run 20c (release 2.0): SRAM rows on the west side, the
+The routed base of run 21b (release 2.1): SRAM rows on the west side, the
 lane channel between the bank rows, detection and pairing logic in the east.
 Power straps are hidden. The global-route congestion map is
 `doc/congestion_groute.png`.
