@@ -346,6 +346,15 @@ above are still release 1.2.1's; release 2.0's register skew at the slow
 corner is 0.709 ns (``make clock-final``, run 20c), and its Liberty clock
 tree paths were not read out.
 
+On release 2.1's base (run 21b) the reports read -0.016 ns of setup
+(functional, slow) with one failing endpoint, ``A_ADDR[5]`` of pilot SRAM 2
+from ``u_seq.pilot_rd_bin[7]_reg``, where sign-off read +0.124 ns on the same
+path, and +0.012 ns of hold (functional, fast) where sign-off read
++0.041 ns. Every other mode and corner met. A chip that times the base on the
+kit's Liberty sees that miss inside the block. The views took 788 s at 3
+threads. Release 2.1's register skew at the slow corner is 0.569 ns
+(``make clock-final``, run 21b).
+
 Spare cells
 -----------
 
