@@ -2,19 +2,19 @@ name,figure,value
 mesa_bpd,bench_block_cycles,4097
 mesa_bpd,bench_cycles,92986
 mesa_bpd,bench_report_latency_cycles,8524
-mesa_bpd,cell_area_um2,1.26887e+06
+mesa_bpd,cell_area_um2,1.26976e+06
 mesa_bpd,core_area_um2,3.76868e+06
 mesa_bpd,die_area_um2,3.85577e+06
-mesa_bpd,excepted_endpoints,10680
+mesa_bpd,excepted_endpoints,10688
 mesa_bpd,exceptions,24
-mesa_bpd,hold_slack_ns,0.072464
+mesa_bpd,hold_slack_ns,0.040504
 mesa_bpd,max_delays_ns,67.35
 mesa_bpd,period_ns,7.35
-mesa_bpd,power_mw,63.6117
-mesa_bpd,setup_slack_ns,0.346542
-mesa_bpd,synth_cells,56214
-mesa_bpd,timed_endpoints,47999
-mesa_bpd,wire_length_um,4.96627e+06
+mesa_bpd,power_mw,64.3104
+mesa_bpd,setup_slack_ns,0.124143
+mesa_bpd,synth_cells,56384
+mesa_bpd,timed_endpoints,48003
+mesa_bpd,wire_length_um,4.95472e+06
 mesa_bpd_c,bench_block_cycles,4097
 mesa_bpd_c,bench_cycles,92986
 mesa_bpd_c,bench_report_latency_cycles,8524
