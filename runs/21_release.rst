@@ -102,3 +102,28 @@ flops and 65), ``check-spare-faults`` (6 of 6), scan flush (8 of 8 chains),
 -0.016 ns at ``A_ADDR[5]`` of pilot SRAM 2 on the kit's Liberty, where
 sign-off meets setup everywhere. The SRAM lead target asks for both setups
 met, so it is not met on that measure. The hold-buffer share is 0.78%.
+
+The views of the base (``make views-base``, 788 s at 3 threads) read
+-0.016 ns of setup (functional, slow) with that one endpoint failing on the
+kit's Liberty, and +0.012 ns of hold (functional, fast). ``eco-figures``
+finds 708 pins over 0.6 ns at the slow corner (run 20c: 601), worst
+``_70814_/A2`` at 0.862 ns. ``check-clock-guards`` stops on its three planted
+faults, ``check-reset-cones`` passes (155 and 66 startpoint flops, none with
+an asynchronous reset), and ``prove-pilot-slots`` passes.
+
+ECO revision
+------------
+
+The ECO stage started beside the base's sign-off, at 12 threads. Its first
+attempt stopped after 58 minutes, in the antenna pass that follows the
+detour buffering of round 1 (18 buffers on 4 nets routed round a macro)::
+
+    eco: 1_detour_antenna: 0 routing violations, 0 unrouted nets, 1 antenna nets
+    FLOW FAIL: 1_detour_antenna: 1 antenna nets after the antenna pass
+
+The pass had given a diode to each of the gates that the check reported
+over the rule, among them five loads of ``net10590``. After the new route
+another load of that net, ``fanout10492/A``, read 351.7 against 200 on
+Metal3. The antenna pass now repeats up to three times on the pins that its
+own check reports (``2aa8289``), and the stage was run again from the final
+base.
