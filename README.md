@@ -61,7 +61,7 @@ at commit `af21055` (release 1.3), whose Makefile has their targets.
 `runs/signoff.csv` keeps release 1.3's `mesa_bpd_c` rows.
 
 The base is signed off: SIGNOFF PASS, 30 passed, in `make signoff-base` of
-run 21b. The ECO revision's stage was rebuilt at `2aa8289` after its antenna
+run 21b, and 31 passed with `--release`. The ECO revision's stage was rebuilt at `2aa8289` after its antenna
 pass stopped the first attempt, and its sign-off had not finished when this
 was written (release section).
 
@@ -82,8 +82,8 @@ Open items:
 
 - The integration notes' clock table (Liberty clock tree paths, pin
   capacitance, register mean) is still release 1.2.1's (run 17e), named
-  there. Release 2.0's views of both levels were built (run 20c), and their
-  timing figures and the slow-corner skew are in the notes.
+  there. Release 2.1's base views were built (run 21b), and their timing
+  figures and the slow-corner skew are in the notes.
 - The cause of run 19b's electrical misses is not removed: placement puts
   two read registers of pilot SRAM 2 north of the macro while its pins face
   south, and has no rule that keeps an SRAM's read registers on its pin
@@ -237,6 +237,27 @@ chains are held to their targets only by `make check-floorplan` on
 from the committed files.
 
 ## Release
+
+Release 2.1 is run 21b (`runs/21_release.rst`): a new layout from synthesis
+of `5e75255` in a clean clone with an empty build folder, brought to
+`4aeb3ec` (tests, proof and documents of run 21a) before its sign-off and to
+`2aa8289` (the ECO stage's antenna pass) before its ECO stage. Placement ran
+at 8 threads and the later stages at 12, and the stamps do not hold the
+thread count, so the run is repeated exactly by:
+
+    make place THREADS=8
+    make gds THREADS=12
+    make signoff-base SIGNOFF_RECORD=--record THREADS=3 SIGNOFF_JOBS=4
+    make eco-gds THREADS=12
+    make signoff-eco SIGNOFF_RECORD=--record SIGNOFF_JOBS=10
+    make views-eco THREADS=3
+
+`make signoff` runs the same steps at one thread count.
+
+| Level | Sign-off run | `--release` |
+|---|---|---|
+| `mesa_bpd` (base) | SIGNOFF PASS, 30 passed (`make signoff-base`) | SIGNOFF PASS, 31 passed (`-j 3`, own `--out`, on the same build) |
+| `mesa_bpd_eco` (ECO revision) | not finished when this was written | not run |
 
 Release 2.0 is run 20c (`runs/20_release.rst`): the layout of run 19b
 (`runs/19b_release.rst`, a new layout of the mended RTL from synthesis, from
