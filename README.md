@@ -193,6 +193,9 @@ mutants that change only idle SRAM pins or scan mode, and a proof that does
 not finish in time counts as a survivor, so the score can move between runs
 of the same RTL and bench.
 
+Release 2.1's ECO revision was being rebuilt when this was written (run
+21b), so the ECO figures below are still release 2.0's.
+
 ECO revision, release 2.0 (run 20c): SIGNOFF PASS, 30 passed; setup
 +0.352 ns and hold +0.073 ns at 60 ps over both modes and all corners, no
 pin over 0.6 ns, 63.89 mW; 1,022 cells added (1.43%, 287 hold buffers, 8
