@@ -42,7 +42,8 @@ The flow, floorplan and constraints are release 2.0's, with the closing
 stage `13_close` that buffers along their routed wires the nets that the
 routed repair left over their limits (Mesa-BPD plan, section Floorplan,
 Nets routed round a macro). Release 2.0 mended five faults of release 1.3
-(`runs/19a_design_faults.rst`, review rows 66 to 70). It has two levels:
+(`runs/19a_design_faults.rst`, review rows 66 to 70). Release 2.1 has two
+levels:
 
 | Level | Configuration | Layout | What it is |
 |---|---|---|---|
@@ -61,9 +62,10 @@ at commit `af21055` (release 1.3), whose Makefile has their targets.
 `runs/signoff.csv` keeps release 1.3's `mesa_bpd_c` rows.
 
 The base is signed off: SIGNOFF PASS, 30 passed, in `make signoff-base` of
-run 21b, and 31 passed with `--release`. The ECO revision's stage was rebuilt at `2aa8289` after its antenna
-pass stopped the first attempt, and its sign-off had not finished when this
-was written (release section).
+run 21b, and 31 passed with `--release`. The ECO revision is not signed off
+yet: its stage stopped on one antenna net in the first attempt and was
+rebuilt at `2aa8289`, and had not finished when this was written (release
+section).
 
 | Workload power | 1.0 (runs 10 and 13) | 1.1 (run 16) | 1.2 (run 17c) | 1.2.1 and 1.3 (runs 17e, 18c) | 2.0, base (run 20c) | 2.1, base (run 21b) |
 |---|---|---|---|---|---|---|
