@@ -254,8 +254,8 @@ thread count, so the run is repeated exactly by:
     make gds THREADS=12
     make signoff-base SIGNOFF_RECORD=--record THREADS=3 SIGNOFF_JOBS=4
     make eco-gds THREADS=12
-    make signoff-eco SIGNOFF_RECORD=--record SIGNOFF_JOBS=10
-    make views-eco THREADS=3
+    make signoff-eco SIGNOFF_RECORD=--record SIGNOFF_JOBS=12
+    make views-eco THREADS=2
 
 `make signoff` runs the same steps at one thread count.
 
