@@ -138,9 +138,18 @@ antenna net::
     eco: round 1 detours buffered: slow setup 0.148 ns, hold 0.160 ns
     eco: round 1 detours buffered: fast setup 2.145 ns, hold 0.034 ns
 
-The stage was in its closing pass of round 1 at landing, 70 minutes after it
-started. The ECO revision has no sign-off, no frozen and budget check and no
-views in this run yet. Its ``--release`` run was not started.
+The closing pass of round 1 then resized or moved 124 cells and routed 166
+nets again (slow setup +0.148 ns, fast hold +0.050 ns on the stage's own
+extraction before the route). Its route left two nets over the antenna
+rule. The first antenna pass left one of them, and the second pass was
+routing at landing, 100 minutes after the stage started::
+
+    eco: 1_closing: 0 routing violations, 0 unrouted nets, 2 antenna nets
+    eco: 1_antenna: 0 routing violations, 0 unrouted nets, 1 antenna nets
+
+The ECO revision therefore has no final database, sign-off, frozen and
+budget check or views in this run yet, and its ``--release`` run was not
+started. The build folder is kept for the next session.
 
 Not checked
 -----------
