@@ -355,6 +355,27 @@ proc add_cell {master prefix x y} {
     return $cell
 }
 
+# A gate whose violation outlasts a diode of its own gets the next size of its buffer or inverter,
+# at least twice the gate area, which at least halves its ratio. The router can join the diode to
+# another part of the net than the one over the rule: in run 21b the input of wire13602 (sg13g2_buf_4,
+# gate area 0.3146 um2) read 223.91 against 200 on Metal3 after each of three diodes, where
+# sg13g2_buf_8 (0.7254 um2) reads about 97. Other cells keep the diode repair.
+set antenna_diode_pins {}
+proc larger_gate {inst} {
+    if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$inst getMaster] getName] -> family size]} {
+        return ""
+    }
+    foreach next {2 4 8 16} {
+        if {$next > $size} {
+            set master [[ord::get_db] findMaster ${family}_$next]
+            if {$master ne "NULL"} {
+                return $master
+            }
+        }
+    }
+    return ""
+}
+
 # Give every violating gate of the report a diode of its own beside it. A violating SRAM input is
 # cut from its net and driven from a buffer past the pin keep-out, with the diode beside the
 # buffer, since a diode at the pin cannot be legalized inside the keep-out. A constant SRAM input
@@ -366,6 +387,7 @@ proc add_antenna_cells {report} {
     set diode_master [$db findMaster sg13g2_antennanp]
     set diodes 0
     set split 0
+    set resized 0
     foreach entry [violating_pins $report] {
         lassign $entry inst_name pin_name
         # Skip a gate that the closing pass removed, since its net is routed again anyway
@@ -378,6 +400,19 @@ proc add_antenna_cells {report} {
         if {$iterm eq "NULL"} {
             fail "pin $inst_name/$pin_name of the antenna report not found"
         }
+        set key [$inst getName]/$pin_name
+        if {[dict exists $::antenna_diode_pins $key]} {
+            set larger [larger_gate $inst]
+            if {$larger ne ""} {
+                set from [[$inst getMaster] getName]
+                $inst swapMaster $larger
+                puts "eco: $inst_name/$pin_name kept its violation beside a diode, $from resized to [$larger getName]"
+                incr resized
+                continue
+            }
+            puts "eco: $inst_name/$pin_name kept its violation beside a diode and has no larger gate, another diode"
+        }
+        dict set ::antenna_diode_pins $key 1
         set net [$iterm getNet]
         set held [$net isDoNotTouch]
         $net setDoNotTouch 0
@@ -415,7 +450,7 @@ proc add_antenna_cells {report} {
         $net setDoNotTouch $held
         incr diodes
     }
-    puts "eco: $diodes antenna diodes added, $split SRAM inputs driven from past the keep-out"
+    puts "eco: $diodes antenna diodes added, $split SRAM inputs driven from past the keep-out, $resized gates resized"
 }
 
 # Repair the antennas of the last detailed route on their own. The diodes and SRAM pin cells go in
@@ -440,7 +475,8 @@ proc antenna_pass {label report} {
         set report $flow_dir/reports/15_eco_${pass_label}_antenna.rpt
         set pass_label ${label}_[expr {$pass + 1}]
     }
-    fail "$label: $antenna_nets antenna nets after three antenna passes"
+    write_db $flow_dir/15_eco_failed.odb
+    fail "$label: $antenna_nets antenna nets after three antenna passes (database in 15_eco_failed.odb)"
 }
 
 # Write the candidate, extract it and stop on any net that the wires do not reach in full
