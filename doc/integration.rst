@@ -352,8 +352,12 @@ from ``u_seq.pilot_rd_bin[7]_reg``, where sign-off read +0.124 ns on the same
 path, and +0.012 ns of hold (functional, fast) where sign-off read
 +0.041 ns. Every other mode and corner met. A chip that times the base on the
 kit's Liberty sees that miss inside the block. The views took 788 s at 3
-threads. Release 2.1's register skew at the slow corner is 0.569 ns
-(``make clock-final``, run 21b).
+threads. On its ECO revision the reports read +0.144 ns of setup
+(functional, slow) and +0.037 ns of hold at 60 ps (functional, fast),
+against +0.204 and +0.067 ns at sign-off, with no failing endpoint in any
+mode or corner, in 610 s at 2 threads, so the base's miss at pilot SRAM 2
+is not in the ECO revision. Release 2.1's register skew at the slow
+corner is 0.569 ns (``make clock-final``, run 21b).
 
 Spare cells
 -----------

@@ -19,7 +19,9 @@ thread, and 12 threads cut the routing stages. To repeat the run exactly,
 run the same commands at the same thread counts. The clone was brought to
 ``4aeb3ec`` (bench parts, proof and documents of run 21a) during the
 antenna stage. The commits between change no input of a layout stage, so
-no stage was redone.
+no stage was redone. The ECO stage ran at ``2aa8289`` (second and third
+attempts) and at ``f166b17`` (fourth attempt, the ECO revision of the
+release); those commits change only ``flow/eco.tcl`` and documents.
 
 ===================  ==========  ==========================
 Stage                Time        Run 19b (release 2.0)
@@ -141,20 +143,102 @@ antenna net::
 The closing pass of round 1 then resized or moved 124 cells and routed 166
 nets again (slow setup +0.148 ns, fast hold +0.050 ns on the stage's own
 extraction before the route). Its route left two nets over the antenna
-rule. The first antenna pass left one of them, and the second pass was
-routing at landing, 100 minutes after the stage started::
+rule. The second attempt was stopped by the end of the session while its
+antenna passes ran, so the stage was started a third time from the final
+base at the same commit and thread count. It repeated the second attempt
+line for line and then stopped on one net after three antenna passes::
 
     eco: 1_closing: 0 routing violations, 0 unrouted nets, 2 antenna nets
     eco: 1_antenna: 0 routing violations, 0 unrouted nets, 1 antenna nets
+    eco: 1_antenna_2: 0 routing violations, 0 unrouted nets, 1 antenna nets
+    eco: 1_antenna_3: 0 routing violations, 0 unrouted nets, 1 antenna nets
+    FLOW FAIL: 1_antenna: 1 antenna nets after three antenna passes
 
-The ECO revision therefore has no final database, sign-off, frozen and
-budget check or views in this run yet, and its ``--release`` run was not
-started. The build folder is kept for the next session.
+Each of the three reports reads the same pin at the same ratio::
+
+    Net: net13603
+      Pin:   wire13602/A (sg13g2_buf_4)
+        Layer: Metal3
+          Partial area ratio:  223.91
+          Cumulative area ratio:  223.91
+          Required ratio:  200.00 (Cumulative area) (VIOLATED)
+
+``wire13602`` is a long-wire buffer that the closing pass's design repair
+put on a scan net (the other load is ``u_ring.read_data[0][58]_reg/SCD``).
+Each pass gave the pin a diode, but the required ratio stayed at 200, so
+no diode joined the part of the net that reaches the gate below Metal3:
+the router connected each diode to the other part, whose ratios already
+count the driver's diffusion. A fourth diode would have gone the same way.
+The ECO stage now gives a gate that keeps its violation after a diode of
+its own the next size of its buffer or inverter (``f166b17``). The input
+of ``sg13g2_buf_8`` has 0.7254 µm² of gate against ``sg13g2_buf_4``'s
+0.3146 µm², which takes this ratio to about 97. A stage that stops on
+antennas now also writes its database, so that the next such stop can be
+read without a rerun. The fourth attempt started at 21:02 from the final
+base.
+
+The fourth attempt repeated the third up to its second antenna pass after
+the closing pass, which resized the gate and left no antenna net::
+
+    eco: wire13602/A kept its violation beside a diode, sg13g2_buf_4 resized to sg13g2_buf_8
+    eco: 1_antenna_2: 0 routing violations, 0 unrouted nets, 0 antenna nets
+    eco: round 1 closed: slow setup 0.144 ns, hold 0.159 ns
+    eco: round 1 closed: fast setup 2.145 ns, hold 0.037 ns
+    eco: 1072 cells added (312 hold buffers, 13 diodes), 497 resized, 200 moved
+    eco: 0 routing violations, 0 antenna nets, 0 open signal nets
+    stage eco: done in 5688.1 s
+
+One round was enough: no setup, hold, slew or load miss was left for a
+second. The stage took 94.8 min at 12 threads (21:02 to 22:37).
+
+``make signoff-eco SIGNOFF_RECORD=--record SIGNOFF_JOBS=12 THREADS=2`` took
+24 min, with ``make views-eco THREADS=2`` beside it::
+
+    SIGNOFF PASS mesa_bpd_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    eco frozen: compared 1118 spare cells
+    eco frozen: compared die, core, 10 macros and 9186 flops, latches and clock gates
+    eco frozen: PASS
+    eco budget: cells_added        1072 (1.489%)                        at most 3%     PASS
+    eco budget: cells_moved        200 (0.278%)                         at most 3%     PASS
+    eco budget: hold_area          1.162% (916 cells, 14957.9 um2)      at most 8%     PASS
+
+=============================  ===================  ===================
+Figure                         Release 2.0 (20c)    Release 2.1 (21b)
+=============================  ===================  ===================
+setup, worst                   +0.352 ns            +0.204 ns
+hold at 60 ps, worst           +0.073 ns            +0.067 ns
+worst slew (slow)              under 0.6 ns         0.566 ns
+worst SRAM output load         not noted            59.6 fF
+workload power                 63.89 mW             64.57 mW
+static drop                    not noted            0.038%
+cells added                    1,022 (1.43%)        1,072 (1.49%)
+cells moved                    248 (0.35%)          200 (0.28%)
+hold cells, share of area      1.02%                1.16%
+=============================  ===================  ===================
+
+Setup is worst from ``A_DOUT[10]`` of pilot SRAM 3 to
+``u_pilot.read_data[3][10]_reg``. The base's worst path, to pilot SRAM 2's
+``A_ADDR[5]``, is no longer the worst; which of the stage's repairs changed
+it was not traced. Hold is worst at
+the fast corner on a scan hop, ``u_input.low_square[1][7]_reg`` to
+``u_input.low_square[1][8]_reg/SCD``. Worst slew is ``wire9417/A`` at
+0.566 ns against 0.6 ns. Every net meets the antenna rule in sign-off.
+
+The views of the ECO revision (610 s at 2 threads) read +0.144 ns of setup
+(functional, slow) and +0.037 ns of hold at 60 ps (functional, fast) on the
+kit's Liberty, with no failing endpoint in any mode or corner.
+
+``signoff run signoff/mesa_bpd_eco.toml --release -j 12`` with its own
+``--out`` on the same build::
+
+    SIGNOFF PASS mesa_bpd_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+It took 23 min and passed ``record`` on the figures that the sign-off run
+had written to ``runs/signoff.csv``.
 
 Not checked
 -----------
 
-- The ECO revision of release 2.1 (above).
 - A run of ``make signoff`` at one thread count; the steps ran at the
   counts given in the README's release section.
 - The SRAM write setup of the clock report (-0.016 ns on the kit's Liberty)

@@ -29,4 +29,4 @@ run,commit,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (
 20b,1b7adce,closing stage after the antenna stage and base sign-off,+0.347,,+0.072 (worst over modes and corners),0,0,56214 at synthesis,1268800,run 19b's build to the antenna stage; closing stage two rounds; SIGNOFF FAIL mesa_bpd 29 passed (electrical: the same pin at 64.43 fF; OpenSTA's violator list left it out); ECO stage stopped in its first round
 20c,d31731f brought to 0e51090,base and ECO revision (release 2.0),+0.347 (base); +0.352 (ECO),,+0.072 (base); +0.073 (ECO at 60 ps),0,0,56214 at synthesis,1268900 (base),run 19b's build to the antenna stage; closing stage 39.4 min in two rounds (25 buffers on 8 nets); SIGNOFF PASS mesa_bpd 30 passed; own checks pass (clock guards after 483c463); register skew 0.709 ns; SIGNOFF PASS mesa_bpd_eco 30 passed (1022 cells added incl. 24 route buffers, 248 moved); base --release 31 passed
 21a,5e75255 to 8419477,RTL mend and tests (no layout),,,,,,56394,945890,window register holds at most 64; rule for 0x4 packets on one pilot SRAM; boundary fails on the RTL of 1383ef4 and passes after; the pilot_write stream parts pass on both (the mend is a rule); make prove-pilot-slots proves the write-slot bound by k-induction and fails without the rule
-21b,5e75255 brought to 4aeb3ec (base sign-off) and 2aa8289 (ECO stage),base signed off; ECO stage unfinished,+0.124 (base),,+0.041 (base),0,0,56394 at synthesis,1269757 (base),clean clone; placement at 8 threads and later stages at 12; synthesis to GDS 2 h 50 min; closing stage one round (17 buffers on 6 nets); SIGNOFF PASS mesa_bpd 30 passed; own checks pass except the SRAM write setup of the clock report (-0.016 ns on the kit Liberty); register skew 0.569 ns; first ECO stage stopped on one antenna net after its antenna pass; rerun at 2aa8289 with repeated antenna passes still routing at landing
+21b,5e75255 brought to 4aeb3ec (base sign-off) and f166b17 (ECO stage),base and ECO revision signed off,+0.124 (base); +0.204 (ECO),,+0.041 (base); +0.067 at 60 ps (ECO),0,0,56394 at synthesis,1269757 (base); 1286860 (ECO),"clean clone; placement at 8 threads and later stages at 12; synthesis to GDS 2 h 50 min; closing stage one round (17 buffers on 6 nets); SIGNOFF PASS mesa_bpd 30 passed, --release 31; own checks pass except the SRAM write setup of the clock report (-0.016 ns on the kit Liberty); register skew 0.569 ns; ECO stage stopped on antennas twice (a pin left after a single pass; a diode the router joined to the wrong part of a net) and passed at f166b17 in 94.8 min (1072 cells added, 1.49%); SIGNOFF PASS mesa_bpd_eco 30 passed, --release 31"

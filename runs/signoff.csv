@@ -34,16 +34,16 @@ mesa_bpd_c,wire_length_um,4.72231e+06
 mesa_bpd_eco,bench_block_cycles,4097
 mesa_bpd_eco,bench_cycles,92986
 mesa_bpd_eco,bench_report_latency_cycles,8524
-mesa_bpd_eco,cell_area_um2,1.28512e+06
+mesa_bpd_eco,cell_area_um2,1.28686e+06
 mesa_bpd_eco,core_area_um2,3.76868e+06
 mesa_bpd_eco,die_area_um2,3.85577e+06
-mesa_bpd_eco,excepted_endpoints,10680
+mesa_bpd_eco,excepted_endpoints,10688
 mesa_bpd_eco,exceptions,24
-mesa_bpd_eco,hold_slack_ns,0.072882
+mesa_bpd_eco,hold_slack_ns,0.067119
 mesa_bpd_eco,max_delays_ns,67.35
 mesa_bpd_eco,period_ns,7.35
-mesa_bpd_eco,power_mw,63.8882
-mesa_bpd_eco,setup_slack_ns,0.351558
-mesa_bpd_eco,synth_cells,70591
-mesa_bpd_eco,timed_endpoints,47999
-mesa_bpd_eco,wire_length_um,4.96889e+06
+mesa_bpd_eco,power_mw,64.5734
+mesa_bpd_eco,setup_slack_ns,0.204386
+mesa_bpd_eco,synth_cells,70930
+mesa_bpd_eco,timed_endpoints,48003
+mesa_bpd_eco,wire_length_um,4.9585e+06

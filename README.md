@@ -61,11 +61,10 @@ layout stages, scripts, planted faults and configuration
 at commit `af21055` (release 1.3), whose Makefile has their targets.
 `runs/signoff.csv` keeps release 1.3's `mesa_bpd_c` rows.
 
-The base is signed off: SIGNOFF PASS, 30 passed, in `make signoff-base` of
-run 21b, and 31 passed with `--release`. The ECO revision is not signed off
-yet: its stage stopped on one antenna net in the first attempt and was
-rebuilt at `2aa8289`, and had not finished when this was written (release
-section).
+Both levels are signed off in run 21b: the base with SIGNOFF PASS, 30
+passed, in `make signoff-base`, and 31 passed with `--release`; the ECO
+revision with SIGNOFF PASS, 30 passed, in `make signoff-eco`, and 31
+passed with `--release` (release section).
 
 | Workload power | 1.0 (runs 10 and 13) | 1.1 (run 16) | 1.2 (run 17c) | 1.2.1 and 1.3 (runs 17e, 18c) | 2.0, base (run 20c) | 2.1, base (run 21b) |
 |---|---|---|---|---|---|---|
@@ -96,11 +95,13 @@ Open items:
   21b). Sign-off, on its own Liberty copy, reads the same path, from
   `u_seq.pilot_rd_bin[7]_reg`, as the block's worst at +0.124 ns. The SRAM
   lead target asks for write setup met, so it is not met on the project's
-  own measure.
+  own measure on the base. The ECO revision's views read no failing
+  endpoint (setup +0.144 ns, run 21b); its clock report was not run.
 - `signoff/pending` holds the early run's `tool:` row, which covers
-  `signoff run --early` alone. It was tried again with signoff 1.6d in CI of
-  `d104bec`, where the early run still needs it (a pending row under which
-  nothing fails would fail its check).
+  `signoff run --early` alone. It was tried again with signoff 1.6d on run
+  21b's global placement (`--early build/flow/7_global.odb`, `--out` of its
+  own): the same 8 of 24 exceptions match no path, so the early run still
+  needs it (a pending row under which nothing fails would fail its check).
 
 Known weaknesses:
 
@@ -140,6 +141,11 @@ Known weaknesses:
   and `flow/eco.tcl`.
 - Every stage of run 19b took two to four times as long as in run 17e, and
   detailed routing started from 35,357 violations. The cause was not traced.
+- The ECO stage's antenna pass gives a gate that keeps its violation after
+  a diode of its own the next buffer or inverter size. Any other gate gets
+  another diode, which the router can join to the wrong part of the net
+  again, and the stage then stops after three passes. Why the router joins
+  a diode there was not traced (run 21b, `wire13602/A`).
 - The ECO stage's 0.05 ns hold margin sits on timing that reads
   register-to-register hold about 28 ps worse than sign-off, so most of the
   ECO revision's hold cells buy margin that sign-off does not need
@@ -195,18 +201,17 @@ mutants that change only idle SRAM pins or scan mode, and a proof that does
 not finish in time counts as a survivor, so the score can move between runs
 of the same RTL and bench.
 
-Release 2.1's ECO revision was being rebuilt when this was written (run
-21b), so the ECO figures below are still release 2.0's.
-
-ECO revision, release 2.0 (run 20c): SIGNOFF PASS, 30 passed; setup
-+0.352 ns and hold +0.073 ns at 60 ps over both modes and all corners, no
-pin over 0.6 ns, 63.89 mW; 1,022 cells added (1.43%, 287 hold buffers, 8
-diodes, 24 route buffers on 6 nets routed round a macro), 513 resized, 248 moved (0.35%), hold cells 1.02%
-of cell area; macros, flops, clock gates and the 1,001 spare cells frozen
-(`make eco-check`, PASS). The routed base of run
-20c timed at the ECO's bars (`make eco-figures`, a measurement and not a
-sign-off) has 601 pins over 0.6 ns at the slow corner (run 19b: 609; release
-1.3: 507), worst `wire11811/A` at 0.838 ns, and no load over its limit.
+ECO revision, release 2.1 (run 21b): SIGNOFF PASS, 30 passed; setup
++0.204 ns (pilot SRAM 3 `A_DOUT[10]` to its read register) and hold
++0.067 ns at 60 ps over both modes and all corners, no pin over 0.6 ns
+(worst `wire9417/A` at 0.566 ns, slow), worst SRAM output 59.6 fF, 64.57 mW,
+static drop 0.038%; 1,072 cells added (1.49%, 312 hold buffers, 13 diodes,
+18 route buffers on 4 nets routed round a macro), 497 resized, 200 moved
+(0.28%), hold cells 1.16% of cell area; macros, flops, clock gates and the
+1,118 spare cells frozen (`make eco-check`, PASS). The ECO stage took
+94.8 min at 12 threads. The routed base of run 21b timed at the ECO's bars
+(`make eco-figures`, a measurement and not a sign-off) has 708 pins over
+0.6 ns at the slow corner (run 20c: 601), worst `_70814_/A2` at 0.862 ns.
 
 CI (`.ci/run`, empty HOME) passed from a clean clone of `4aeb3ec` in
 20 min 21 s (OpenROAD at 2 threads, the sign-off command at 3 jobs, 7 of 7
@@ -246,7 +251,7 @@ from the committed files.
 Release 2.1 is run 21b (`runs/21_release.rst`): a new layout from synthesis
 of `5e75255` in a clean clone with an empty build folder, brought to
 `4aeb3ec` (tests, proof and documents of run 21a) before its sign-off and to
-`2aa8289` (the ECO stage's antenna pass) before its ECO stage. Placement ran
+`f166b17` (the ECO stage's antenna pass) before its ECO stage. Placement ran
 at 8 threads and the later stages at 12, and the stamps do not hold the
 thread count, so the run is repeated exactly by:
 
@@ -254,7 +259,7 @@ thread count, so the run is repeated exactly by:
     make gds THREADS=12
     make signoff-base SIGNOFF_RECORD=--record THREADS=3 SIGNOFF_JOBS=4
     make eco-gds THREADS=12
-    make signoff-eco SIGNOFF_RECORD=--record SIGNOFF_JOBS=12
+    make signoff-eco SIGNOFF_RECORD=--record SIGNOFF_JOBS=12 THREADS=2
     make views-eco THREADS=2
 
 `make signoff` runs the same steps at one thread count.
@@ -262,7 +267,7 @@ thread count, so the run is repeated exactly by:
 | Level | Sign-off run | `--release` |
 |---|---|---|
 | `mesa_bpd` (base) | SIGNOFF PASS, 30 passed (`make signoff-base`) | SIGNOFF PASS, 31 passed (`-j 3`, own `--out`, on the same build) |
-| `mesa_bpd_eco` (ECO revision) | not finished when this was written | not run |
+| `mesa_bpd_eco` (ECO revision) | SIGNOFF PASS, 30 passed (`make signoff-eco`) | SIGNOFF PASS, 31 passed (`-j 12`, own `--out`, on the same build) |
 
 Release 2.0 is run 20c (`runs/20_release.rst`): the layout of run 19b
 (`runs/19b_release.rst`, a new layout of the mended RTL from synthesis, from
