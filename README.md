@@ -213,12 +213,10 @@ static drop 0.038%; 1,072 cells added (1.49%, 312 hold buffers, 13 diodes,
 (`make eco-figures`, a measurement and not a sign-off) has 708 pins over
 0.6 ns at the slow corner (run 20c: 601), worst `_70814_/A2` at 0.862 ns.
 
-CI (`.ci/run`, empty HOME) passed from a clean clone of `4aeb3ec` in
-20 min 21 s (OpenROAD at 2 threads, the sign-off command at 3 jobs, 7 of 7
-test steps, beside run 21b). The commits after it change the ECO stage's
-antenna pass and documents, which CI does not run, so CI was not
-run again on them. It runs the vectors check, the pilot write-slot proof, the
-sign-off command's lock, design, bench, coverage and mutant checks, the flow
+CI (`.ci/run`, empty HOME) passed from a clean clone of `bb8a7f2` in
+16 min 29 s (OpenROAD at 2 threads, the sign-off command at 3 jobs, 7 of 7
+test steps); the commit after it changes only this paragraph. It runs the
+vectors check, the pilot write-slot proof, the sign-off command's lock, design, bench, coverage and mutant checks, the flow
 through global placement, the early sign-off run, the floorplan check on
 `7_global.odb` and the reset-cone check on the synthesized netlist. Scan
 chains are held to their targets only by `make check-floorplan` on
